@@ -262,14 +262,20 @@ NCO table (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) the north-ea
 above the pins. Each has a hard placement blockage of 20 um on its three sides that face the
 core, which leaves the 303 um between them to logic.
 
-All 138 signal pins are on the south edge, on Metal4, on the east half of the edge at a pitch of
-4.8 um. From the outer end to the centre line they are grouped as follows: ``cor_i`` and
-``cor_q`` taken bit by bit (I0, Q0, I1 and so on) with ``cor_valid``, then the control answer
-(``ctl_rdata``, ``ctl_ack``, ``ctl_init_done``), the control request, the error bits and
-``prf_apply``, the sample (``smp_valid``, ``smp_data``), then ``rst_n``, ``lane_index`` and the
-scan ports, and ``clk`` nearest the centre line. The east column of lanes is mirrored, which
-puts its pins on the west half of its south edge, so that every lane's pins lie next to the
-block's centre line and the hub.
+All 138 signal pins are on the south edge, on Metal4, spread over the whole edge at a pitch of
+9.6 um. From the west end to the east end they are grouped as follows: ``rst_n``,
+``lane_index`` and the scan ports, the control request (``ctl_req``, ``ctl_write``,
+``ctl_addr``, ``ctl_wdata``), the control answer (``ctl_rdata``, ``ctl_ack``,
+``ctl_init_done``), the error bits and ``prf_apply``, the sample (``smp_valid``, ``smp_data``),
+``cor_i`` and ``cor_q`` taken bit by bit (I0, Q0, I1 and so on) with ``cor_valid``, and ``clk``
+at the east end. The corrected sample feeds the top's pair adders ahead of their registers and
+the sample comes from the PHY's capture registers, so these groups stand nearest the block's
+centre line and the hub. The east column of lanes is mirrored, which puts every lane's clock
+and sample pins next to the centre line.
+
+The pins take the whole edge because the north lanes' wires cross the south lanes on TopMetal1
+alone. Spread over the edge, each north lane's 138 wires have about 300 free TopMetal1 tracks
+beneath them (runs/top-route.rst).
 
 Signals route on Metal2 to Metal5 only.
 
@@ -346,23 +352,22 @@ lane has metal, so the top router sees those tracks.
 
    * - quantity
      - value
-   * - tracks across the lane (1,365.6 um at 2.28 um)
-     - 599
+   * - tracks across the lane (1,365.6 um at the wire's own pitch of 3.28 um)
+     - 416
    * - supply straps (3.0 um, VDD and VSS each every 75.6 um)
-     - 38
-   * - tracks that a strap with its spacing of 1.64 um blocks
+     - 36
+   * - tracks that a strap with its spacing blocks
      - 3
    * - free tracks
-     - 485
+     - 308
    * - signal pins of the north lane above
-     - 138, or 28% of the free tracks
+     - 138, or 45% of the free tracks
 
-The straps cover 8% of the lane's area on TopMetal1, which leaves 92% of the layer free.
-The budget holds across the whole lane, but the north lane's 138 pins stand on 662 um of its
-south edge, where the straps leave about 170 tracks. Unless the wires spread sideways in the
-channel between the rows, 138 of those 170 tracks are taken, and the top's first global route
-overflows over the south lanes (runs/top-route.rst).
-The centre channel adds about 170 vertical tracks on Metal2, Metal4 and TopMetal1.
+The straps cover 8% of the lane's area on TopMetal1. The budget holds only if the wires spread
+over the whole lane. With the north lane's 138 pins on 662 um of its south edge, where the
+straps leave about 150 tracks, the top's first global route overflowed over the south lanes
+(runs/top-route.rst), so the pins now take the whole edge. The centre channel adds about 170
+vertical tracks on Metal2, Metal4 and TopMetal1.
 
 Power grid
 ----------

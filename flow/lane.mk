@@ -7,7 +7,7 @@ LANE_HANDOFF = build/timc_lane/handoff
 LANE_CORNERS = slow typ fast
 LANE_MODES = func shift capture
 
-.PHONY: lane-grt lane-route lane-final lane-eco lane-route-timing lane-eco-timing lane-handoff lane-views lane-picture
+.PHONY: lane-grt lane-route lane-final lane-eco lane-route-timing lane-eco-timing lane-handoff lane-views lane-views-early lane-picture
 
 # routing and the final stage on the placement and tree as built
 lane-grt:
@@ -97,6 +97,19 @@ LANE_VIEW_FILES = $(addprefix $(LANE_HANDOFF)/timc_lane,.lef _slow.lib _typ.lib 
 lane-views: $(LANE_VIEW_FILES)
 	@mkdir -p $(LANE_VIEWS)
 	cp $(LANE_VIEW_FILES) $(LANE_VIEWS)/
+
+# Early views for the top, from the lane's clock tree, so that the top can be placed and routed
+# while the lane is routed. Pins and supply straps are fixed at the lane's floorplan, and the top
+# blocks every layer below TopMetal1 over the lanes, so the routed lane's views change only the
+# timing. The top is timed and signed off on the views from the signed-off lane.
+LANE_EARLY_STAGE ?= 4_cts
+
+lane-views-early: $(LANE_RESULTS)/$(LANE_EARLY_STAGE).odb
+	@mkdir -p $(LANE_VIEWS)
+	@for corner in $(LANE_CORNERS); do \
+	  $(LANE) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/write_views.tcl VIEW_CORNER=$$corner VIEW_ODB=$(LANE_EARLY_STAGE).odb \
+	    VIEW_DIR=$(TIMC_ROOT)/$(LANE_VIEWS) RUN_LOG_NAME_STEM=views_early_$$corner run > /dev/null || exit 1; \
+	done
 
 # layout picture of the signed-off lane
 lane-picture: $(LANE_SIGNED_RESULTS)/6_final.odb

@@ -375,16 +375,25 @@ proc position {name} {
 }
 
 if {$design eq "timc_lane"} {
-  set half [expr {([$die xMin] + [$die xMax]) / 2}]
+  # one pitch from the west end of the edge to its east end
   set west [lindex $south 0 0]
-  if {$west <= $half} {
-    miss "lane pins reach x [um $west], west of the edge's middle at [um $half]"
+  set east [lindex $south end 0]
+  set gaps {}
+  for {set index 1} {$index < [llength $south]} {incr index} {
+    lappend gaps [expr {[lindex $south $index 0] - [lindex $south [expr {$index - 1}] 0]}]
+  }
+  set gaps [lsort -integer -unique $gaps]
+  set reach [expr {50 * $micron}]
+  if {[llength $gaps] != 1} {
+    miss "lane pins not at one pitch: gaps from [um [lindex $gaps 0]] to [um [lindex $gaps end]] um"
+  } elseif {$west - [$die xMin] > $reach || [$die xMax] - $east > $reach} {
+    miss "lane pins span x [um $west] to [um $east], short of the south edge's ends"
   } else {
-    pass "lane pins on the east half of the south edge"
+    pass "lane pins span the south edge at a pitch of [um [lindex $gaps 0]] um"
   }
 
   # groups from the outer end to the centre line, and the corrected sample bit by bit
-  set groups {{cor_*} {ctl_*} {err_* prf_apply} {smp_*}}
+  set groups {{ctl_*} {err_* prf_apply} {smp_*} {cor_*}}
   set previous -1
   set previous_group ""
   foreach group $groups {

@@ -36,17 +36,30 @@ foreach layer [$tech getLayers] {
 utl::info FLW 960 "$blocked routing obstructions around the PHY"
 
 # Signals cross the lanes on TopMetal1 alone, between the lanes' straps. The layers below belong
-# to the lanes' own routing, which an abstract from an unrouted lane does not show, so they are
-# blocked over each lane but for the row of its pins along the south edge.
-set pin_row [micron_to_dbu 2.0]
+# to the lanes' own routing, which an abstract written before the lane was routed does not show,
+# so they are blocked over each lane. Metal4 stays open only below the tops of the lane's pins,
+# which stand on that layer at the south edge and are reached from outside the lane.
+set pin_layer [$tech findLayer Metal4]
 foreach lane [insts_of_master timc_lane] {
   set box [$lane getBBox]
+  set pin_top [$box yMin]
+  foreach pin [$lane getITerms] {
+    foreach geometry [$pin getGeometries] {
+      if {[$geometry getTechLayer] eq $pin_layer} {
+        set pin_top [expr {max($pin_top, [$geometry yMax])}]
+      }
+    }
+  }
+  if {$pin_top == [$box yMin]} {
+    error "[$lane getName] shows no pin on Metal4"
+  }
   foreach layer [$tech getLayers] {
     set level [$layer getRoutingLevel]
-    if {[$layer getType] ne "ROUTING" || $level < $lowest || $level >= $highest} {
+    if {[$layer getType] ne "ROUTING" || $level < $lowest || $level >= [[$tech findLayer TopMetal1] getRoutingLevel]} {
       continue
     }
-    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] + $pin_row}] [$box xMax] [$box yMax]
+    set bottom [expr {$layer eq $pin_layer ? $pin_top : [$box yMin]}]
+    odb::dbObstruction_create $block $layer [$box xMin] $bottom [$box xMax] [$box yMax]
   }
 }
 

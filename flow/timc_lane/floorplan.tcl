@@ -37,22 +37,25 @@ foreach {sram x} [list $state_sram $core_west $nco_sram [expr {$core_east - $nco
     [expr {min($core_east, [dbu_to_micron [$box xMax]] + $halo)}] $core_north
 }
 
-# Pins on the east half of the south edge, grouped by function from the outer end to the clock
-# at the centre line, where the top's hub lies. The east column is mirrored, which puts them on
-# the west half there.
+# Pins along the whole south edge, grouped by function from the west end to the clock at the
+# east end, which lies next to the block's centre line and the top's hub. The corrected sample
+# feeds the top's pair adders and the sample comes from the PHY's capture registers, so those
+# two groups stand nearest the hub. The east column is mirrored. The north lanes' wires cross the
+# south lanes on TopMetal1 alone, so spreading the pins over the edge spreads those wires over
+# all of its free tracks (runs/top-route.rst).
 set pins [concat \
-  [interleave [bus_bits cor_i] [bus_bits cor_q]] cor_valid \
-  [bus_bits ctl_rdata] ctl_ack ctl_init_done \
+  rst_n [bus_bits lane_index] scan_en test_mode [bus_bits scan_in] [bus_bits scan_out] \
   ctl_req ctl_write [bus_bits ctl_addr] [bus_bits ctl_wdata] \
+  [bus_bits ctl_rdata] ctl_ack ctl_init_done \
   err_sign_i err_sign_q err_update prf_apply \
   smp_valid [bus_bits smp_data] \
-  rst_n [bus_bits lane_index] scan_en test_mode [bus_bits scan_in] [bus_bits scan_out] \
+  [interleave [bus_bits cor_i] [bus_bits cor_q]] cor_valid \
   clk]
-set pins_west [snap_up [expr {$die_width / 2 + 10}] 0.48]
+set pins_west [snap_up 10 0.48]
 set pins_east [expr {$die_width - 10}]
 set pitch [snap_down [expr {($pins_east - $pins_west) / ([llength $pins] - 1)}] 0.48]
 if {$pitch < 0.96} {
-  error "[llength $pins] pins leave a pitch of $pitch um on half the south edge"
+  error "[llength $pins] pins leave a pitch of $pitch um on the south edge"
 }
 place_south_pins $pins Metal4 $pins_west $pitch
 utl::info FLW 911 "pins: [llength $pins] on Metal4 from x $pins_west at $pitch um"
