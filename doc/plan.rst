@@ -264,14 +264,16 @@ core, which leaves the 303 um between them to logic.
 
 All 138 signal pins are on the south edge, on Metal4, spread over the whole edge at a pitch of
 9.6 um. From the west end to the east end they are grouped as follows: ``rst_n``,
-``lane_index`` and the scan ports, the control request (``ctl_req``, ``ctl_write``,
-``ctl_addr``, ``ctl_wdata``), the control answer (``ctl_rdata``, ``ctl_ack``,
-``ctl_init_done``), the error bits and ``prf_apply``, the sample (``smp_valid``, ``smp_data``),
-``cor_i`` and ``cor_q`` taken bit by bit (I0, Q0, I1 and so on) with ``cor_valid``, and ``clk``
-at the east end. The corrected sample feeds the top's pair adders ahead of their registers and
-the sample comes from the PHY's capture registers, so these groups stand nearest the block's
-centre line and the hub. The east column of lanes is mirrored, which puts every lane's clock
-and sample pins next to the centre line.
+``lane_index``, ``scan_en``, ``test_mode`` and the first scan chain's ports, the control
+request (``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``), the control answer
+(``ctl_rdata``, ``ctl_ack``, ``ctl_init_done``), the error bits and ``prf_apply``, the sample
+(``smp_valid``, ``smp_data``), ``cor_i`` and ``cor_q`` taken bit by bit (I0, Q0, I1 and so on)
+with ``cor_valid``, the second scan chain's ports, and ``clk`` at the east end. The corrected
+sample feeds the top's pair adders ahead of their registers and the sample comes from the PHY's
+capture registers, so these groups stand nearest the block's centre line and the hub. The first
+scan chain fills the west half of the lane and the second the east half, and each ends at the
+flop nearest its ``scan_out`` pin. The east column of lanes is mirrored, which puts every lane's
+clock and sample pins next to the centre line.
 
 The pins take the whole edge because the north lanes' wires cross the south lanes on TopMetal1
 alone. Spread over the edge, each north lane's 138 wires have about 300 free TopMetal1 tracks
@@ -425,8 +427,9 @@ Scan
 Every flop becomes its scan twin (``sg13g2_sdfrbpq_1`` and the like) after the floorplan,
 before the power grid, with its enable on ``scan_en``. After global placement the flops are
 stitched by location. The die is cut into one strip per chain from west to east, and each strip
-is walked up its west half and down its east half, so that both ends of a chain lie near the
-south edge.
+is walked up one half and down the other, so that both ends of a chain lie near the south
+edge. The walk ends on the side nearer the chain's ``scan_out`` pin, because the last flop drives
+that pin directly.
 
 .. list-table::
    :header-rows: 1

@@ -78,6 +78,26 @@ proc u_order {flops} {
   return [concat $up $down]
 }
 
+# A chain's last flop drives its scan output pin, so the U is walked the other way round when
+# its start lies nearer that pin.
+proc end_near_pin {chain name} {
+  set bterm [[scan_block] findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    return $chain
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  set to_first [expr {abs([inst_x $first] - $x) + abs([inst_y $first] - $y)}]
+  set to_last [expr {abs([inst_x $last] - $x) + abs([inst_y $last] - $y)}]
+  if {$to_first < $to_last} {
+    return [lreverse $chain]
+  }
+  return $chain
+}
+
 # the scan output must not come from a synchronizer's first stage, so such a flop moves off the end
 proc move_off_end {chain pattern} {
   if {$pattern eq ""} {
@@ -174,10 +194,11 @@ proc scan_stitch {bits {not_last ""}} {
   set size [expr {int(ceil(double([llength $by_x]) / $chains))}]
 
   for {set chain 0} {$chain < $chains} {incr chain} {
+    set bit [lindex $bits $chain]
     set members [u_order [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]]
+    set members [end_near_pin $members "scan_out\[$bit\]"]
     set members [move_off_end $members $not_last]
 
-    set bit [lindex $bits $chain]
     set previous [port_inner_net "scan_in\[$bit\]"]
     foreach flop $members {
       set pin [$flop findITerm SCD]

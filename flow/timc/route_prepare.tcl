@@ -45,8 +45,9 @@ foreach lane [insts_of_master timc_lane] {
   set pin_top [$box yMin]
   foreach pin [$lane getITerms] {
     foreach geometry [$pin getGeometries] {
-      if {[$geometry getTechLayer] eq $pin_layer} {
-        set pin_top [expr {max($pin_top, [$geometry yMax])}]
+      lassign $geometry layer rect
+      if {$layer eq $pin_layer} {
+        set pin_top [expr {max($pin_top, [$rect yMax])}]
       }
     }
   }

@@ -40,17 +40,18 @@ foreach {sram x} [list $state_sram $core_west $nco_sram [expr {$core_east - $nco
 # Pins along the whole south edge, grouped by function from the west end to the clock at the
 # east end, which lies next to the block's centre line and the top's hub. The corrected sample
 # feeds the top's pair adders and the sample comes from the PHY's capture registers, so those
-# two groups stand nearest the hub. The east column is mirrored. The north lanes' wires cross the
-# south lanes on TopMetal1 alone, so spreading the pins over the edge spreads those wires over
-# all of its free tracks (runs/top-route.rst).
+# two groups stand nearest the hub. The scan chains fill the west and the east half of the lane,
+# so each chain's ports stand at its own end of the edge. The east column is mirrored. The north
+# lanes' wires cross the south lanes on TopMetal1 alone, so spreading the pins over the edge
+# spreads those wires over all of its free tracks (runs/top-route.rst).
 set pins [concat \
-  rst_n [bus_bits lane_index] scan_en test_mode [bus_bits scan_in] [bus_bits scan_out] \
+  rst_n [bus_bits lane_index] scan_en test_mode {scan_in[0]} {scan_out[0]} \
   ctl_req ctl_write [bus_bits ctl_addr] [bus_bits ctl_wdata] \
   [bus_bits ctl_rdata] ctl_ack ctl_init_done \
   err_sign_i err_sign_q err_update prf_apply \
   smp_valid [bus_bits smp_data] \
   [interleave [bus_bits cor_i] [bus_bits cor_q]] cor_valid \
-  clk]
+  {scan_in[1]} {scan_out[1]} clk]
 set pins_west [snap_up 10 0.48]
 set pins_east [expr {$die_width - 10}]
 set pitch [snap_down [expr {($pins_east - $pins_west) / ([llength $pins] - 1)}] 0.48]
