@@ -90,26 +90,34 @@ $(LANE_HANDOFF)/timc_lane_%.sdc: $(LANE_SIGNED_RESULTS)/6_final_slow.spef constr
 	$(LANE) FLOW_VARIANT=$(LANE_SIGNED) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/write_mode_sdc.tcl SDC_MODE=$* SDC_ODB=6_final.odb \
 	  SDC_OUT=$(TIMC_ROOT)/$@ RUN_LOG_NAME_STEM=sdc_$* run
 
+# The top's copy of the abstract leaves out the lane's obstructions below TopMetal1, which the
+# top blocks over the lanes itself (flow/lib/routing_view.tcl).
+LANE_LOWER_LAYERS = Metal2 Metal3 Metal4 Metal5
+
 # Views for the top, from the signed-off lane. The top reads them whenever it restarts a stage,
 # so the three corners are written into the hand-off folder first and then installed together.
 LANE_VIEW_FILES = $(addprefix $(LANE_HANDOFF)/timc_lane,.lef _slow.lib _typ.lib _fast.lib)
 
-lane-views: $(LANE_VIEW_FILES)
+lane-views: $(LANE_VIEW_FILES) flow/lib/routing_view.tcl
 	@mkdir -p $(LANE_VIEWS)
-	cp $(LANE_VIEW_FILES) $(LANE_VIEWS)/
+	cp $(filter %.lib,$(LANE_VIEW_FILES)) $(LANE_VIEWS)/
+	tclsh flow/lib/routing_view.tcl $(LANE_HANDOFF)/timc_lane.lef $(LANE_VIEWS)/timc_lane.lef $(LANE_LOWER_LAYERS)
 
 # Early views for the top, from the lane's clock tree, so that the top can be placed and routed
 # while the lane is routed. Pins and supply straps are fixed at the lane's floorplan, and the top
 # blocks every layer below TopMetal1 over the lanes, so the routed lane's views change only the
 # timing. The top is timed and signed off on the views from the signed-off lane.
 LANE_EARLY_STAGE ?= 4_cts
+LANE_EARLY_VIEWS = build/timc_lane/views_early
 
-lane-views-early: $(LANE_RESULTS)/$(LANE_EARLY_STAGE).odb
-	@mkdir -p $(LANE_VIEWS)
+lane-views-early: $(LANE_RESULTS)/$(LANE_EARLY_STAGE).odb flow/lib/routing_view.tcl
+	@mkdir -p $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
 	@for corner in $(LANE_CORNERS); do \
 	  $(LANE) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/write_views.tcl VIEW_CORNER=$$corner VIEW_ODB=$(LANE_EARLY_STAGE).odb \
-	    VIEW_DIR=$(TIMC_ROOT)/$(LANE_VIEWS) RUN_LOG_NAME_STEM=views_early_$$corner run > /dev/null || exit 1; \
+	    VIEW_DIR=$(TIMC_ROOT)/$(LANE_EARLY_VIEWS) RUN_LOG_NAME_STEM=views_early_$$corner run > /dev/null || exit 1; \
 	done
+	cp $(LANE_EARLY_VIEWS)/*.lib $(LANE_VIEWS)/
+	tclsh flow/lib/routing_view.tcl $(LANE_EARLY_VIEWS)/timc_lane.lef $(LANE_VIEWS)/timc_lane.lef $(LANE_LOWER_LAYERS)
 
 # layout picture of the signed-off lane
 lane-picture: $(LANE_SIGNED_RESULTS)/6_final.odb

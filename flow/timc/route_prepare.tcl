@@ -36,9 +36,10 @@ foreach layer [$tech getLayers] {
 utl::info FLW 960 "$blocked routing obstructions around the PHY"
 
 # Signals cross the lanes on TopMetal1 alone, between the lanes' straps. The layers below belong
-# to the lanes' own routing, which an abstract written before the lane was routed does not show,
-# so they are blocked over each lane. Metal4 stays open only below the tops of the lane's pins,
-# which stand on that layer at the south edge and are reached from outside the lane.
+# to the lanes' own routing, which the top's copy of the lane abstract leaves out
+# (flow/lib/routing_view.tcl), so they are blocked over each lane. Metal4 stays open only below
+# the tops of the lane's pins, which stand on that layer at the south edge and are reached from
+# outside the lane.
 set pin_layer [$tech findLayer Metal4]
 foreach lane [insts_of_master timc_lane] {
   set box [$lane getBBox]
