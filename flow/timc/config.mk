@@ -68,8 +68,10 @@ export CTS_BUF_DISTANCE = 200
 # The profile SRAM holds its inputs for about 1 ns after its clock at the slow corner and gives
 # its read data 5.3 ns after it, so its clock arrives this much (ns) ahead of the flops.
 export SRAM_CLOCK_ADVANCE = 0.6
-# worst setup slack (ns) from which setup is still repaired once the tree is built
-export CTS_SETUP_REACH = 1.0
+# Worst setup slack (ns) from which setup is still repaired once the tree is built. With the
+# lanes' control pins at the far ends of their edges, the control answers reached the readback
+# clock gates 1.49 ns late after the tree, on a few paths that repair can buffer.
+export CTS_SETUP_REACH = 2.0
 
 # routing
 # Repair on global-route parasitics reruns the setup repair of the tree step for an hour on a
