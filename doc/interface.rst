@@ -544,6 +544,13 @@ bypassed so that the reset is controlled from ``rst_n`` directly. Test mode
 also opens every clock gate for scan, so register contents are not specified
 while ``test_mode`` is 1.
 
+Every register and port is undefined from power-up until ``rst_n`` is first
+low. In simulation an asynchronous reset acts only on its falling edge, and
+registers whose clock is gated (the zone weights) see no other event until
+they are written. A testbench therefore starts with ``rst_n`` high for at
+least two edges, so that the synchronized reset is high, then asserts it, and
+judges the ports only after the first edge at which ``rst_n`` is low.
+
 PHY
 ---
 

@@ -18,10 +18,12 @@ module timc_model #(
   logic [31:0] rbk_expect [$];
   logic [31:0] rbk_mask [$];
 
-  // memories that keep their contents through reset
+  // memories that keep their contents through reset, undefined until written
   logic [31:0] nco_table [4][256];
   logic [31:0] profile_low [64];
   logic [31:0] profile_high [64];
+  bit          nco_written [4][256];
+  bit          profile_written [128];
 
   // state SRAM and the active bank, index 4 * profile + coefficient
   longint state_i [4][256];
@@ -194,6 +196,11 @@ module timc_model #(
   initial begin
     edge_count = 1000;
     epoch = 0;
+    for (int k = 0; k < 4; k++)
+      for (int a = 0; a < 256; a++)
+        nco_written[k][a] = 0;
+    for (int w = 0; w < 128; w++)
+      profile_written[w] = 0;
     for (int k = 0; k < 4; k++) begin
       update_count[k] = 0;
       good_count[k] = 0;
@@ -450,6 +457,8 @@ module timc_model #(
           value = 32'(sext(zone_weight[(address - 10'h040) >> 2][address[1:0]], 16));
       end else if (address >= 10'h100 && address < 10'h180) begin
         value = address[0] ? profile_high[(address - 10'h100) >> 1] : profile_low[(address - 10'h100) >> 1];
+        if (!profile_written[address - 10'h100])
+          mask = 0;
       end else begin
         error_flags[4] = 1;
       end
@@ -457,8 +466,11 @@ module timc_model #(
       if (address < 10'h100) begin
         if (active)
           error_flags[5] = 1;
-        else
+        else begin
           value = nco_table[target][address[7:0]];
+          if (!nco_written[target][address[7:0]])
+            mask = 0;
+        end
       end else if (coefficient_address(address)) begin
         p = (address - 10'h100) >> 3;
         c = (address >> 1) & 3;
@@ -483,6 +495,7 @@ module timc_model #(
     longint value;
     if (address < 10'h100) begin
       nco_table[lane][address[7:0]] = data;
+      nco_written[lane][address[7:0]] = 1;
     end else if (coefficient_address(address)) begin
       p = (address - 10'h100) >> 3;
       c = (address >> 1) & 3;
@@ -525,6 +538,7 @@ module timc_model #(
           profile_high[(address - 10'h100) >> 1] = data;
         else
           profile_low[(address - 10'h100) >> 1] = data;
+        profile_written[address - 10'h100] = 1;
       end else begin
         error_flags[4] = 1;
       end

@@ -77,6 +77,7 @@ module timc_tb;
   int     fail_count;
   bit     reset_request;
   bit     release_request;
+  bit     reset_acted;
 
   logic [31:0] cfg_queue [$];
   bit          cfg_switch_flag [$];
@@ -211,13 +212,14 @@ module timc_tb;
   // every cycle: check after the last edge, then drive for the next
   event cycle_done;
 
-  always @(negedge clk) begin : engine
+  task automatic step_cycle();
     bit take;
     bit ready_now;
     int pending_before;
     logic [31:0] word;
 
-    check_outputs();
+    if (reset_acted)
+      check_outputs();
 
     // a read waits for an empty buffer, and the decoder takes one word in two cycles
     if (rst_n && cfg_ready === 1'b1) begin
@@ -230,6 +232,7 @@ module timc_tb;
     if (reset_request) begin
       rst_n = 0;
       reset_request = 0;
+      reset_acted = 1;
     end else if (release_request) begin
       rst_n = 1;
       release_request = 0;
@@ -284,7 +287,7 @@ module timc_tb;
     took_word = take;
     edge_index++;
     -> cycle_done;
-  end
+  endtask
 
   task automatic cycle();
     @(cycle_done);
@@ -1006,6 +1009,9 @@ module timc_tb;
     set_zone(7, 80.0, 0);
     set_profile(8, increment_for(80.0), 7, 9);
     set_profile(9, 32'h1234_5678, 7, 3);
+
+    // profile 10 differs from 8 in one address bit, and both are read back below
+    set_profile(10, 32'h0FED_CBA9, 7, 5);
     drain_config();
     tone_frequency = 83.0 / 550.0;
     tone_amplitude = 1300.0;
@@ -1150,7 +1156,7 @@ module timc_tb;
   endtask
 
   initial begin
-    rst_n = 0;
+    rst_n = 1;
     adc_data = 0;
     adc_clk = 0;
     cfg_data = 0;
@@ -1189,6 +1195,17 @@ module timc_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+
+    // Power up with rst_n high for three edges before the first reset. A register whose clock
+    // is gated (the zone weights) sees no event from a reset that is low from time zero, and
+    // no port is judged until the reset has fallen.
+    reset_request = 0;
+    release_request = 0;
+    reset_acted = 0;
+    repeat (3) @(posedge clk);
+    fork
+      forever @(negedge clk) step_cycle();
+    join_none
 
     model.reset_assert();
     start_block();
