@@ -1,7 +1,10 @@
 set inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
-set_load 0.020 [all_outputs]
+# A north lane's outputs drive a TopMetal1 wire across the south lane below it before the top can
+# place a buffer, 0.23 pF at u_lane2/scan_out[0] after the top's tree. One budget serves all four
+# placements, so every output carries that load.
+set_load 0.250 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
