@@ -199,6 +199,67 @@ tracks across the whole lane. Spreading the lane's pins over its whole south edg
 north lanes' wires sideways in the channel between the rows before they descend, is the change
 that this calls for, and it needs a new lane run.
 
+Lane pins over the whole edge
+-----------------------------
+
+The lane was run again from its floorplan with its 138 pins at a pitch of 9.6 um along the whole
+south edge, the sample and corrected-sample groups and the clock at the end next to the block's
+centre line. Three more faults then showed at the top's global route, one after the other.
+
+The top's floorplan and its routing script each added a TopMetal1 track pattern, 2.28 um and
+3.28 um, so global routing counted both (308,756 resources at a pitch of 1.344 um). The pitch is
+now chosen once, in ``flow/lib/tracks.tcl``. With the single grid, 4,800 of the overflow at the
+fifteenth pass still lay over the south lanes, every item on a layer with no capacity, along 133
+of the north lanes' nets. Global routing copies a block's obstructions on the layer below the
+top routing layer onto the top routing layer, and halves a wide-via layer's capacity above
+them. The lane's abstract has Metal5 metal over most of the lane, so TopMetal1 kept about a third
+of its tracks there. The top now reads a copy of the abstract without obstructions on Metal2 to
+Metal5 (``flow/lib/routing_view.tcl``) and blocks those layers over the lanes itself, which does
+neither. TopMetal1 then had 189,538 resources and no overflow.
+
+What was left lay in the hub above the PHY, the strip's only west-east passage, 342 um tall. It
+overflowed by about 2% of the horizontal capacity there, so Metal3 and Metal5 keep 0.2 and 0.05
+in reserve at the top, against 0.3 and 0.1 before.
+
+.. list-table:: Global routes of the top (slow corner setup on placement parasitics after the tree)
+   :header-rows: 1
+
+   * - run
+     - setup WNS after the tree (ns)
+     - overflow
+     - where
+   * - ``top-base-grt`` (pins on half the edge)
+     - -0.404
+     - 8,947
+     - south lanes 6,462, strip 2,439
+   * - pins spread, two TopMetal1 grids
+     - -0.589
+     - stopped
+     - resources counted twice
+   * - one TopMetal1 grid, pass 15
+     - -0.589
+     - 6,152
+     - south lanes 4,958, strip 1,194
+   * - routing view, pass 15
+     - -1.491
+     - 1,900
+     - strip 1,765, south lanes 135
+   * - Metal3 0.2, Metal5 0.05, pass 15
+     - -1.491
+     - 365
+     - strip 364
+   * - the same, repair after the tree to 2 ns, final pass
+     - -0.375
+     - 903
+     - Metal3 453, Metal5 414, Metal2 32, Metal4 4
+
+The third run's tree stopped short of setup repair, because the lanes' control answers now come
+from the far ends of their edges and reached the readback clock gates 1.49 ns late, beyond the
+repair's reach of 1 ns (``CTS_SETUP_REACH``, now 2 ns). The worst path after the repair is a
+north lane's ``scan_out[0]`` to the top's ``scan_out[4]``, whose lane output drives 0.23 pF of
+TopMetal1 across the south lane. The lane's outputs were sized for 20 fF, so the lane's
+constraints now load every output with 0.25 pF and a fourth ECO round sized 35 drivers up.
+
 What was left
 -------------
 

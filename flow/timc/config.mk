@@ -83,10 +83,14 @@ export FASTROUTE_TCL = $(TIMC_ROOT)/flow/timc/route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 24
 export PRE_GLOBAL_ROUTE_TCL = $(TIMC_ROOT)/flow/timc/route_prepare.tcl
+# Antenna repair on the global route placed 124 diodes and then rerouted in the hub's congestion
+# for over 25 minutes. The diodes at the lanes' pins go in beforehand, and the rest of the repair
+# follows detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
 
 # finishing: the lanes' own GDS goes into the top's, and the PHY has none. The platform sets
 # the cells allowed without GDS after this file is read, so its list is repeated here.
-export ADDITIONAL_GDS += $(TIMC_ROOT)/build/timc_lane/results/ihp-sg13g2/timc_lane/eco4/6_final.gds
+export ADDITIONAL_GDS += $(TIMC_ROOT)/build/timc_lane/results/ihp-sg13g2/timc_lane/eco5/6_final.gds
 override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|adc_phy
 
 # ECO
