@@ -1,7 +1,7 @@
 # lane partition from the clock tree to its hand-off views
 
 LANE_RUNS = build/timc_lane/results/ihp-sg13g2/timc_lane
-LANE_SIGNED = eco5
+LANE_SIGNED = eco3
 LANE_SIGNED_RESULTS = $(LANE_RUNS)/$(LANE_SIGNED)
 LANE_HANDOFF = build/timc_lane/handoff
 LANE_CORNERS = slow typ fast
@@ -21,16 +21,16 @@ lane-final: $(LANE_RESULTS)/6_final_slow.spef
 $(LANE_RESULTS)/6_final.odb:
 	$(LANE) finish
 
-# Timing ECO on the routed lane in five rounds, each a flow variant of its own, whose script
+# Timing ECO on the routed lane in three rounds, each a flow variant of its own, whose script
 # writes 6_1_fill.odb from the round before. After routing and extraction a round's slack came
 # out up to 0.15 ns below its own estimate for the nets that it changed, so each round repairs on
-# the last one's extraction, and the last three repair to a margin of 0.25 ns.
+# the last one's extraction, and the last one repairs to a margin of 0.25 ns.
 lane-eco: $(LANE_SIGNED_RESULTS)/6_final_slow.spef
 
 ECO_ROUND = $(LANE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/eco.tcl \
   ECO_SOURCE=$(TIMC_ROOT)/$(LANE_RUNS)/$(2)/6_final.odb RUN_LOG_NAME_STEM=6_0_eco run
 
-$(LANE_RUNS)/eco/6_1_fill.odb: $(LANE_RESULTS)/6_final_slow.spef flow/lib/eco.tcl
+$(LANE_RUNS)/eco/6_1_fill.odb: $(LANE_RESULTS)/6_final_slow.spef flow/lib/eco.tcl constraints/timc_lane/ports.sdc
 	$(call ECO_ROUND,eco,base)
 
 $(LANE_RUNS)/eco2/6_1_fill.odb: $(LANE_RUNS)/eco/6_final_slow.spef flow/lib/eco.tcl
@@ -38,14 +38,6 @@ $(LANE_RUNS)/eco2/6_1_fill.odb: $(LANE_RUNS)/eco/6_final_slow.spef flow/lib/eco.
 
 $(LANE_RUNS)/eco3/6_1_fill.odb: $(LANE_RUNS)/eco2/6_final_slow.spef flow/lib/eco.tcl
 	$(call ECO_ROUND,eco3,eco2) ECO_SETUP_MARGIN=0.25
-
-# the fourth round sizes the output drivers for a north lane's load (constraints/timc_lane/ports.sdc),
-# and the fifth repairs what its extraction left
-$(LANE_RUNS)/eco4/6_1_fill.odb: $(LANE_RUNS)/eco3/6_final_slow.spef flow/lib/eco.tcl constraints/timc_lane/ports.sdc
-	$(call ECO_ROUND,eco4,eco3) ECO_SETUP_MARGIN=0.25
-
-$(LANE_RUNS)/eco5/6_1_fill.odb: $(LANE_RUNS)/eco4/6_final_slow.spef flow/lib/eco.tcl
-	$(call ECO_ROUND,eco5,eco4) ECO_SETUP_MARGIN=0.25
 
 $(LANE_RUNS)/%/6_final.odb: $(LANE_RUNS)/%/6_1_fill.odb
 	cp $(LANE_RUNS)/$*/6_1_fill.sdc $(LANE_RUNS)/$*/6_final.sdc

@@ -92,18 +92,48 @@ proc size_up_slew_drivers {} {
       if {![regexp {^(.*_)(\d+)$} [[$driver getMaster] getName] -> family drive]} {
         continue
       }
+      set resized 0
       foreach larger {2 4 8 16} {
         set master [[ord::get_db] findMaster $family$larger]
         if {$larger > $drive && $master ne "NULL"} {
           replace_cell [$driver getName] $family$larger
           utl::info FLW 971 "[$driver getName] sized from $family$drive to $family$larger for $inst_name/$pin_name"
           incr sized
+          set resized 1
           break
         }
+      }
+      if {!$resized} {
+        incr sized [buffer_driver $iterm $inst_name/$pin_name]
       }
     }
   }
   return $sized
+}
+
+# A driver that the kit has in no larger size gets a buffer beside it, which takes over the
+# whole wire.
+proc buffer_driver {driver_pin sink} {
+  set block [ord::get_db_block]
+  set net [$driver_pin getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set driver [$driver_pin getInst]
+  set micron [$block getDbUnitsPerMicron]
+  lassign [$driver getLocation] x y
+  set name [string trim [regsub -all {\W+} [$net getName] _] _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name slew_buffer_$name -net_name slew_net_$name
+  utl::info FLW 973 "[$driver getName] has no larger size, so a buffer drives $sink"
+  return 1
 }
 
 global_route -start_incremental
