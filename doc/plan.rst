@@ -194,7 +194,9 @@ for their buffer trees. The minimum input delay of 0.1 ns is the earliest that a
 can change a lane input after the mean arrival, and the lane repairs hold against it.
 ``lane_index`` is tied off at the top, and it is held to the data budget all the same, so that
 every input is timed. Inputs are driven by ``sg13g2_buf_4`` (``clk`` by ``sg13g2_buf_8``), and
-every output drives 20 fF. These budgets stand in ``signoff/timc_lane.toml``.
+every output drives 0.25 pF. That is the TopMetal1 wire that a north lane's output drives
+across the south lane below it before the top can place a buffer (0.23 pF measured at
+``u_lane2/scan_out[0]``). These budgets stand in ``signoff/timc_lane.toml``.
 
 The top's flow constraints drop the setup check, and keep the hold checks, from ``test_mode`` and
 ``scan_en``. Both are static in the functional mode and change only in the scan modes at

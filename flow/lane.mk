@@ -27,6 +27,9 @@ $(LANE_RESULTS)/6_final.odb:
 # the last one's extraction, and the last one repairs to a margin of 0.25 ns.
 lane-eco: $(LANE_SIGNED_RESULTS)/6_final_slow.spef
 
+# every round's database stays, since make would delete them as intermediate files
+.SECONDARY:
+
 ECO_ROUND = $(LANE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/eco.tcl \
   ECO_SOURCE=$(TIMC_ROOT)/$(LANE_RUNS)/$(2)/6_final.odb RUN_LOG_NAME_STEM=6_0_eco run
 
