@@ -58,7 +58,7 @@ signoff-judge:
 # The top's layout checks, on a routed database: the PHY and its keep-out, and TopMetal1 over the
 # south lanes. The floorplan check runs on routed databases too.
 LAYOUT_ODB ?= $(ECO_RUN)/6_final.odb
-LANE_LAYOUT_ODB ?= $(LANE_ECO_RESULTS)/6_final.odb
+LANE_LAYOUT_ODB ?= $(LANE_SIGNED_RESULTS)/6_final.odb
 
 check-layout:
 	CHECK_ODB=$(LAYOUT_ODB) CHECK_CONFIG=flow/timc/config.mk $(OPENROAD_CHECK) tests/check_layout.tcl
