@@ -139,3 +139,57 @@ each lane's constant number, which its constraint's comment states. The run time
 for the global route, 30 for detailed routing with its antenna round, 2 for fill, the final stage
 and extraction, 19 and 21 for the first two ECO rounds and 48 for the third (two threads, three
 antenna rounds).
+
+Second lane run, pins over the whole edge
+-----------------------------------------
+
+The top's global route needed the lane's pins spread over its whole south edge
+(runs/top-route.rst), so the lane was run again from its floorplan at commit 2547ba7 and later.
+The pins stand at a pitch of 9.6 um, each scan chain ends at the flop nearest its ``scan_out``
+pin (210 and 280 um away), and the global and detailed routes ended with no overflow and no
+violation (detailed routing 4 minutes on 7 threads).
+
+Two faults showed on the way. After the top's tree, ``u_lane2/scan_out[0]`` drove 0.23 pF of
+TopMetal1 across the south lane, where the lane had sized its outputs for 20 fF, so every lane
+output now carries 0.25 pF in the lane's constraints. The state SRAM's ``A_ADDR[3]`` and
+``A_ADDR[5]`` then reached 0.665 and 0.616 ns of slew against 0.595 ns, driven by
+``sg13g2_o21ai_1`` cells that the kit has in no larger size, so the ECO now places a
+``sg13g2_buf_4`` beside such a driver. The three ECO rounds were run again with both changes.
+
+::
+
+   [INFO FLW-0973] _34378_ has no larger size, so a buffer drives u_state.u_memory.u_macro/A_ADDR[3]
+   [INFO FLW-0973] _34371_ has no larger size, so a buffer drives u_state.u_memory.u_macro/A_ADDR[5]
+   [INFO FLW-0970] 51 cells changed or moved, or driving a net that extraction splits, 82 nets to route again
+
+.. list-table:: Worst slack on extracted parasitics, func mode (ns)
+   :header-rows: 1
+
+   * - database
+     - setup, slow
+     - hold, fast
+     - source
+   * - routed
+     - -0.51
+     - -0.04
+     - the first ECO round's extraction
+   * - ECO round 1
+     - 0.01
+     - 0.04
+     - the second round's extraction
+   * - ECO round 2
+     - -0.09
+     - 0.08
+     - the third round's extraction
+   * - ECO round 3
+     - 0.158
+     - 0.082
+     - sign-off, run ``lane-signoff-0314``
+
+The whole run of ``signoff/timc_lane.toml`` on the third round, with ``--record``, passed every
+check (DRC with the extra rules, LVS, antenna, grid, IR 0.087%, electrical, clocks, timing in
+every mode at both corners, equivalence, crossings, bench, gate simulation 64 of 64, coverage,
+mutants). It ended in SIGNOFF FAIL only on three pending rows that it no longer needed (setup,
+gate simulation and record), which were then removed, and the run was repeated. The split net
+of the first run is gone with the new routing. Placed cells 25,701, cell area 357,457 um2,
+power 29.2 mW, clock skew 0.179 ns, 1,952 flops on two chains of 976.

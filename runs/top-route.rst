@@ -260,6 +260,38 @@ north lane's ``scan_out[0]`` to the top's ``scan_out[4]``, whose lane output dri
 TopMetal1 across the south lane. The lane's outputs were sized for 20 fF, so the lane's
 constraints now load every output with 0.25 pF and a fourth ECO round sized 35 drivers up.
 
+Detailed routing
+----------------
+
+Detailed routing of that global route (flow variant ``base`` at commit 9c88177) went from 27,142
+violations after its first pass to 1,254 after the fourth and then stalled, 10 minutes a pass on
+7 threads:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 27142.
+   [INFO DRT-0199]   Number of violations = 10444.
+   [INFO DRT-0199]   Number of violations = 9591.
+   [INFO DRT-0199]   Number of violations = 1254.
+   [INFO DRT-0199]   Number of violations = 898.
+   ...
+   [INFO DRT-0199]   Number of violations = 651.
+
+Of the 881 left after the sixth pass, 713 were shorts and 168 spacing errors, nearly all within
+the PHY and its keep-out (x 1,200 to 1,600 um, y 0 to 250 um) and at the mouth of the centre
+channel above the strip (y 600 um). The guides of the nets that global routing could not fit
+through the hub cross the PHY, whose abstract leaves Metal4 and TopMetal1 open over it, and the
+keep-out bands, which the top blocks itself. Nets forced there short against the PHY's
+obstructions, the keep-out's and the VSS strap above the PHY (309 TopMetal1 shorts). The run was
+stopped after the twelfth of 24 passes, and the same global route was routed again with the
+passes capped at five (flow variant ``drt5``, ``DETAILED_ROUTE_END_ITERATION=5``) so that the top
+reaches GDS and a sign-off run in this pass.
+
+The fix is on the global route's side: the hub above the PHY needs more west-east tracks than it
+has, and the PHY must be blocked on every signal layer but at its pins, so that no guide crosses
+it. Fewer nets crossing the hub (the lanes' control request and answer, which now come from the
+far ends of the lanes' edges, to the control logic in the east of the strip) is the other lever.
+
 What was left
 -------------
 
