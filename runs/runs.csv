@@ -32,3 +32,8 @@ lane-route,uncommitted,timc_lane,route,-0.264,-4.652,-0.090,0,0,355483,25582,lan
 lane-route-eco1,uncommitted,timc_lane,eco,-0.038,-0.145,0.042,,0,356394,25632,lane-route.rst
 lane-route-eco2,uncommitted,timc_lane,eco,-0.046,-0.134,0.081,,0,356430,25634,lane-route.rst
 lane-route-eco3,uncommitted,timc_lane,eco,-0.013,-0.013,0.071,,0,356789,25642,lane-route.rst
+lane-spread-route,2547ba7,timc_lane,route,-0.51,-5.10,-0.04,0,0,,,lane-route.rst
+lane-spread-eco3,2b93bb8,timc_lane,eco,0.158,0,0.082,0,0,357457,25701,lane-route.rst
+top-spread-cts,2c24836,timc,cts,-0.375,-1.094,0.029,,,823451,45920,top-route.rst
+top-spread-grt,9c88177,timc,grt,,,,940,,,,top-route.rst
+top-spread-route-stopped,9c88177,timc,route,,,,,651,,,top-route.rst

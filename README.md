@@ -12,9 +12,9 @@ clock is 137.5 MHz.
 
 ![top level with its clock tree](runs/timc-cts.png)
 
-The design is **not signed off**. The lane is routed, through its timing ECO, to GDS. The top is
-placed and has its clock tree, and its global routing overflows over the south lanes, so it has
-no detailed route, GDS or whole sign-off run yet.
+The design is **not signed off**. The lane is routed through its timing ECO to GDS, and its
+whole sign-off run passes every check. The top is routed, but detailed routing leaves shorts
+around the PHY, where global routing overflows in the hub above it, so the top's sign-off fails.
 
 ## Targets and results
 
@@ -26,16 +26,16 @@ no detailed route, GDS or whole sign-off run yet.
 | top cells | about 13,000 (planned), at most 39,000 | 33,731, buffers aside | `top-base-place`, runs/top-rtl-timing.rst, fd653bf |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
 | placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.192 ns | `top-base-place`, runs/top-route.rst, fd653bf |
-| routed setup / hold WNS, lane, extracted | positive | -0.013 ns slow / 0.071 ns fast | `lane-route-eco3`, runs/lane-route.rst |
-| lane utilization | 52% on the routed lane | 51.8% (cells over free rows, fill aside) | `lane-route-eco3` |
-| lane DRC after routing | none | 0 router violations | `lane-route`, runs/lane-route.rst |
-| top global route | no overflow | 8,947 (6,462 over the south lanes) | `top-base-grt`, runs/top-route.rst |
+| routed setup / hold WNS, lane, extracted | positive | 0.158 ns slow / 0.082 ns fast | `lane-spread-eco3`, sign-off run, runs/lane-route.rst |
+| lane utilization | 52% on the routed lane | 51.9% (357,457 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-spread-eco3`, tests/check_floorplan.tcl |
+| lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-spread-eco3`, runs/lane-route.rst |
+| top global route | no overflow | 940, all in the hub above the PHY, none over the lanes | `top-spread-grt`, runs/top-route.rst |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
-| lane sign-off, whole run | SIGNOFF PASS | FAIL: 25 checks pass (DRC, LVS, antenna, IR 0.092%, grid, equivalence among them); setup -0.013 ns, parasitics, gatesim and record open | `signoff run signoff/timc_lane.toml` on the ECO's third round, runs/lane-route.rst |
+| lane sign-off, whole run | SIGNOFF PASS | every check passes (DRC with the extra rules, LVS, antenna, IR 0.087%, timing in every mode at both corners, gate simulation 64 of 64); the first run failed only on three pending rows it no longer needed | `lane-signoff-0314` on the ECO's third round, runs/lane-route.rst |
 | top sign-off | SIGNOFF PASS | not run, the top is not routed | |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the sign-off figures once a whole run
@@ -46,7 +46,7 @@ records them.
 Closed: the specification (doc/interface.rst), the bit-exact reference model and the top-level
 bench (eight runs), the RTL of both levels, pipelined so that the placed top meets the cycle, the
 PHY's views and their check, constraints by mode, placement of both levels on the designed
-floorplan, the lane's route, ECO and GDS, the top's clock tree, the scan shift simulation through
+floorplan, the lane's route, ECO, GDS and whole sign-off run, the top's clock tree, the scan shift simulation through
 every chain (tests/scan) and the four-state reset check (tests/xcheck).
 
 The RTL is frozen at 91d0afa. A later change of the RTL needs a reason from a report, a design
@@ -57,9 +57,10 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
   and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top's global routing overflows over the south lanes, where the north lanes' wires gather
-  over half of each lane's width (DR-2, runs/top-route.rst). The top has no detailed route, GDS,
-  hand-off views or whole sign-off run, and flat timing has run on the lane alone.
+- The top's global routing overflows by 940 in the hub above the PHY, the strip's only
+  west-east passage, and detailed routing leaves shorts in and around the PHY's keep-out
+  (runs/top-route.rst). The top's sign-off run and flat timing therefore judge a layout that
+  still has routing faults.
 - The top is larger than planned (33,731 cells against 13,000), because the interpolation needs
   24 exact 17 x 16 multiplies a cycle.
 
