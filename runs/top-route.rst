@@ -295,11 +295,20 @@ far ends of the lanes' edges, to the control logic in the east of the strip) is 
 What was left
 -------------
 
-Detailed routing, the final stage, the GDS with the lanes' own, the ECO, the hand-off views and
-the sign-off run had not been reached when this record was written. Antenna repair after global
-routing inserted 142 diodes and then spent over half an hour rerouting them in the congestion,
-so the first database is being routed with five global passes, no antenna repair before
-detailed routing, four detailed passes and one antenna round (make's command line, not the
-settings), and will keep violations where global routing overflowed. The centre channels'
-blockage, the ECO script and the hand-off sessions are untested on the top. The figures rest on
-the lane's views from its placed database and are estimates.
+The top's tree was balanced to the lane's early views, written from the lane's tree before it was
+routed, whose model puts 1.556 ns inside the lane at the slow corner. The signed-off lane's views
+give 1.295 ns (0.595 ns fast), so on the routed top the lanes' registers are clocked early:
+
+::
+
+   slow flops        4376 sinks  min 3.413  mean 3.597  max 3.871  skew 0.459
+   slow u_lane0    pin 1.929  inside 1.295  sum 3.224  against flop mean -0.373
+   slow u_lane3    pin 1.965  inside 1.295  sum 3.260  against flop mean -0.337
+   fast u_lane0    pin 1.323  inside 0.595  sum 1.918  against flop mean +0.186
+   fast u_lane3    pin 1.351  inside 0.595  sum 1.946  against flop mean +0.214
+
+The next pass builds the top's tree on the signed-off lane's views, blocks the PHY on every
+signal layer but at its pins, and widens the hub, before routing again. The detailed route with
+five passes (``drt5``) went on to its antenna repair, which routed every net again, and the top's
+final stage, ECO, hand-off views, whole sign-off run and flat timing were not reached in this
+pass. The DRC of the assembled top was not run.
