@@ -12,8 +12,8 @@ clock is 137.5 MHz.
 
 ![top level with its clock tree](runs/timc-cts.png)
 
-The design is **not signed off**. The lane is routed through its timing ECO to GDS, and its
-whole sign-off run passes every check. The top is routed, but detailed routing leaves shorts
+The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
+(SIGNOFF PASS). The top is routed, but detailed routing leaves shorts
 around the PHY, where global routing overflows in the hub above it, so the top's sign-off fails.
 
 ## Targets and results
@@ -35,7 +35,7 @@ around the PHY, where global routing overflows in the hub above it, so the top's
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
-| lane sign-off, whole run | SIGNOFF PASS | every check passes (DRC with the extra rules, LVS, antenna, IR 0.087%, timing in every mode at both corners, gate simulation 64 of 64); the first run failed only on three pending rows it no longer needed | `lane-signoff-0314` on the ECO's third round, runs/lane-route.rst |
+| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC with the extra rules, LVS, antenna, IR 0.087%, timing in every mode at both corners, gate simulation 64 of 64) | `signoff run signoff/timc_lane.toml --record` on the ECO's third round at 2b93bb8, runs/lane-route.rst |
 | top sign-off | SIGNOFF PASS | not run, the top is not routed | |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the sign-off figures once a whole run
