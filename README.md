@@ -14,7 +14,7 @@ clock is 137.5 MHz.
 
 The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
 (SIGNOFF PASS). The top is routed, but detailed routing leaves shorts
-around the PHY, where global routing overflows in the hub above it, so the top's sign-off fails.
+around the PHY, where global routing overflows in the hub above it, so the top has no GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ around the PHY, where global routing overflows in the hub above it, so the top's
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC with the extra rules, LVS, antenna, IR 0.087%, timing in every mode at both corners, gate simulation 64 of 64) | `signoff run signoff/timc_lane.toml --record` on the ECO's third round at 2b93bb8, runs/lane-route.rst |
-| top sign-off | SIGNOFF PASS | not run, the top is not routed | |
+| top sign-off | SIGNOFF PASS | not run; detailed routing leaves 881 violations around the PHY after five passes | runs/top-route.rst |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the sign-off figures once a whole run
 records them.
@@ -59,8 +59,9 @@ Open, each listed in signoff/pending with its figure:
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
 - The top's global routing overflows by 940 in the hub above the PHY, the strip's only
   west-east passage, and detailed routing leaves shorts in and around the PHY's keep-out
-  (runs/top-route.rst). The top's sign-off run and flat timing therefore judge a layout that
-  still has routing faults.
+  (runs/top-route.rst). The top's final stage, GDS, hand-off views, sign-off run and flat timing
+  across both levels wait for a clean route, and its tree must be balanced again to the signed-off
+  lane's views.
 - The top is larger than planned (33,731 cells against 13,000), because the interpolation needs
   24 exact 17 x 16 multiplies a cycle.
 
