@@ -27,7 +27,14 @@ top-eco: $(ECO_RUN)/6_final.gds
 $(TOP_RUN)/3_place.odb:
 	$(TOP) place
 
-$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb flow/timc/clock.tcl constraints/timc/flow.sdc constraints/timc/ports.sdc
+# The tree balances the lanes' clock pins with the insertion that their timing views give, so new
+# lane views build it again.
+TOP_LANE_VIEWS = $(addprefix $(LANE_VIEWS)/timc_lane,_slow.lib _fast.lib)
+
+$(TOP_LANE_VIEWS):
+	$(MAKE) --no-print-directory lane-views
+
+$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb flow/timc/clock.tcl constraints/timc/flow.sdc constraints/timc/ports.sdc $(TOP_LANE_VIEWS)
 	$(TOP) do-cts
 	$(MAKE) --no-print-directory top-clock-report
 
