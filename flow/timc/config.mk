@@ -81,7 +81,13 @@ export FASTROUTE_TCL = $(TIMC_ROOT)/flow/timc/route_layers.tcl
 # Global routing hands what overflow is left to detailed routing, which reports what it cannot
 # mend, and stops there after a bounded number of passes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 24
+# With no reserve on Metal3 and Metal5 the global route has no overflow, and detailed routing
+# falls from 32,276 violations to about 720 by its eighth pass, all at the corners of the PHY's
+# keep-out; later passes run on one thread for 20 to 36 minutes each and gain little
+# (runs/top-route.rst), so routing stops after eight passes. Antenna repair after detailed
+# routing would run every pass again, so it is left out, and the sign-off antenna check reports.
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TIMC_ROOT)/flow/timc/route_prepare.tcl
 # Antenna repair on the global route placed 124 diodes and then rerouted in the hub's congestion
 # for over 25 minutes. The diodes at the lanes' pins go in beforehand, and the rest of the repair
