@@ -36,10 +36,19 @@ if {![dict exists $corners $corner]} {
   exit 2
 }
 set names [dict get $corners $corner]
+# The flow and the sign-off command time the cells with the flow's platform copy of the kit's
+# Liberty, which differs from the kit's own, and take an SRAM's from there too where the platform
+# has one. The kit's cell Liberty gave 0.14 ns less setup slack on the routed lane.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $names cells].lib]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set libraries [list $platform/sg13g2_stdcell_[dict get $names cells].lib]
 foreach sram {256x32 256x48 64x64} {
-  lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_[dict get $names sram].lib
+  set name RM_IHPSG13_1P_${sram}_c2_bm_bist_[dict get $names sram].lib
+  if {[file readable $platform/$name]} {
+    lappend libraries $platform/$name
+  } else {
+    lappend libraries $kit/sg13g2_sram/lib/$name
+  }
 }
 lappend libraries views/adc_phy_[dict get $names phy].lib
 
