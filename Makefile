@@ -1,10 +1,13 @@
 export TIMC_ROOT := $(CURDIR)
-NUM_CORES ?= 4
+# Thread counts, pinned per level, since the placer and router repeat exactly only at a fixed
+# count: the recorded lane and top runs were made with these.
+LANE_CORES ?= 8
+TOP_CORES ?= 12
 export TMPDIR = /tmp
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
-LANE = $(ORFS) DESIGN_CONFIG=$(TIMC_ROOT)/flow/timc_lane/config.mk
-TOP = $(ORFS) DESIGN_CONFIG=$(TIMC_ROOT)/flow/timc/config.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+LANE = $(ORFS) NUM_CORES=$(LANE_CORES) DESIGN_CONFIG=$(TIMC_ROOT)/flow/timc_lane/config.mk
+TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TIMC_ROOT)/flow/timc/config.mk
 
 LANE_RESULTS = build/timc_lane/results/ihp-sg13g2/timc_lane/base
 TOP_RESULTS = build/timc/results/ihp-sg13g2/timc/base
