@@ -194,3 +194,33 @@ gate simulation and record), which were then removed. The repeated whole run end
 written to runs/signoff.csv). The split net
 of the first run is gone with the new routing. Placed cells 25,701, cell area 357,457 um2,
 power 29.2 mW, clock skew 0.179 ns, 1,952 flops on two chains of 976.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+The build folder was lost between sessions, and ``make lane-views`` rebuilt the lane from
+synthesis through the three ECO rounds at commit 9556ad2, with the thread count now pinned at 8
+(``LANE_CORES``; the earlier run's count was not recorded). The flow took about 30 minutes from
+synthesis to the third round's views. The whole run of ``signoff/timc_lane.toml``
+(``build/signoff/timc_lane``, 20 minutes on 3 threads) again ends in SIGNOFF PASS, 29 checks
+passed:
+
+::
+
+   figures: bench_samples_per_cycle=4 bench_latency_cycles=12 synth_cells=22035
+   die_area_um2=8.5689e+05 core_area_um2=8.3549e+05 cell_area_um2=3.5756e+05
+   wire_length_um=1.0592e+06 power_mw=29.067 period_ns=7.2727 setup_slack_ns=0.06185
+   hold_slack_ns=0.081553 timed_endpoints=12891 exceptions=8 excepted_endpoints=180 multicycles=3
+   SIGNOFF PASS timc_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup slack is 0.062 ns (``request_address[9]`` to ``ctl_rdata[3]``) against 0.158 ns in the
+earlier run, hold 0.082 ns at the fast corner, IR drop 0.086% of VDD and 0.074% of VSS, and
+the clock reaches the lane's flops at a mean of 1.417 ns with 0.184 ns of skew at the slow
+corner (``make flat-timing-lane``). On the routed lane tests/check_floorplan.tcl measures a
+utilization of 0.519 (357,558 um2 of cells in 689,267 um2 of free rows) and two chains of 976
+flops, and ``make scan-lane`` shifts through both chains of the sign-off netlist.
+
+``make flat-timing-lane`` first gave -0.075 ns of setup where the sign-off run gave +0.062 ns,
+on the same netlist and parasitics. The script read the kit's own cell Liberty, and the flow and
+the sign-off command read the flow platform's copy, whose delays differ. With the platform's
+copy (commit f34b399) the script agrees with the sign-off run on setup and hold at both corners.

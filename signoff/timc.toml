@@ -59,10 +59,12 @@ output_ns = [0.0, 3.6]
 name = ["adc_data*", "adc_clk*"]
 reason = "the sub-ADC words and phase clocks go straight from the pins to the PHY's own pins and end in its analog front end"
 
-# rst_n asserts at once and its release passes the two-flop synchronizer u_reset_sync
+# rst_n asserts the two-flop reset synchronizer u_reset_sync at once, through its flops' reset
+# pins, and reaches nothing else; the synchronizer's last stage releases the design's reset
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset_sync.stages"]
 modes = ["func"]
 reason = "an outside pin, asserted asynchronously and released through two flops"
 
@@ -79,9 +81,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# VDD and VSS enter at the west and east ends of the TopMetal2 straps that reach the die's edges,
-# where the chip grid continues, and VDDPHY at its own pin on the south edge. The PHY draws 25 mA
-# from VDDPHY and 4 mA from VDD. A macro's power counts on each of its supply nets, so it is given
+# VDD and VSS enter at the west and east ends of the TopMetal2 straps, all 46 of each net, which
+# cross the whole block at a pitch of 40 um (VDD at y = 17.56 + 40k um, VSS at 30.89 + 40k um) and
+# reach the die's edges, where the chip grid continues, and VDDPHY at its own pin on the south
+# edge. The PHY draws 25 mA from VDDPHY and 4 mA from VDD. A macro's power counts on each of its supply nets, so it is given
 # as the 30 mW that VDDPHY carries, which also loads VDD with 25 mA in place of 4.
 [power]
 macro_mw.adc_phy = 30.0
@@ -94,7 +97,22 @@ sources.VDD = [
   ["TopMetal2", 2.50, 337.56], ["TopMetal2", 2788.70, 337.56], ["TopMetal2", 2.50, 377.56], ["TopMetal2", 2788.70, 377.56],
   ["TopMetal2", 2.50, 417.56], ["TopMetal2", 2788.70, 417.56], ["TopMetal2", 2.50, 457.56], ["TopMetal2", 2788.70, 457.56],
   ["TopMetal2", 2.50, 497.56], ["TopMetal2", 2788.70, 497.56], ["TopMetal2", 2.50, 537.56], ["TopMetal2", 2788.70, 537.56],
-  ["TopMetal2", 2.50, 1217.56], ["TopMetal2", 2788.70, 1217.56],
+  ["TopMetal2", 2.50, 577.56], ["TopMetal2", 2788.70, 577.56], ["TopMetal2", 2.50, 617.56], ["TopMetal2", 2788.70, 617.56],
+  ["TopMetal2", 2.50, 657.56], ["TopMetal2", 2788.70, 657.56], ["TopMetal2", 2.50, 697.56], ["TopMetal2", 2788.70, 697.56],
+  ["TopMetal2", 2.50, 737.56], ["TopMetal2", 2788.70, 737.56], ["TopMetal2", 2.50, 777.56], ["TopMetal2", 2788.70, 777.56],
+  ["TopMetal2", 2.50, 817.56], ["TopMetal2", 2788.70, 817.56], ["TopMetal2", 2.50, 857.56], ["TopMetal2", 2788.70, 857.56],
+  ["TopMetal2", 2.50, 897.56], ["TopMetal2", 2788.70, 897.56], ["TopMetal2", 2.50, 937.56], ["TopMetal2", 2788.70, 937.56],
+  ["TopMetal2", 2.50, 977.56], ["TopMetal2", 2788.70, 977.56], ["TopMetal2", 2.50, 1017.56], ["TopMetal2", 2788.70, 1017.56],
+  ["TopMetal2", 2.50, 1057.56], ["TopMetal2", 2788.70, 1057.56], ["TopMetal2", 2.50, 1097.56], ["TopMetal2", 2788.70, 1097.56],
+  ["TopMetal2", 2.50, 1137.56], ["TopMetal2", 2788.70, 1137.56], ["TopMetal2", 2.50, 1177.56], ["TopMetal2", 2788.70, 1177.56],
+  ["TopMetal2", 2.50, 1217.56], ["TopMetal2", 2788.70, 1217.56], ["TopMetal2", 2.50, 1257.56], ["TopMetal2", 2788.70, 1257.56],
+  ["TopMetal2", 2.50, 1297.56], ["TopMetal2", 2788.70, 1297.56], ["TopMetal2", 2.50, 1337.56], ["TopMetal2", 2788.70, 1337.56],
+  ["TopMetal2", 2.50, 1377.56], ["TopMetal2", 2788.70, 1377.56], ["TopMetal2", 2.50, 1417.56], ["TopMetal2", 2788.70, 1417.56],
+  ["TopMetal2", 2.50, 1457.56], ["TopMetal2", 2788.70, 1457.56], ["TopMetal2", 2.50, 1497.56], ["TopMetal2", 2788.70, 1497.56],
+  ["TopMetal2", 2.50, 1537.56], ["TopMetal2", 2788.70, 1537.56], ["TopMetal2", 2.50, 1577.56], ["TopMetal2", 2788.70, 1577.56],
+  ["TopMetal2", 2.50, 1617.56], ["TopMetal2", 2788.70, 1617.56], ["TopMetal2", 2.50, 1657.56], ["TopMetal2", 2788.70, 1657.56],
+  ["TopMetal2", 2.50, 1697.56], ["TopMetal2", 2788.70, 1697.56], ["TopMetal2", 2.50, 1737.56], ["TopMetal2", 2788.70, 1737.56],
+  ["TopMetal2", 2.50, 1777.56], ["TopMetal2", 2788.70, 1777.56], ["TopMetal2", 2.50, 1817.56], ["TopMetal2", 2788.70, 1817.56],
 ]
 sources.VSS = [
   ["TopMetal2", 2.50, 30.89], ["TopMetal2", 2788.70, 30.89], ["TopMetal2", 2.50, 70.89], ["TopMetal2", 2788.70, 70.89],
@@ -104,5 +122,20 @@ sources.VSS = [
   ["TopMetal2", 2.50, 350.89], ["TopMetal2", 2788.70, 350.89], ["TopMetal2", 2.50, 390.89], ["TopMetal2", 2788.70, 390.89],
   ["TopMetal2", 2.50, 430.89], ["TopMetal2", 2788.70, 430.89], ["TopMetal2", 2.50, 470.89], ["TopMetal2", 2788.70, 470.89],
   ["TopMetal2", 2.50, 510.89], ["TopMetal2", 2788.70, 510.89], ["TopMetal2", 2.50, 550.89], ["TopMetal2", 2788.70, 550.89],
-  ["TopMetal2", 2.50, 1190.89], ["TopMetal2", 2788.70, 1190.89],
+  ["TopMetal2", 2.50, 590.89], ["TopMetal2", 2788.70, 590.89], ["TopMetal2", 2.50, 630.89], ["TopMetal2", 2788.70, 630.89],
+  ["TopMetal2", 2.50, 670.89], ["TopMetal2", 2788.70, 670.89], ["TopMetal2", 2.50, 710.89], ["TopMetal2", 2788.70, 710.89],
+  ["TopMetal2", 2.50, 750.89], ["TopMetal2", 2788.70, 750.89], ["TopMetal2", 2.50, 790.89], ["TopMetal2", 2788.70, 790.89],
+  ["TopMetal2", 2.50, 830.89], ["TopMetal2", 2788.70, 830.89], ["TopMetal2", 2.50, 870.89], ["TopMetal2", 2788.70, 870.89],
+  ["TopMetal2", 2.50, 910.89], ["TopMetal2", 2788.70, 910.89], ["TopMetal2", 2.50, 950.89], ["TopMetal2", 2788.70, 950.89],
+  ["TopMetal2", 2.50, 990.89], ["TopMetal2", 2788.70, 990.89], ["TopMetal2", 2.50, 1030.89], ["TopMetal2", 2788.70, 1030.89],
+  ["TopMetal2", 2.50, 1070.89], ["TopMetal2", 2788.70, 1070.89], ["TopMetal2", 2.50, 1110.89], ["TopMetal2", 2788.70, 1110.89],
+  ["TopMetal2", 2.50, 1150.89], ["TopMetal2", 2788.70, 1150.89], ["TopMetal2", 2.50, 1190.89], ["TopMetal2", 2788.70, 1190.89],
+  ["TopMetal2", 2.50, 1230.89], ["TopMetal2", 2788.70, 1230.89], ["TopMetal2", 2.50, 1270.89], ["TopMetal2", 2788.70, 1270.89],
+  ["TopMetal2", 2.50, 1310.89], ["TopMetal2", 2788.70, 1310.89], ["TopMetal2", 2.50, 1350.89], ["TopMetal2", 2788.70, 1350.89],
+  ["TopMetal2", 2.50, 1390.89], ["TopMetal2", 2788.70, 1390.89], ["TopMetal2", 2.50, 1430.89], ["TopMetal2", 2788.70, 1430.89],
+  ["TopMetal2", 2.50, 1470.89], ["TopMetal2", 2788.70, 1470.89], ["TopMetal2", 2.50, 1510.89], ["TopMetal2", 2788.70, 1510.89],
+  ["TopMetal2", 2.50, 1550.89], ["TopMetal2", 2788.70, 1550.89], ["TopMetal2", 2.50, 1590.89], ["TopMetal2", 2788.70, 1590.89],
+  ["TopMetal2", 2.50, 1630.89], ["TopMetal2", 2788.70, 1630.89], ["TopMetal2", 2.50, 1670.89], ["TopMetal2", 2788.70, 1670.89],
+  ["TopMetal2", 2.50, 1710.89], ["TopMetal2", 2788.70, 1710.89], ["TopMetal2", 2.50, 1750.89], ["TopMetal2", 2788.70, 1750.89],
+  ["TopMetal2", 2.50, 1790.89], ["TopMetal2", 2788.70, 1790.89], ["TopMetal2", 2.50, 1830.89], ["TopMetal2", 2788.70, 1830.89],
 ]
