@@ -37,3 +37,10 @@ lane-spread-eco3,2b93bb8,timc_lane,eco,0.158,0,0.082,0,0,357457,25701,lane-route
 top-spread-cts,2c24836,timc,cts,-0.375,-1.094,0.029,,,823451,45920,top-route.rst
 top-spread-grt,9c88177,timc,grt,,,,940,,,,top-route.rst
 top-spread-route-stopped,9c88177,timc,route,,,,,651,,,top-route.rst
+top-hub-cts,7784a8c,timc,cts,-0.206,,,,,,,top-route.rst
+top-hub0-grt,7784a8c,timc,grt,,,,0,,,,top-route.rst
+top-hub0-route-stopped,7784a8c,timc,route,,,,0,390,,,top-route.rst
+lane-rebuild-eco3,9556ad2,timc_lane,eco,0.062,0,0.082,0,0,357560,25735,lane-route.rst
+top-rebuild-cts,9556ad2,timc,cts,-0.443,-2.3,,,,,,top-route.rst
+top-rebuild-grt,9556ad2,timc,grt,,,,0,,,,top-route.rst
+top-rebuild-route,9556ad2,timc,route,,,,0,599,,,top-route.rst

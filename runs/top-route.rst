@@ -312,3 +312,87 @@ signal layer but at its pins, and widens the hub, before routing again. The deta
 five passes (``drt5``) went on to its antenna repair, which routed every net again, and the top's
 final stage, ECO, hand-off views, whole sign-off run and flat timing were not reached in this
 pass. The DRC of the assembled top was not run.
+
+Hub without reserve, tree on the signed-off lane
+------------------------------------------------
+
+The PHY's abstract now obstructs every layer, and the top's tree is built on the signed-off lane's
+views (``flow/top.mk`` builds ``4_cts.odb`` again when they change). A first try kept Metal3 at
+0.1 in reserve and overflowed by 1 in the hub. About 1,260 nets cross the block's centre line in
+the hub, which is 342 um tall, so Metal3 and Metal5 now keep no reserve at the top
+(``flow/timc/route_layers.tcl``, commit 7784a8c; Metal2 keeps 0.4). On the placement of commit
+fd653bf, global routing then ended with no overflow in 4.5 minutes. Its detailed routing fell
+from 32,276 violations to 390 after the tenth pass, but from the eighth pass on each pass ran
+20 to 36 minutes, nearly on one thread, and the run was stopped. Detailed routing of the top now
+ends after eight passes (``DETAILED_ROUTE_END_ITERATION = 8``, commit 9556ad2), without the
+antenna repair after it, which would run every pass again.
+
+Top rebuilt to GDS
+------------------
+
+The build folder was lost between sessions. The top was synthesized and placed again at commit
+9556ad2 on early lane views (``make lane-views-early``, from the lane's tree), at 6 threads,
+while the lane was rebuilt; ``make top-route`` then built the tree on the signed-off lane's views
+and routed, at 12 threads (``TOP_CORES``, commit 4cdbbb4), and ``make top-final`` wrote the
+GDS with the four lanes and the SRAM. Placement reads the lane's abstract, whose pins and supply
+straps are those of the signed-off lane, and the clock tree and everything after it read the
+signed-off views. The times were 3 minutes for placement, 1 for the tree, 1.3 for global
+routing, 41 for detailed routing and 4 for the final stage.
+
+Tree (``make top-clock-report`` on ``4_cts.odb``, placement parasitics):
+
+::
+
+   slow flops        4376 sinks  min 2.998  mean 3.232  max 3.594  skew 0.596
+   slow u_lane0    pin 1.893  inside 1.310  sum 3.202  against flop mean -0.030
+   slow u_lane3    pin 1.929  inside 1.310  sum 3.239  against flop mean +0.007
+   slow u_phy      pin 2.219  inside 0.900  sum 3.119  against flop mean -0.113
+   slow u_profile_table.u_macro pin 2.629  inside 0.000  sum 2.629  against flop mean -0.604
+   fast flops        4376 sinks  min 1.393  mean 1.576  max 1.873  skew 0.480
+   fast u_lane0    pin 1.293  inside 0.607  sum 1.900  against flop mean +0.324
+   fast u_lane3    pin 1.321  inside 0.607  sum 1.928  against flop mean +0.352
+
+Setup after the tree's repair was -0.443 ns at the slow corner (31 endpoints, ``u_error``), and
+452 hold buffers went in. Global routing ended with no overflow (wirelength 5,019,134 um; Metal2
+42.2%, Metal3 52.3%, Metal4 14.1%, Metal5 22.8%, TopMetal1 9.1% of their resources). Detailed
+routing went from 31,687 violations after the first pass to 599 after the eighth:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 31687.
+   [INFO DRT-0199]   Number of violations = 12376.
+   [INFO DRT-0199]   Number of violations = 12253.
+   [INFO DRT-0199]   Number of violations = 1312.
+   [INFO DRT-0199]   Number of violations = 859.
+   [INFO DRT-0199]   Number of violations = 725.
+   [INFO DRT-0199]   Number of violations = 611.
+   [INFO DRT-0199]   Number of violations = 601.
+   [INFO DRT-0199]   Number of violations = 599.
+
+Of the 599, 522 are shorts (Metal2 125, Metal3 116, Metal4 116, Metal5 165) and 77 spacing
+errors (Metal2 49, Metal3 11, Metal4 8, Metal5 8, TopMetal1 1). 268 lie at the north-west
+corner of the PHY's keep-out (x 1,180 to 1,280 um, y 150 to 280 um), 328 east of it (x 1,500 to
+1,650 um, y up to 450 um) and three elsewhere: the hub's west-east traffic turns around the
+keep-out's corners there, where global routing shows no overflow. Some shorts join clock nets to
+signal nets (``clknet_leaf_325_clk_regs``, ``clknet_leaf_336_clk_regs``,
+``clknet_6_15__leaf_clk_regs``), which upsets extraction of the tree.
+
+tests/check_layout.tcl passes on ``6_final.odb``: every one of 46,218 nets is routed, no signal
+wire crosses the PHY or its keep-out, only TopMetal2 and the PHY's own supply pins lie over them,
+and top signals take 101 and 71 of the 328 and 327 free TopMetal1 tracks over ``u_lane0`` and
+``u_lane3``. tests/check_floorplan.tcl passes on it too: block 2,791.20 x 1,863.54 um (aspect
+1.498), channels 39.84 and 40.00 um, the PHY's keep-out of 20 um, VDDPHY only to the PHY, and
+two scan chains of 2,188 flops.
+
+The ECO (``make top-eco``) repaired slew, capacitance and hold (28 buffers and 32 resized cells
+for 216 nets, 161 hold buffers; setup at -3.547 ns was beyond its reach of 0.3 ns) and then
+stopped in its incremental detailed routing at 40 wires that the router reads as
+non-orthogonal (``DRT-1010``), such as ``net541`` on Metal4 at (29.76, 557.34) um, at the lanes'
+pins, the PHY's and the block's. The stored wire there is a path that begins at an extended point
+(``POINT_EXT``) on Metal4 after another Metal4 path of the same net, which the router misreads
+(OpenROAD issue 3385 and pull request 3411 describe the same misreading). 466 nets hold such a
+path. A second try removed the wires of the 417 of them that the ECO had not touched, before
+routing: the router then stopped with the same 38 errors on the same nets, at its routing data
+preparation after track assignment, so the stored paths are not the cause, and it is not known
+yet. The change was not kept. The top's sign-off run therefore judged the routed database
+without its ECO (``-D final=base``).

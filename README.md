@@ -10,11 +10,13 @@ interpolates each lane's reference from the other three, assembles four
 corrected samples a cycle (550 MS/s) and decodes configuration packets. The
 clock is 137.5 MHz.
 
-![top level with its clock tree](runs/timc-cts.png)
+![routed top level](runs/timc-routed.png)
 
 The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
-(SIGNOFF PASS). The top is routed, but detailed routing leaves shorts
-around the PHY, where global routing overflows in the hub above it, so the top has no GDS or sign-off run yet.
+(SIGNOFF PASS). The top is routed to GDS with the four lanes and its SRAM, and its whole sign-off
+run fails: detailed routing leaves 599 shorts and spacing faults at the corners of the PHY's
+keep-out, the ECO after routing stops in the router, and timing, slew, antenna, LVS and the
+comparison with the RTL miss (signoff/pending, runs/top-route.rst).
 
 ## Targets and results
 
@@ -26,17 +28,21 @@ around the PHY, where global routing overflows in the hub above it, so the top h
 | top cells | about 13,000 (planned), at most 39,000 | 33,731, buffers aside | `top-base-place`, runs/top-rtl-timing.rst, fd653bf |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
 | placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.192 ns | `top-base-place`, runs/top-route.rst, fd653bf |
-| routed setup / hold WNS, lane, extracted | positive | 0.158 ns slow / 0.082 ns fast | `lane-spread-eco3`, sign-off run, runs/lane-route.rst |
-| lane utilization | 52% on the routed lane | 51.9% (357,457 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-spread-eco3`, tests/check_floorplan.tcl |
-| lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-spread-eco3`, runs/lane-route.rst |
-| top global route | no overflow | 940, all in the hub above the PHY, none over the lanes | `top-spread-grt`, runs/top-route.rst |
+| routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 95642f5, runs/lane-route.rst |
+| routed setup / hold WNS, top, extracted | positive | -3.810 ns slow / -0.135 ns fast (hold -0.324 ns slow) | `top-rebuild-route`, sign-off run at 95642f5, runs/top-route.rst |
+| flat setup / hold WNS, both levels, extracted | positive | setup -3.810 ns slow, 2.214 ns fast; hold -0.415 ns slow, -0.168 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
+| lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
+| top global route | no overflow | 0 | `top-rebuild-grt` at 9556ad2, runs/top-route.rst |
+| top DRC after routing | none | 599 router violations (522 shorts, 77 spacing), all but three at the PHY keep-out's corners | `top-rebuild-route` at 9556ad2, runs/top-route.rst |
+| IR drop, top, static | at most 1.2% | VDD 0.80%, VSS 0.78%, VDDPHY 0.019% | sign-off run at 95642f5 |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
-| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC with the extra rules, LVS, antenna, IR 0.087%, timing in every mode at both corners, gate simulation 64 of 64) | `signoff run signoff/timc_lane.toml --record` on the ECO's third round at 2b93bb8, runs/lane-route.rst |
-| top sign-off | SIGNOFF PASS | not run; detailed routing leaves 881 violations around the PHY after five passes | runs/top-route.rst |
+| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
+| top sign-off, whole run | SIGNOFF PASS | TOP_VERDICT | `signoff run signoff/timc.toml -D final=base` at 95642f5, runs/top-route.rst |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the sign-off figures once a whole run
 records them.
@@ -46,8 +52,10 @@ records them.
 Closed: the specification (doc/interface.rst), the bit-exact reference model and the top-level
 bench (eight runs), the RTL of both levels, pipelined so that the placed top meets the cycle, the
 PHY's views and their check, constraints by mode, placement of both levels on the designed
-floorplan, the lane's route, ECO, GDS and whole sign-off run, the top's clock tree, the scan shift simulation through
-every chain (tests/scan) and the four-state reset check (tests/xcheck).
+floorplan, the lane's route, ECO, GDS and whole sign-off run, the top's clock tree, route and
+GDS with the four lanes, the top's whole sign-off run and flat timing across both levels (both
+with misses), the scan shift simulation through every chain (tests/scan) and the four-state reset
+check (tests/xcheck).
 
 The RTL is frozen at 91d0afa. A later change of the RTL needs a reason from a report, a design
 review finding or a failing test.
@@ -57,11 +65,14 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
   and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top's global routing overflows by 940 in the hub above the PHY, the strip's only
-  west-east passage, and detailed routing leaves shorts in and around the PHY's keep-out
-  (runs/top-route.rst). The top's final stage, GDS, hand-off views, sign-off run and flat timing
-  across both levels wait for a clean route, and its tree must be balanced again to the signed-off
-  lane's views.
+- The top's detailed routing leaves 599 violations at the corners of the PHY's keep-out, where
+  the hub's west-east traffic turns, with no overflow in global routing. The ECO after routing
+  stops in the router (DRT-1010), so slew, capacitance, hold and antenna faults after routing are
+  not repaired, and shorts that join clock and signal nets upset the extracted tree. The top's
+  sign-off run fails on routing, antenna, electrical, slack, macros, LVS and the comparison with
+  the RTL, and flat timing misses setup and hold (runs/top-route.rst).
+- The lane's abstract that the top routes on leaves out the lane's obstructions below
+  TopMetal1, and one top wire touches a north lane's inner Metal4 at its pin edge.
 - The top is larger than planned (33,731 cells against 13,000), because the interpolation needs
   24 exact 17 x 16 multiplies a cycle.
 
@@ -89,6 +100,11 @@ Other targets:
 | `make scan-lane`, `make scan-top`, `make xcheck` | scan shift simulation and four-state reset check |
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
 | `tests/algorithm/run.sh` | the long-run model checks of the adaptation |
+
+The flow runs the lane at 8 threads and the top at 12 (`LANE_CORES`, `TOP_CORES`), the counts of
+the recorded runs; the placer and router repeat a run exactly only at the same count. The top's
+sign-off run judges the database of its ECO (`base_eco`); while the ECO stops in the router, it
+is run on the routed database with `signoff run signoff/timc.toml -D final=base`.
 
 ## Layout of the repository
 
