@@ -51,7 +51,8 @@ $(LANE_GDS):
 # which the flow's final report and GDS steps then take up.
 $(ECO_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds flow/timc/eco.tcl
 	mkdir -p $(ECO_RUN)
-	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=extract RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=repair RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # hand-off views, one session for each corner

@@ -392,7 +392,82 @@ pins, the PHY's and the block's. The stored wire there is a path that begins at 
 (``POINT_EXT``) on Metal4 after another Metal4 path of the same net, which the router misreads
 (OpenROAD issue 3385 and pull request 3411 describe the same misreading). 466 nets hold such a
 path. A second try removed the wires of the 417 of them that the ECO had not touched, before
-routing: the router then stopped with the same 38 errors on the same nets, at its routing data
-preparation after track assignment, so the stored paths are not the cause, and it is not known
-yet. The change was not kept. The top's sign-off run therefore judged the routed database
-without its ECO (``-D final=base``).
+routing: the router then stopped with the same 38 errors on the same nets, so the stored paths
+of the routed database were not the cause, and that change was not kept. The cause is the ECO's
+own extraction. The routed database holds no path that turns into an extended point; after
+``extract_parasitics`` in the same session, 562 nets hold one, because extraction rewrites each
+wire as one path through its turns (``net541``: up the via stack to (30.72, 551.04), north to
+(30.72, 557.34) and west to an extended point at (29.76, 557.34), all in one Metal4 path). The
+router ends a path at a turn only when the next point has no extension, so it joins the start of
+one segment to the end of the next, a diagonal. The same database read, with incremental global
+routing and no extraction, routed without the error. The ECO now extracts in a session of its
+own and repairs in a second one that reads the database as routed with those parasitics
+(``ECO_STEP``, commit TOPECO). The sign-off run below judged the routed database without its ECO
+(``-D final=base``).
+
+Whole sign-off run of the top
+-----------------------------
+
+``signoff run signoff/timc.toml -D final=base`` judged the routed database of the rebuilt top
+(``build/signoff/timc``; the configuration names the ECO's database, which does not exist while
+the ECO stops). The first run found two faults of the configuration itself. Its IR check gave
+108% of VDD dropped at ``u_lane1``: the supply sources listed 15 of the 46 TopMetal2 straps of
+each net, none over the lane rows, though every strap reaches both die edges. With all 92 strap
+ends (commit 95642f5) VDD drops 0.80% and VSS 0.78%, both at the PHY, and VDDPHY 0.019%. The
+crossings check wanted ``rst_n`` listed as a reset scheme, since it reaches only the reset pins of
+``u_reset_sync``. The run on the corrected configuration:
+
+SIGNOFF_LINES
+
+Passed: lock, design, size, bench, structure, placement, crossings, equivalence of the final
+netlist with synthesis, grid, coverage, parasitics, corners, clocks, constraints, exceptions,
+SDC, gate simulation, power (214.9 mW, four lanes at 29.07 mW each and the PHY's 30 mW among it),
+IR and mutants. Failed, each in signoff/pending:
+
+- routing: 579 router violations by the check (522 shorts and 77 spacing faults in the router's
+  own report of 599), in the hub at the keep-out's corners, and one TopMetal1 spacing fault.
+- drc: 67 faults of the kit's deck (M2.b 45, M3.b 5, M4.b 6, M5.b 8, M5.e 1, TM1.b 2), the
+  spacing faults above; shorts merge shapes and show under LVS.
+- lvs: 29 shorts, and a top wire that touches the inner Metal4 of a north lane at (1955.52,
+  1225.14) um, along the lane's pin edge, where the top's abstract has no obstruction.
+- antenna: 363 nets over the ratio; no repair follows detailed routing.
+- electrical: slew on 101 pins (worst 4.57 ns) and capacitance on 105 (worst 495 fF) at the
+  slow corner, and a tree buffer with 32 loads against 8.
+- slack: setup -3.810 ns at the slow corner (1,043 of 9,217 endpoints), hold -0.324 ns slow and
+  -0.135 ns fast, removal in shift -0.028 ns. The worst setup path goes through an ``a221oi_1``
+  that drives 237 fF with a slew of 4.57 ns; its net is one of the shorted ones.
+- macros: the layout's abstract of the lane differs from the lane's own on Metal2 to Metal5.
+- rtl: 523 of 4,249 registers and 94 SRAM inputs differ from the RTL. Synthesis stores the words
+  of register arrays that are written together (``partial`` of each interpolator, ``clip_pipe``)
+  as one wide register under the first word's name (``partial[0][0]`` to ``partial[0][69]``),
+  which leaves 491 RTL and 236 netlist registers unpaired; the differences reported in
+  ``window_delayed`` and ``previous_clip`` are not traced yet. Gate simulation of the final
+  netlist passes all 16 items, and the final netlist equals synthesis.
+
+Figures of the run: 33,726 logic cells (69,724 after synthesis with buffers and ties), 46,464
+placed cells, 824,178 um2 of cells, 4,376 registers, 117,550 cells over both levels, wire length
+4,226,675 um, clock skew 0.548 ns and latency 3.305 ns at the slow corner.
+
+Flat timing across both levels (``make flat-timing`` on the run's netlists and parasitics, each
+lane's from the lane's own sign-off run):
+
+::
+
+   FIGURE setup_wns_slow_ns -3.810
+   FIGURE hold_wns_slow_ns -0.415
+   FIGURE clock_timc_mean_slow_ns 3.470
+   FIGURE clock_timc_skew_slow_ns 1.482
+   MISS u_lane0 flops at 2.825 ns, -0.645 ns from the mean of the timc flops at slow (within 0.30)
+   FIGURE setup_wns_fast_ns 2.214
+   FIGURE hold_wns_fast_ns -0.168
+   FIGURE clock_timc_skew_fast_ns 0.658
+   ok   u_lane0 flops at 1.307 ns, -0.196 ns from the mean of the timc flops at fast (within 0.30)
+
+On extracted parasitics the top's tree reaches its flops 0.24 ns later on average than the tree's
+own estimate and spreads them over 1.48 ns, and the lanes' clock pins about 0.5 ns earlier, so the
+lanes' flops lead the top's by 0.65 ns at the slow corner. Some of the spread comes from the
+shorts between clock and signal nets. The scan shift runs through all ten chains of the two
+sign-off netlists (``make scan-top``), tests/check_layout.tcl and tests/check_floorplan.tcl pass
+on the routed top, and each of their bad cases still fails (``make check-layout-bad``,
+``make check-floorplan-top-bad``). The top's hand-off views were written from this database
+(``make top-handoff HANDOFF_VARIANT=base``).

@@ -102,3 +102,6 @@ override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_
 # ECO
 # worst setup slack (ns) from which the ECO still repairs setup
 export ECO_SETUP_REACH = 0.3
+# Antenna repair rounds after the ECO's detailed routing. Each round routes again for up to eight
+# passes, about 40 minutes in the hub, so the top takes one.
+export ECO_ANTENNA_ROUNDS = 1

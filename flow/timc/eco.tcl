@@ -9,14 +9,24 @@ set block [ord::get_db_block]
 
 # The kit's rules are nominal. The slow corner takes 12% more capacitance and the fast 12% less,
 # the spread of the kit's other rule sets, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction rewrites each routed wire as one path through its turns, and the detailed router
+# misreads a turn into an extended point as a diagonal segment (DRT-1010, on 562 nets of the
+# routed top). So the parasitics are extracted in a session of their own (ECO_STEP=extract), and
+# the repair session reads the database as routed, with those parasitics.
 set parasitics [file join $::env(RESULTS_DIR) parasitics]
-file mkdir $parasitics
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef [file join $parasitics slow.spef]
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef [file join $parasitics fast.spef]
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file mkdir $parasitics
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef [file join $parasitics slow.spef]
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef [file join $parasitics fast.spef]
+  utl::info FLW 973 "parasitics in $parasitics"
+  exit
+} elseif {$::env(ECO_STEP) ne "repair"} {
+  utl::error FLW 974 "ECO_STEP is '$::env(ECO_STEP)', not extract or repair"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $parasitics $corner.spef]
 }
@@ -91,7 +101,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$route_args
 
 # rerouted long nets can break the antenna rule again
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+set rounds [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
