@@ -44,3 +44,4 @@ lane-rebuild-eco3,9556ad2,timc_lane,eco,0.062,0,0.082,0,0,357560,25735,lane-rout
 top-rebuild-cts,9556ad2,timc,cts,-0.443,-2.3,,,,,,top-route.rst
 top-rebuild-grt,9556ad2,timc,grt,,,,0,,,,top-route.rst
 top-rebuild-route,9556ad2,timc,route,,,,0,599,,,top-route.rst
+top-rebuild-signoff,ef1a36e,timc,signoff,-3.810,-655.9,-0.324,,67,824178,46464,top-route.rst

@@ -402,7 +402,7 @@ router ends a path at a turn only when the next point has no extension, so it jo
 one segment to the end of the next, a diagonal. The same database read, with incremental global
 routing and no extraction, routed without the error. The ECO now extracts in a session of its
 own and repairs in a second one that reads the database as routed with those parasitics
-(``ECO_STEP``, commit TOPECO). The sign-off run below judged the routed database without its ECO
+(``ECO_STEP``, commit 6200721). The sign-off run below judged the routed database without its ECO
 (``-D final=base``).
 
 Whole sign-off run of the top
@@ -417,7 +417,13 @@ ends (commit 95642f5) VDD drops 0.80% and VSS 0.78%, both at the PHY, and VDDPHY
 crossings check wanted ``rst_n`` listed as a reset scheme, since it reaches only the reset pins of
 ``u_reset_sync``. The run on the corrected configuration:
 
-SIGNOFF_LINES
+::
+
+   SIGNOFF FAIL timc (not signed off): 22 passed; failed: record; open: rtl, macros, routing,
+   antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, faults
+
+The record check failed because runs/signoff.csv had no row for the top yet; tests/signoff_csv.py
+has since written them from this run.
 
 Passed: lock, design, size, bench, structure, placement, crossings, equivalence of the final
 netlist with synthesis, grid, coverage, parasitics, corners, clocks, constraints, exceptions,

@@ -42,7 +42,7 @@ comparison with the RTL miss (signoff/pending, runs/top-route.rst).
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | TOP_VERDICT | `signoff run signoff/timc.toml -D final=base` at 95642f5, runs/top-route.rst |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, antenna, electrical, slack, macros, LVS, DRC and RTL comparison open in signoff/pending, and the record check failed for want of the level's row in runs/signoff.csv, since written | `signoff run signoff/timc.toml -D final=base` at 95642f5, runs/top-route.rst |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the sign-off figures once a whole run
 records them.
