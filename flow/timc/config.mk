@@ -102,6 +102,7 @@ override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_
 # ECO
 # worst setup slack (ns) from which the ECO still repairs setup
 export ECO_SETUP_REACH = 0.3
-# Antenna repair rounds after the ECO's detailed routing. Each round routes again for up to eight
-# passes, about 40 minutes in the hub, so the top takes one.
-export ECO_ANTENNA_ROUNDS = 1
+# Antenna repair rounds after the ECO's detailed routing. On the rebuilt top the ECO's routing
+# ended at 482 violations; one round of antenna repair (375 violations) then took it to 24,045
+# and back only to 3,053 after five passes, so the top takes none until the hub routes clean.
+export ECO_ANTENNA_ROUNDS = 0
