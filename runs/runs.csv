@@ -45,3 +45,4 @@ top-rebuild-cts,9556ad2,timc,cts,-0.443,-2.3,,,,,,top-route.rst
 top-rebuild-grt,9556ad2,timc,grt,,,,0,,,,top-route.rst
 top-rebuild-route,9556ad2,timc,route,,,,0,599,,,top-route.rst
 top-rebuild-signoff,ef1a36e,timc,signoff,-3.810,-655.9,-0.324,,67,824178,46464,top-route.rst
+top-rebuild-eco,157e6a2,timc,eco,-3.577,-588.2,-0.004,,482,827138,46653,top-route.rst

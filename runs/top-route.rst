@@ -477,3 +477,74 @@ sign-off netlists (``make scan-top``), tests/check_layout.tcl and tests/check_fl
 on the routed top, and each of their bad cases still fails (``make check-layout-bad``,
 ``make check-floorplan-top-bad``). The top's hand-off views were written from this database
 (``make top-handoff HANDOFF_VARIANT=base``).
+
+ECO on the routed top
+---------------------
+
+With the extraction in a session of its own (commit 6200721) the ECO (``make top-eco``, flow
+variant ``base_eco``) repaired slew and capacitance (28 buffers, 32 resized cells, 216 nets) and
+hold (161 buffers); setup, at -3.547 ns on its own extraction, was beyond its reach. Its
+detailed routing took the 931 changed nets and the old violations from 4,238 to 482 in eight
+passes (30 minutes on 12 threads):
+
+::
+
+   4238. 934. 874. 596. 558. 545. 538. 537. 482.
+
+Of the 482, 405 are shorts and 77 spacing faults; 266 lie at the keep-out's north-west corner,
+213 east of it and three elsewhere. A first try went on to one round of antenna repair: it found
+375 nets over the ratio, inserted 809 diodes, and routing went to 24,045 violations and back
+only to 3,053 after five passes, when it was stopped. The top takes no antenna round now
+(``ECO_ANTENNA_ROUNDS = 0``, commit 157e6a2). tests/check_layout.tcl and
+tests/check_floorplan.tcl pass on the ECO's database (46,407 nets routed; 101 and 69 TopMetal1
+tracks over the south lanes), and its hand-off views come from it (``make top-handoff``).
+
+The whole sign-off run on the ECO's database (``signoff run signoff/timc.toml --record``,
+``build/signoff/timc-eco``):
+
+::
+
+   figures: bench_samples_per_cycle=4 bench_latency_cycles=12 synth_cells=69724
+   die_area_um2=5.2015e+06 core_area_um2=5.1116e+06 cell_area_um2=8.2714e+05
+   wire_length_um=4.2421e+06 power_mw=214.99 period_ns=7.2727 setup_slack_ns=-3.5774
+   SIGNOFF OPEN timc (not signed off): 22 passed; open: rtl, macros, routing, antenna, drc, lvs,
+   slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+Every check that fails stands in signoff/pending. The DRC deck finds 55 spacing faults (M2.b 32,
+M3.b 3, M4.b 10, M5.b 8, TM1.b 2), at the keep-out's corners and the one TopMetal1 fault at
+(2075.47, 563.50) um; it took 53 minutes of the run. 46,653 cells are placed (827,138 um2), hold
+at the slow corner is met with 0.064 ns, setup at the fast corner is met with 2.082 ns, and the
+clock reaches the top's registers at 3.303 ns with 0.549 ns of skew at the slow corner.
+
+Against the run on the routed database, hold at the slow corner now passes and at the fast
+corner misses by 0.004 ns on one input (``cfg_data[20]``), slew fails on 32 pins instead of 101
+and capacitance on 74 instead of 105, setup is -3.577 ns on 1,014 endpoints, routing has 465
+violations by the check instead of 579, and LVS finds 13 shorts instead of 29. Antenna (375
+nets), macros and the RTL comparison are as before.
+
+Flat timing on the same netlists and parasitics:
+
+::
+
+   FIGURE setup_wns_slow_ns -3.577
+   FIGURE hold_wns_slow_ns -0.250
+   FIGURE clock_timc_mean_slow_ns 3.468
+   FIGURE clock_timc_skew_slow_ns 1.479
+   MISS u_lane0 flops at 2.825 ns, -0.642 ns from the mean of the timc flops at slow (within 0.30)
+   FIGURE setup_wns_fast_ns 2.213
+   FIGURE hold_wns_fast_ns -0.122
+   FIGURE clock_timc_skew_fast_ns 0.657
+
+The worst flat hold path at the slow corner is the input ``cfg_data[20]`` to
+``u_decoder.bus_data[20]``, the same endpoint as the sign-off run's hold miss at the fast corner.
+The constraints launch the input at the mean clock arrival at the top's registers
+(``at_mean_arrival``), 2.759 ns in the flat netlist, and that flop's clock arrives at 3.527 ns,
+near the late end of the top's 1.48 ns spread.
+
+What the next pass needs, from these runs: the keep-out's corners must take the hub's turning
+traffic without shorts (cells held back from the corners, or a global route that spreads the
+turns), after which antenna repair can follow routing again; the tree must be balanced on
+extracted figures, since the estimate after the tree put the lanes 0.5 ns later and the top's
+flops 0.24 ns earlier than extraction does; setup needs the worst paths through the error unit
+(``u_reference`` results to ``u_error.err_update``) repaired before routing; and the register
+names of synthesis must let the RTL comparison pair the array registers.

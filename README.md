@@ -13,10 +13,10 @@ clock is 137.5 MHz.
 ![routed top level](runs/timc-routed.png)
 
 The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
-(SIGNOFF PASS). The top is routed to GDS with the four lanes and its SRAM, and its whole sign-off
-run fails: detailed routing leaves 599 shorts and spacing faults at the corners of the PHY's
-keep-out, the ECO after routing stops in the router, and timing, slew, antenna, LVS and the
-comparison with the RTL miss (signoff/pending, runs/top-route.rst).
+(SIGNOFF PASS). The top is routed to GDS with the four lanes and its SRAM, through its ECO, and its
+whole sign-off run leaves misses open: detailed routing leaves 482 shorts and spacing faults at
+the corners of the PHY's keep-out, and setup, slew, antenna, LVS, DRC and the comparison with
+the RTL miss (signoff/pending, runs/top-route.rst).
 
 ## Targets and results
 
@@ -29,20 +29,20 @@ comparison with the RTL miss (signoff/pending, runs/top-route.rst).
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
 | placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.192 ns | `top-base-place`, runs/top-route.rst, fd653bf |
 | routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 95642f5, runs/lane-route.rst |
-| routed setup / hold WNS, top, extracted | positive | -3.810 ns slow / -0.135 ns fast (hold -0.324 ns slow) | `top-rebuild-route`, sign-off run at 95642f5, runs/top-route.rst |
-| flat setup / hold WNS, both levels, extracted | positive | setup -3.810 ns slow, 2.214 ns fast; hold -0.415 ns slow, -0.168 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| routed setup / hold WNS, top, extracted | positive | setup -3.577 ns slow; hold -0.004 ns fast, met at slow | `top-rebuild-eco`, sign-off run at 157e6a2, runs/top-route.rst |
+| flat setup / hold WNS, both levels, extracted | positive | setup -3.577 ns slow, 2.213 ns fast; hold -0.250 ns slow, -0.122 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
 | lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
 | lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
 | top global route | no overflow | 0 | `top-rebuild-grt` at 9556ad2, runs/top-route.rst |
-| top DRC after routing | none | 599 router violations (522 shorts, 77 spacing), all but three at the PHY keep-out's corners | `top-rebuild-route` at 9556ad2, runs/top-route.rst |
-| IR drop, top, static | at most 1.2% | VDD 0.80%, VSS 0.78%, VDDPHY 0.019% | sign-off run at 95642f5 |
+| top DRC after routing | none | 482 router violations after the ECO (405 shorts, 77 spacing), all but three at the PHY keep-out's corners; 55 faults of the kit's deck | `top-rebuild-eco` at 157e6a2, runs/top-route.rst |
+| IR drop, top, static | at most 1.2% | VDD 0.80%, VSS 0.78%, VDDPHY 0.019% | sign-off runs at 95642f5 and 157e6a2 |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, antenna, electrical, slack, macros, LVS, DRC and RTL comparison open in signoff/pending, and the record check failed for want of the level's row in runs/signoff.csv, since written | `signoff run signoff/timc.toml -D final=base` at 95642f5, runs/top-route.rst |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, electrical, slack, macros, LVS, DRC and the RTL comparison stand open in signoff/pending | `signoff run signoff/timc.toml --record` on the ECO's database at 157e6a2, runs/top-route.rst |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the sign-off figures once a whole run
 records them.
@@ -65,12 +65,12 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
   and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top's detailed routing leaves 599 violations at the corners of the PHY's keep-out, where
-  the hub's west-east traffic turns, with no overflow in global routing. The ECO after routing
-  stops in the router (DRT-1010), so slew, capacitance, hold and antenna faults after routing are
-  not repaired, and shorts that join clock and signal nets upset the extracted tree. The top's
-  sign-off run fails on routing, antenna, electrical, slack, macros, LVS and the comparison with
-  the RTL, and flat timing misses setup and hold (runs/top-route.rst).
+- The top's detailed routing leaves 482 violations after the ECO at the corners of the PHY's
+  keep-out, where the hub's west-east traffic turns, with no overflow in global routing. No
+  antenna repair follows routing, setup misses by 3.6 ns through shorted nets and the error unit,
+  and shorts that join clock and signal nets upset the extracted tree. The top's sign-off run
+  leaves routing, antenna, electrical, slack, macros, LVS, DRC and the comparison with the RTL
+  open, and flat timing misses setup and hold (runs/top-route.rst).
 - The lane's abstract that the top routes on leaves out the lane's obstructions below
   TopMetal1, and one top wire touches a north lane's inner Metal4 at its pin edge.
 - The top is larger than planned (33,731 cells against 13,000), because the interpolation needs
@@ -103,8 +103,8 @@ Other targets:
 
 The flow runs the lane at 8 threads and the top at 12 (`LANE_CORES`, `TOP_CORES`), the counts of
 the recorded runs; the placer and router repeat a run exactly only at the same count. The top's
-sign-off run judges the database of its ECO (`base_eco`); while the ECO stops in the router, it
-is run on the routed database with `signoff run signoff/timc.toml -D final=base`.
+sign-off run judges the database of its ECO (`base_eco`); `-D final=base` judges the routed
+database before it.
 
 ## Layout of the repository
 
