@@ -28,7 +28,7 @@ the RTL miss (signoff/pending, runs/top-route.rst).
 | top cells | about 13,000 (planned), at most 39,000 | 33,731, buffers aside | `top-base-place`, runs/top-rtl-timing.rst, fd653bf |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
 | placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.192 ns | `top-base-place`, runs/top-route.rst, fd653bf |
-| routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 95642f5, runs/lane-route.rst |
+| routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 9556ad2, runs/lane-route.rst |
 | routed setup / hold WNS, top, extracted | positive | setup -3.577 ns slow; hold -0.004 ns fast, met at slow | `top-rebuild-eco`, sign-off run at 157e6a2, runs/top-route.rst |
 | flat setup / hold WNS, both levels, extracted | positive | setup -3.577 ns slow, 2.213 ns fast; hold -0.250 ns slow, -0.122 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
 | lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
@@ -44,8 +44,8 @@ the RTL miss (signoff/pending, runs/top-route.rst).
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, electrical, slack, macros, LVS, DRC and the RTL comparison stand open in signoff/pending | `signoff run signoff/timc.toml --record` on the ECO's database at 157e6a2, runs/top-route.rst |
 
-runs/runs.csv lists every run, and runs/signoff.csv holds the sign-off figures once a whole run
-records them.
+runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
+run of each level (tests/signoff_csv.py writes it from their reports).
 
 ## What is closed and what is open
 
