@@ -13,7 +13,7 @@ LANE_GDS = $(TIMC_ROOT)/$(LANE_SIGNED_RESULTS)/6_final.gds
 TOP_CORNERS = slow typ fast
 TOP_MODES = func shift capture
 
-.PHONY: top-cts top-route top-final top-eco top-handoff top-clock-report top-route-report top-picture
+.PHONY: top-cts top-route top-final top-eco top-handoff top-clock-report top-clock-extracted top-route-report top-picture
 
 top-cts: $(TOP_RUN)/4_cts.odb
 
@@ -49,7 +49,7 @@ $(LANE_GDS):
 
 # The ECO works on the routed database and writes the next stage's input of its own variant,
 # which the flow's final report and GDS steps then take up.
-$(ECO_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds flow/timc/eco.tcl
+$(ECO_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds flow/timc/eco.tcl flow/timc/clock_arrival.tcl
 	mkdir -p $(ECO_RUN)
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=extract RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=repair RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
@@ -85,6 +85,12 @@ $(TOP_HANDOFF)/timc_%.sdc: $(TOP_HANDOFF)/timc_slow.lib constraints/timc/%.sdc
 CLOCK_STAGE ?= 4_cts
 top-clock-report:
 	$(TOP) RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/clock_report.tcl CLOCK_ODB=$(CLOCK_STAGE).odb RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) run
+
+# the tree after the ECO, on the ECO's own extraction: the routed figures that the tree's estimate
+# and the ECO's clock trim are set against
+top-clock-extracted:
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/clock_report.tcl CLOCK_ODB=6_final.odb \
+	  CLOCK_SDC=6_1_fill.sdc CLOCK_SPEF_DIR=$(ECO_RUN)/parasitics RUN_LOG_NAME_STEM=clock_extracted run
 
 top-route-report:
 	$(TOP) RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/route_report.tcl RUN_LOG_NAME_STEM=route_report run

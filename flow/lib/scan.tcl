@@ -78,6 +78,66 @@ proc u_order {flops} {
   return [concat $up $down]
 }
 
+# Flops of one strip in a U of serpentines: the west half in rows from south to north, each row
+# walked the other way from the one before, then the east half from north to south. The rows are
+# about as tall as the spacing that makes a link's sideways and upright steps equal, so that a
+# link spans a few flops' pitch. A walk that sorts a half by y alone jumps across the whole half at
+# every link, which on the top sent 547 scan nets across its centre line and 220 of them around the
+# PHY's keep-out (runs/top-route.rst).
+proc snake_rows {flops north_first} {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lappend xs [inst_x $flop]
+    lappend ys [inst_y $flop]
+  }
+  set west [tcl::mathfunc::min {*}$xs]
+  set south [tcl::mathfunc::min {*}$ys]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $west)}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $south)}]
+  set row_height [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $flops])))}]
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {([inst_y $flop] - $south) / $row_height}] $flop
+  }
+  set order [lsort -integer [dict keys $rows]]
+  if {$north_first} {
+    set order [lreverse $order]
+  }
+  set walk {}
+  set eastward 1
+  foreach row $order {
+    set members [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} [dict get $rows $row]]
+    if {!$eastward} {
+      set members [lreverse $members]
+    }
+    set walk [concat $walk $members]
+    set eastward [expr {!$eastward}]
+  }
+  return $walk
+}
+
+proc snake_u_order {flops} {
+  set by_x [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set up [snake_rows [lrange $by_x 0 [expr {$half - 1}]] 0]
+  set down [snake_rows [lrange $by_x $half end] 1]
+  return [concat $up $down]
+}
+
+# SCAN_ORDER names the walk inside each chain's strip: u (sorted by y in each half) or snake
+proc chain_order {flops} {
+  set order u
+  if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+    set order $::env(SCAN_ORDER)
+  }
+  switch -- $order {
+    u {return [u_order $flops]}
+    snake {return [snake_u_order $flops]}
+    default {error "unknown SCAN_ORDER $order"}
+  }
+}
+
 # A chain's last flop drives its scan output pin, so the U is walked the other way round when
 # its start lies nearer that pin.
 proc end_near_pin {chain name} {
@@ -195,7 +255,7 @@ proc scan_stitch {bits {not_last ""}} {
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set bit [lindex $bits $chain]
-    set members [u_order [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]]
+    set members [chain_order [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]]
     set members [end_near_pin $members "scan_out\[$bit\]"]
     set members [move_off_end $members $not_last]
 

@@ -1,57 +1,28 @@
 # clock arrival at the top's sinks, each macro with the insertion that its Liberty gives
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [file rootname $::env(CLOCK_ODB)]
-load_design $::env(CLOCK_ODB) $stage.sdc
+set sdc $stage.sdc
+if {[info exists ::env(CLOCK_SDC)]} {
+  set sdc $::env(CLOCK_SDC)
+}
+load_design $::env(CLOCK_ODB) $sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# mean of the min and max clock tree paths of a macro's clock pin, from the Liberty text
-proc internal_insertion {master pin corner} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    if {![regexp "cell *\\(\"?$master\"?\\)" $text]} {
-      continue
+# CLOCK_SPEF_DIR names a folder of extracted parasitics (slow*.spef, fast*.spef), read in place
+# of the placement estimate, so that the tree's estimate can be set against the routed wires
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+  foreach corner {slow fast} {
+    set files [glob -nocomplain [file join $::env(CLOCK_SPEF_DIR) ${corner}*.spef]]
+    if {[llength $files] != 1} {
+      error "expected one $corner SPEF in $::env(CLOCK_SPEF_DIR), found [llength $files]"
     }
-    if {![regexp -indices "pin *\\(\"?$pin\"?\\)" $text found]} {
-      return 0.0
-    }
-    set chunk [string range $text [lindex $found 0] [expr {[lindex $found 0] + 4000}]]
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-      if {[regexp -indices "timing_type *: *$kind" $chunk at] &&
-          [regexp {cell_rise *\(scalar\) *\{\s*values *\("([0-9.]+)"} [string range $chunk [lindex $at 0] end] -> value]} {
-        lappend values $value
-      }
-    }
-    if {[llength $values] == 2} {
-      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-    }
-    return 0.0
+    read_spef -corner $corner [lindex $files 0]
   }
-  error "no Liberty of $master at the $corner corner"
+  set stage ${stage}_extracted
+} else {
+  estimate_parasitics -placement
 }
 
-# rising clock arrival at a pin in ns, midway between early and late
-proc arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
-        lappend times [expr {[$path arrival] * 1e9}]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
+source $::env(TIMC_ROOT)/flow/timc/clock_arrival.tcl
 
 proc summary {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]

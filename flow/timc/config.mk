@@ -60,6 +60,9 @@ export TNS_END_PERCENT = 10
 export SCAN_CHAINS = 2
 export SCAN_CHAIN_BITS = 8 9
 export SCAN_NOT_LAST = *u_reset_sync*
+# Each chain is walked in serpentine rows, since a walk sorted by y alone crossed the PHY's
+# keep-out with 220 scan nets, most of the shorts at its corners (runs/top-route.rst)
+export SCAN_ORDER = snake
 
 # clock tree
 # A buffer distance of 200 um takes 0.3 ns off the insertion across the strip and the lanes'

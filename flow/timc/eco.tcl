@@ -42,6 +42,86 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# The tree was balanced on placement estimates, which put 2.49 ohm/um on every clock wire. The
+# lanes' branch runs 800 to 1,350 um a net on the upper layers, where extraction finds a quarter of
+# that, so the lanes' flops come out about 0.65 ns (slow) and 0.2 ns (fast) ahead of the top's
+# flops, and the PHY 0.36 and 0.14 ns (runs/top-route.rst). The tree pads the top's register tree
+# with a chain of delay buffers from the clock port; the trim takes out as many of them as brings
+# the lanes' and the PHY's clocks nearest the top's flops at both corners together.
+source $::env(TIMC_ROOT)/flow/timc/clock_arrival.tcl
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+proc delay_chain {} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm clk] getNet]
+  set chain {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+  }
+}
+set chain [delay_chain]
+set trimmed {}
+if {[llength $chain] > 2} {
+  set first [get_pins [[lindex $chain 0] getName]/A]
+  set last [get_pins [[lindex $chain end] getName]/X]
+  set best_count 0
+  set best_worst ""
+  set offsets {}
+  foreach corner {slow fast} {
+    set step [expr {([arrival $last $corner] - [arrival $first $corner]) / [llength $chain]}]
+    set flops [flop_mean_arrival $corner]
+    set lanes [expr {[macro_mean_arrival timc_lane clk $corner] - $flops}]
+    set phy [expr {[macro_mean_arrival adc_phy clk $corner] - $flops}]
+    lappend offsets $corner $step $lanes $phy
+    utl::info FLW 975 [format "%s: flops at %.3f ns, lanes %+.3f, PHY %+.3f, %.3f ns a delay buffer" $corner $flops $lanes $phy $step]
+  }
+  # the first buffer stays, so that the port keeps its own short net
+  for {set count 0} {$count < [llength $chain] - 1} {incr count} {
+    set worst 0.0
+    foreach {corner step lanes phy} $offsets {
+      set worst [expr {max($worst, abs($lanes + $count * $step), abs($phy + $count * $step))}]
+    }
+    if {$best_worst eq "" || $worst < $best_worst - 1e-6} {
+      set best_worst $worst
+      set best_count $count
+    }
+  }
+  utl::info FLW 976 [format "trim: %d of %d delay buffers out, worst offset of the lanes or the PHY %.3f ns" $best_count [llength $chain] $best_worst]
+  set keep [lindex $chain 0]
+  set into [[$keep findITerm X] getNet]
+  foreach buffer [lrange $chain 1 $best_count] {
+    set out [[$buffer findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set name [$buffer getName]
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+      $iterm connect $into
+    }
+    odb::dbNet_destroy $out
+    lappend trimmed $name
+  }
+  set wire [$into getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set ::trimmed_net $into
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -hold
@@ -82,6 +162,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+if {[info exists ::trimmed_net]} {
+  dict set touched [$::trimmed_net getName] $::trimmed_net
 }
 set rewired 0
 dict for {name net} $touched {

@@ -37,18 +37,24 @@ utl::info FLW 960 "$blocked routing obstructions around the PHY"
 
 # Signals cross the lanes on TopMetal1 alone, between the lanes' straps. The layers below belong
 # to the lanes' own routing, which the top's copy of the lane abstract leaves out
-# (flow/lib/routing_view.tcl), so they are blocked over each lane. Metal4 stays open only below
-# the tops of the lane's pins, which stand on that layer at the south edge and are reached from
-# outside the lane.
+# (flow/lib/routing_view.tcl), so they are blocked over each lane. Below the tops of the lane's
+# pins, which stand on Metal4 at the south edge and are reached from outside the lane, Metal4 is
+# open only over each pin and PIN_LANE_MARGIN either side of it: the lane's own Metal4 runs beside
+# its pins there, and a top wire along the edge touched it (sign-off LVS at (1955.52, 1225.14) um).
+# With 0.25 um a top wire keeps the layer's spacing of 0.21 um to the lane's wire 0.46 um from the
+# pin, and a wire centred on the pin keeps it to the obstruction.
 set pin_layer [$tech findLayer Metal4]
+set pin_margin [micron_to_dbu 0.25]
 foreach lane [insts_of_master timc_lane] {
   set box [$lane getBBox]
   set pin_top [$box yMin]
+  set openings {}
   foreach pin [$lane getITerms] {
     foreach geometry [$pin getGeometries] {
       lassign $geometry layer rect
       if {$layer eq $pin_layer} {
         set pin_top [expr {max($pin_top, [$rect yMax])}]
+        lappend openings [list [expr {[$rect xMin] - $pin_margin}] [expr {[$rect xMax] + $pin_margin}]]
       }
     }
   }
@@ -63,6 +69,21 @@ foreach lane [insts_of_master timc_lane] {
     set bottom [expr {$layer eq $pin_layer ? $pin_top : [$box yMin]}]
     odb::dbObstruction_create $block $layer [$box xMin] $bottom [$box xMax] [$box yMax]
   }
+  set x [$box xMin]
+  set pieces 0
+  foreach opening [lsort -integer -index 0 $openings] {
+    lassign $opening from to
+    if {$from > $x} {
+      odb::dbObstruction_create $block $pin_layer $x [$box yMin] $from $pin_top
+      incr pieces
+    }
+    set x [expr {max($x, $to)}]
+  }
+  if {$x < [$box xMax]} {
+    odb::dbObstruction_create $block $pin_layer $x [$box yMin] [$box xMax] $pin_top
+    incr pieces
+  }
+  utl::info FLW 962 "[$lane getName]: Metal4 open at [llength $openings] pins below $pin_top dbu, $pieces obstructions between them"
 }
 
 # Where global routing overflows, it drops the tree's non-default rules one net at a time and
