@@ -122,6 +122,47 @@ if {[llength $chain] > 2} {
   }
   set ::trimmed_net $into
 }
+# The tree builder drove the 32 branches below the weight registers' clock gate from one buffer,
+# which breaks the kit's fanout limit of 8: a clock net with more loads is split into groups of
+# neighbours by x, each behind a buffer of its own.
+set max_fanout 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set groups [expr {int(ceil(double([llength $loads]) / $max_fanout))}]
+  if {$groups > $max_fanout} {
+    utl::error FLW 978 "[$net getName] has [llength $loads] loads, more than one level of buffers can split"
+  }
+  set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set micron [$block getDbUnitsPerMicron]
+  set base [string trim [regsub -all {\W+} [$net getName] _] _]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set x [expr {$x + double($ix) / $micron / [llength $members]}]
+      set y [expr {$y + double($iy) / $micron / [llength $members]}]
+    }
+    set pins [lmap iterm $members {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name fanout_clkbuf_${base}_$group -net_name fanout_clknet_${base}_$group
+  }
+  utl::info FLW 977 "[$net getName]: [llength $loads] loads split behind $groups buffers"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -hold
