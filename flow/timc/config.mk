@@ -77,9 +77,12 @@ export SRAM_CLOCK_ADVANCE = 0.6
 export CTS_SETUP_REACH = 2.0
 
 # routing
-# Repair on global-route parasitics reruns the setup repair of the tree step for an hour on a
-# missed netlist. The ECO repairs slew, hold and a near setup miss on extracted parasitics instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics. The placer reads a net across the PHY as a straight line,
+# and routing takes it round the keep-out: without this repair such nets came out of routing with
+# up to 250 fF on a gate of the smallest size and setup missed by 2.43 ns on extraction, where the
+# tree's estimate had -0.205 ns. The repair buffers them while their global routes are known
+# (-0.192 ns on global-route parasitics after it, in 33 s; runs/top-route.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
 export FASTROUTE_TCL = $(TIMC_ROOT)/flow/timc/route_layers.tcl
 # Global routing hands what overflow is left to detailed routing, which reports what it cannot
 # mend, and stops there after a bounded number of passes.

@@ -48,7 +48,10 @@ global_route -start_incremental
 # that, so the lanes' flops come out about 0.65 ns (slow) and 0.2 ns (fast) ahead of the top's
 # flops, and the PHY 0.36 and 0.14 ns (runs/top-route.rst). The tree pads the top's register tree
 # with a chain of delay buffers from the clock port; the trim takes out as many of them as brings
-# the lanes' and the PHY's clocks nearest the top's flops at both corners together.
+# the lanes' flops nearest the top's at both corners together. Lanes and top exchange every
+# boundary signal in a cycle each way, so their offset binds both setup and hold; the PHY's offset
+# is reported, since its samples arrive with over 2 ns to spare and its eight control inputs take
+# hold buffers like any other input.
 source $::env(TIMC_ROOT)/flow/timc/clock_arrival.tcl
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
@@ -90,14 +93,18 @@ if {[llength $chain] > 2} {
   for {set count 0} {$count < [llength $chain] - 1} {incr count} {
     set worst 0.0
     foreach {corner step lanes phy} $offsets {
-      set worst [expr {max($worst, abs($lanes + $count * $step), abs($phy + $count * $step))}]
+      set worst [expr {max($worst, abs($lanes + $count * $step))}]
     }
     if {$best_worst eq "" || $worst < $best_worst - 1e-6} {
       set best_worst $worst
       set best_count $count
     }
   }
-  utl::info FLW 976 [format "trim: %d of %d delay buffers out, worst offset of the lanes or the PHY %.3f ns" $best_count [llength $chain] $best_worst]
+  utl::info FLW 976 [format "trim: %d of %d delay buffers out, worst offset of the lanes %.3f ns" $best_count [llength $chain] $best_worst]
+  foreach {corner step lanes phy} $offsets {
+    utl::info FLW 979 [format "%s after the trim: lanes %+.3f ns, PHY %+.3f ns from the flops" $corner \
+      [expr {$lanes + $best_count * $step}] [expr {$phy + $best_count * $step}]]
+  }
   set keep [lindex $chain 0]
   set into [[$keep findITerm X] getNet]
   foreach buffer [lrange $chain 1 $best_count] {
