@@ -548,3 +548,79 @@ extracted figures, since the estimate after the tree put the lanes 0.5 ns later 
 flops 0.24 ns earlier than extraction does; setup needs the worst paths through the error unit
 (``u_reference`` results to ``u_error.err_update``) repaired before routing; and the register
 names of synthesis must let the RTL comparison pair the array registers.
+
+Scan order, repair at global routing and clock trim
+---------------------------------------------------
+
+The routed top's violations, its setup miss and its clock offsets were traced on the databases
+above before the next run.
+
+Scan order. The top's two scan chains were stitched after global placement by sorting each half
+of a chain's strip by y alone, so that each link jumped across its half: on the placed ``base``
+top the 4,374 scan links measured 839,943 um, 374 of them crossed the block's centre line and
+1,494 were longer than 200 um. Of the 1,200 nets that crossed the centre line in the strip, 549
+carried a scan link, and of the 362 nets with pins both west and east of the PHY below its
+keep-out's top (which must go round the keep-out), 221 did. The chains are now walked in
+serpentine rows (``SCAN_ORDER = snake``, commit 2aa8fc1), rows about as tall as a link's pitch.
+On the placement of flow variant ``v2`` (same netlist and floorplan) the links measure 90,058 um,
+18 cross the centre line and 28 are longer than 200 um. The lane keeps the old walk, which gives
+its 1,952 links 196,281 um on the signed-off lane; it routes clean and meets timing, and is listed
+as a weakness.
+
+``v2`` after placement had a setup slack of -0.120 ns on placement parasitics (``base`` -0.192),
+and -0.205 ns after the tree's repair. Global routing had no overflow and 4,155,451 um of wire
+(``base`` 5,019,134); Metal2 43.0%, Metal3 44.0%, Metal4 9.3%, Metal5 11.9% and TopMetal1 8.7%
+of their resources (``base`` 42.2, 52.3, 14.1, 22.8, 9.1). Detailed routing, 27 minutes on 12
+threads:
+
+::
+
+   22845. 8538. 7921. 488. 278. 215. 198. 197. 182.
+
+Of the 182 left, 149 lie within 30 um of the north-east corner of the PHY's keep-out and 31 at its
+north-west corner: shorts on Metal2 79, Metal3 32, Metal4 27, Metal5 11, spacing faults on Metal2
+18, Metal4 7, Metal3 4, Metal5 4. Six are spacing faults that the router reports between the
+keep-out's own obstructions at the corner points, (1565.60, 215.12) and (1225.60, 215.12) um.
+Within 30 um of the north-east corner the cells cover 48% of the area, most of them mux4, a22oi
+and a21o cells of the interpolators.
+
+Corner relief, tried and dropped. A global-routing region adjustment of 0.6 over a 60 um square
+at each northern corner (``set_global_routing_region_adjustment``) made global routing count
+911,894 Metal2 resources instead of 257,357, on every layer about 3.5 times as many: set before
+or after the lanes' obstructions were made, the adjustment left the obstructions over the lanes
+and the layer adjustments out of the count. That run was stopped and the change was not kept.
+
+Setup on the routed ``v2``. The ECO's extraction gave a setup slack of -2.43 ns at the slow
+corner (TNS -157.4 ns), against -0.205 ns after the tree. The worst paths run through gates of the
+smallest size that drive 0.13 to 0.20 pF with slews of 2.4 to 2.8 ns: nets whose pins lie west
+and east of the PHY below its keep-out's top. The placer reads such a net as a straight line
+across the PHY, and routing takes it round the keep-out. 207 nets of the ``v2`` placement have
+pins on both sides (``base`` 362). A trial of the ECO's setup repair on that database (sizing and
+pin swaps; buffering fails there with RSZ-0075, since the nets have no global route) took the
+slack from -2.43 to -1.385 ns in about three minutes, with 213 cells sized up and 102 pin swaps.
+The flow therefore repairs on global-route parasitics (``SKIP_INCREMENTAL_REPAIR = 0``, commit
+c7e8753), where the routes round the keep-out are known and buffering works, and the ECO repairs
+setup from a miss of 1.5 ns (``ECO_SETUP_REACH``, commit 9a4d672).
+
+Clock trim. On the extracted ``base`` top the lanes' clock pins were reached at 1.35 ns (slow)
+and 0.62 ns (fast), against 1.89 and 1.29 ns in the tree's report on placement parasitics. The
+lanes' branch runs on nets of 800 to 1,350 um, which global routing takes onto Metal4, Metal5 and
+TopMetal1: ``clknet_2_1_0_clk`` extracts to 876 ohm and 258 fF, where the platform's clock-wire
+estimate of 2.49 ohm/um gives about 3.4 kohm. The tree pads the top's register tree with a chain
+of 16 delay buffers from the clock port to match the lanes' estimated insertion, so on extraction
+the lanes' flops lead the top's by 0.65 ns. The ECO now measures the offset on its own extraction
+and takes delay buffers out of the chain (commit 2aa8fc1). On ``v2``, the ECO's first version
+weighed the PHY as well and took out 3 of the 16:
+
+::
+
+   [INFO FLW-0975] slow: flops at 3.355 ns, lanes -0.657, PHY -0.056, 0.105 ns a delay buffer
+   [INFO FLW-0975] fast: flops at 1.431 ns, lanes -0.184, PHY +0.044, 0.045 ns a delay buffer
+   [INFO FLW-0976] trim: 3 of 16 delay buffers out, worst offset of the lanes or the PHY 0.341 ns
+
+The PHY's samples arrive with over 2 ns to spare and its eight control inputs take hold buffers
+like any input, while the lanes bind setup and hold of every boundary signal, so the trim now
+balances the lanes alone (commit c7e8753).
+
+The ECO also splits clock nets over the kit's fanout limit of 8 (commit a914760): the tree had
+driven the 32 branches below the weight registers' clock gate from one buffer.

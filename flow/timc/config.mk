@@ -109,8 +109,8 @@ override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_
 # worst setup slack (ns) from which the ECO still repairs setup. On the routed database repair
 # can only size cells and swap pins (buffering finds no routes): on the route without the repair
 # at global routing it took the extracted slack from -2.43 to -1.39 ns in three minutes, with 213
-# cells sized up (runs/top-route.rst).
-export ECO_SETUP_REACH = 1.5
+# cells sized up and 102 pin swaps (runs/top-route.rst), so it runs on any miss within 3 ns.
+export ECO_SETUP_REACH = 3.0
 # Antenna repair rounds after the ECO's detailed routing. On the rebuilt top the ECO's routing
 # ended at 482 violations; one round of antenna repair (375 violations) then took it to 24,045
 # and back only to 3,053 after five passes, so the top takes none until the hub routes clean.
