@@ -46,3 +46,11 @@ top-rebuild-grt,9556ad2,timc,grt,,,,0,,,,top-route.rst
 top-rebuild-route,9556ad2,timc,route,,,,0,599,,,top-route.rst
 top-rebuild-signoff,ef1a36e,timc,signoff,-3.810,-655.9,-0.324,,67,824178,46464,top-route.rst
 top-rebuild-eco,157e6a2,timc,eco,-3.577,-588.2,-0.004,,482,827138,46653,top-route.rst
+top-v2-place,2aa8fc1,timc,place,-0.120,,,,,,,top-route.rst
+top-v2-cts,2aa8fc1,timc,cts,-0.205,-0.8,,,,,,top-route.rst
+top-v2-grt,2aa8fc1,timc,grt,,,,0,,,,top-route.rst
+top-v2-route,2aa8fc1,timc,route,,,,0,182,,,top-route.rst
+top-v2-eco,a914760,timc,eco,-2.436,-139.9,0.020,,182,820660,,top-route.rst
+top-v3-grt,c7e8753,timc,grt,-0.192,-6.1,-0.010,0,,,,top-route.rst
+top-v3-route,c7e8753,timc,route,,,,0,195,,,top-route.rst
+top-v3-eco,bc3abc3,timc,eco,-1.318,-40.0,,,173,,,top-route.rst

@@ -600,7 +600,7 @@ pin swaps; buffering fails there with RSZ-0075, since the nets have no global ro
 slack from -2.43 to -1.385 ns in about three minutes, with 213 cells sized up and 102 pin swaps.
 The flow therefore repairs on global-route parasitics (``SKIP_INCREMENTAL_REPAIR = 0``, commit
 c7e8753), where the routes round the keep-out are known and buffering works, and the ECO repairs
-setup from a miss of 1.5 ns (``ECO_SETUP_REACH``, commit 9a4d672).
+setup on any miss within 3 ns (``ECO_SETUP_REACH``, commits 9a4d672 and the next).
 
 Clock trim. On the extracted ``base`` top the lanes' clock pins were reached at 1.35 ns (slow)
 and 0.62 ns (fast), against 1.89 and 1.29 ns in the tree's report on placement parasitics. The
@@ -624,3 +624,56 @@ balances the lanes alone (commit c7e8753).
 
 The ECO also splits clock nets over the kit's fanout limit of 8 (commit a914760): the tree had
 driven the 32 branches below the weight registers' clock gate from one buffer.
+
+Route with repair at global routing (``v3``)
+--------------------------------------------
+
+Flow variant ``v3`` takes the tree of ``v2`` (the same ``4_cts.odb``) through global routing with
+the repair on global-route parasitics, detailed routing on 7 threads, the final stage and the ECO
+on 9 threads, while the ECO and sign-off run of ``v2`` used the other cores.
+
+Global routing read a setup slack of -0.880 ns on its own parasitics (133 endpoints). Repair
+buffered 12 nets over the slew, capacitance or fanout limit (18 buffers), then took setup to
+-0.192 ns (28 buffers inserted, 2 removed, 45 cells sized, 22 pin swaps) and hold to -0.010 ns
+(98 endpoints) in 33 seconds. Overflow stayed at none, with the same layer usage as ``v2``.
+Detailed routing took 28 minutes:
+
+::
+
+   22945. 8524. 8055. 487. 264. 211. 203. 195. 195.
+
+Of the 195, 152 lie at the north-east corner of the PHY's keep-out, 40 at its north-west corner
+and 3 elsewhere. The ECO then measured on its extraction:
+
+::
+
+   worst slack max -1.49
+   worst slack min -0.07
+   tns max -126.54
+   [INFO FLW-0975] slow: flops at 3.351 ns, lanes -0.637, PHY -0.046, 0.105 ns a delay buffer
+   [INFO FLW-0975] fast: flops at 1.430 ns, lanes -0.171, PHY +0.049, 0.045 ns a delay buffer
+   [INFO FLW-0976] trim: 6 of 16 delay buffers out, worst offset of the lanes 0.098 ns
+   [INFO FLW-0979] slow after the trim: lanes -0.004 ns, PHY +0.587 ns from the flops
+   [INFO FLW-0979] fast after the trim: lanes +0.098 ns, PHY +0.319 ns from the flops
+   [INFO FLW-0977] clknet_0_u_reference.weight_clock: 32 loads split behind 4 buffers
+
+It inserted 114 hold buffers and sized 150 cells up with 89 pin swaps for setup, which took the
+slack to -1.318 ns on its estimate, and routed the 720 nets that it touched in 18 minutes:
+
+::
+
+   4482. 750. 659. 232. 220. 186. 184. 184. 173.
+
+Of the 173, 170 lie within 30 um of the keep-out's north-east corner (x 1,562 to 1,584 um, y 212
+to 230 um) and none at the north-west corner any more: 142 shorts (Metal2 51, Metal3 35, Metal4
+36, Metal5 20) and 31 spacing faults. The other three are a Metal4 fault on ``cfg_data[21]`` at its
+pin (1988.54, 1.00) um and two Metal2 shorts of ``_062879_`` with VSS at (1919.42, 181.30) um.
+tests/check_layout.tcl and tests/check_floorplan.tcl pass on the ECO's database: every one of
+46,005 nets is routed, no signal wire crosses the PHY or its keep-out, top signals take 101 and 68
+of the 328 and 327 free TopMetal1 tracks over ``u_lane0`` and ``u_lane3``, block 2,791.20 x
+1,863.54 um (aspect 1.498), channels 39.84 and 40.00 um, two chains of 2,188 flops.
+
+The worst setup path after the ECO's extraction, ``u_reference.g_lane[2].u_interpolator_i.result``
+to ``u_error.err_update[2]``, still runs through two single-load nets of 0.20 and 0.26 pF with
+slews of 1.2 and 2.4 ns, which repair on global-route parasitics read lighter than extraction
+does; repair at global routing worked on a tenth of the failing endpoints (``TNS_END_PERCENT``).

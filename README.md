@@ -14,9 +14,9 @@ clock is 137.5 MHz.
 
 The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
 (SIGNOFF PASS). The top is routed to GDS with the four lanes and its SRAM, through its ECO, and its
-whole sign-off run leaves misses open: detailed routing leaves 482 shorts and spacing faults at
-the corners of the PHY's keep-out, and setup, slew, antenna, LVS, DRC and the comparison with
-the RTL miss (signoff/pending, runs/top-route.rst).
+whole sign-off run leaves misses open: detailed routing leaves 173 shorts and spacing faults, 170
+of them at the north-east corner of the PHY's keep-out, and setup (1.18 ns short), slew, antenna,
+LVS, DRC and the comparison with the RTL miss (signoff/pending, runs/top-route.rst).
 
 ## Targets and results
 
@@ -27,14 +27,15 @@ the RTL miss (signoff/pending, runs/top-route.rst).
 | lane cells | about 18,000 (planned) | 20,996 at `CONJ_TAPS = 1`, buffers aside | `lane-synth-abc`, runs/lane-conj-taps.rst |
 | top cells | about 13,000 (planned), at most 39,000 | 33,731, buffers aside | `top-base-place`, runs/top-rtl-timing.rst, fd653bf |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
-| placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.192 ns | `top-base-place`, runs/top-route.rst, fd653bf |
+| placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.120 ns | `top-v2-place`, runs/top-route.rst, 2aa8fc1 |
 | routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 9556ad2, runs/lane-route.rst |
-| routed setup / hold WNS, top, extracted | positive | setup -3.577 ns slow; hold -0.004 ns fast, met at slow | `top-rebuild-eco`, sign-off run at 157e6a2, runs/top-route.rst |
-| flat setup / hold WNS, both levels, extracted | positive | setup -3.577 ns slow, 2.213 ns fast; hold -0.250 ns slow, -0.122 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| routed setup / hold WNS, top, extracted | positive | setup -1.180 ns slow (59 endpoints); hold met in every mode at both corners | `top-v3-eco`, sign-off run at bc3abc3, runs/top-route.rst |
+| flat setup / hold WNS, both levels, extracted | positive | setup -1.180 ns slow, 2.041 ns fast; hold 0.170 ns slow, 0.009 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.238 to -0.224 ns slow, +0.030 to +0.039 ns fast | `make flat-timing`, as above |
 | lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
 | lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
-| top global route | no overflow | 0 | `top-rebuild-grt` at 9556ad2, runs/top-route.rst |
-| top DRC after routing | none | 482 router violations after the ECO (405 shorts, 77 spacing), all but three at the PHY keep-out's corners; 55 faults of the kit's deck | `top-rebuild-eco` at 157e6a2, runs/top-route.rst |
+| top global route | no overflow | 0 (4,155,451 um of wire) | `top-v3-grt` at c7e8753, runs/top-route.rst |
+| top DRC after routing | none | 173 router violations after the ECO (142 shorts, 31 spacing), 170 at the north-east corner of the PHY's keep-out; DRC_DECK_FIGURE | `top-v3-eco` at bc3abc3, runs/top-route.rst |
 | IR drop, top, static | at most 1.2% | VDD 0.80%, VSS 0.78%, VDDPHY 0.019% | sign-off runs at 95642f5 and 157e6a2 |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
@@ -65,14 +66,18 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
   and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top's detailed routing leaves 482 violations after the ECO at the corners of the PHY's
-  keep-out, where the hub's west-east traffic turns, with no overflow in global routing. No
-  antenna repair follows routing, setup misses by 3.6 ns through shorted nets and the error unit,
-  and shorts that join clock and signal nets upset the extracted tree. The top's sign-off run
-  leaves routing, antenna, electrical, slack, macros, LVS, DRC and the comparison with the RTL
-  open, and flat timing misses setup and hold (runs/top-route.rst).
+- The top's detailed routing leaves 173 violations after the ECO, 170 of them at the north-east
+  corner of the PHY's keep-out, where the strip's traffic turns round it, with no overflow in
+  global routing. No antenna repair follows routing. Setup misses by 1.18 ns at the slow corner on
+  nets that the placer reads straight across the PHY and routing takes round its keep-out; the
+  ECO can only size cells on the routed database. The top's sign-off run leaves routing, antenna,
+  electrical, slack, macros, LVS, DRC and the comparison with the RTL open, and flat timing misses
+  setup and the PHY's clock offset at the fast corner (runs/top-route.rst).
 - The lane's abstract that the top routes on leaves out the lane's obstructions below
-  TopMetal1, and one top wire touches a north lane's inner Metal4 at its pin edge.
+  TopMetal1 (the sign-off macros check). The top now blocks Metal4 along the lanes' pin edges but
+  at the pins, and the sign-off LVS no longer finds a top wire on a lane's inner Metal4.
+- The lane's scan chains keep the walk that sorts each half of a chain's strip by y, which gives
+  its 1,952 links 196,281 um of wire; the top's chains are walked in serpentine rows.
 - The top is larger than planned (33,731 cells against 13,000), because the interpolation needs
   24 exact 17 x 16 multiplies a cycle.
 
