@@ -54,3 +54,4 @@ top-v2-eco,a914760,timc,eco,-2.436,-139.9,0.020,,182,820660,,top-route.rst
 top-v3-grt,c7e8753,timc,grt,-0.192,-6.1,-0.010,0,,,,top-route.rst
 top-v3-route,c7e8753,timc,route,,,,0,195,,,top-route.rst
 top-v3-eco,bc3abc3,timc,eco,-1.318,-40.0,,,173,,,top-route.rst
+top-v3-signoff,bc3abc3,timc,signoff,-1.180,-10.08,0.029,,173,824501,46313,top-route.rst

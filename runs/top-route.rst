@@ -677,3 +677,89 @@ The worst setup path after the ECO's extraction, ``u_reference.g_lane[2].u_inter
 to ``u_error.err_update[2]``, still runs through two single-load nets of 0.20 and 0.26 pF with
 slews of 1.2 and 2.4 ns, which repair on global-route parasitics read lighter than extraction
 does; repair at global routing worked on a tenth of the failing endpoints (``TNS_END_PERCENT``).
+
+Whole sign-off run of ``v3``
+----------------------------
+
+``signoff run signoff/timc.toml -D variant=v3 -D final=v3_eco --record`` (``build/signoff/timc-v3``,
+at commit bc3abc3) judged the ECO's database of ``v3``:
+
+::
+
+   figures: bench_samples_per_cycle=4 bench_latency_cycles=12 synth_cells=69724
+   die_area_um2=5.2015e+06 core_area_um2=5.1116e+06 cell_area_um2=8.245e+05
+   wire_length_um=3.3651e+06 power_mw=211.87 period_ns=7.2727 setup_slack_ns=-1.1796
+   hold_slack_ns=0.029176
+   SIGNOFF OPEN timc (not signed off): 22 passed; open: rtl, macros, routing, antenna, drc, lvs,
+   slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+Against the run on ``base_eco``, in the same order as signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``base_eco`` (157e6a2)
+     - ``v3_eco`` (bc3abc3)
+   * - slack
+     - setup -3.577 ns slow, 1,014 endpoints; hold -0.004 ns fast; removal -0.029 ns
+     - setup -1.180 ns slow, 59 endpoints (10.08 ns in all); hold and removal met in every mode
+   * - routing
+     - 465 by the check
+     - 168 by the check, 165 at the keep-out's north-east corner
+   * - drc
+     - 55 (M2.b 32, M3.b 3, M4.b 10, M5.b 8, TM1.b 2)
+     - 24 (M2.b 7, M3.b 3, M4.b 10, M5.b 3, M5.e 1), 23 at that corner
+   * - lvs
+     - 13 shorts and a top wire on a north lane's inner Metal4
+     - 8 shorts
+   * - antenna
+     - 375 nets
+     - 194 nets
+   * - electrical
+     - slew 32 pins (4.42 ns), capacitance 74 pins (675 fF), a clock buffer with 32 loads
+     - slew 6 pins (2.674 ns), capacitance 11 pins (340.8 fF), ``scan_in[8]`` unbuffered
+   * - wire length
+     - 4,242,060 um
+     - 3,365,120 um
+
+IR drop: VDD 0.80%, VSS 0.76%, VDDPHY 0.019%. 46,313 cells are placed (824,501 um2), power
+211.9 mW. The DRC deck took 56 minutes of the run. The RTL comparison and the macros check are as
+before. The sign-off run of ``v2_eco`` (``build/signoff/timc-v2``, without ``--record``) gave setup
+-2.436 ns slow on 329 endpoints, 208 antenna nets and 21 faults of the DRC deck, for comparison.
+
+Flat timing (``make flat-timing TOP_SIGNOFF=build/signoff/timc-v3``):
+
+::
+
+   FIGURE setup_wns_slow_ns -1.180
+   FIGURE hold_wns_slow_ns 0.170
+   FIGURE clock_timc_mean_slow_ns 3.123
+   FIGURE clock_timc_skew_slow_ns 1.199
+   ok   u_lane0 flops at 2.898 ns, -0.224 ns from the mean of the timc flops at slow (within 0.30)
+   ok   PHY clock pin plus its 0.9 ns at 3.410 ns, +0.287 ns from the mean of the timc flops at slow (within 0.50)
+   FIGURE setup_wns_fast_ns 2.041
+   FIGURE hold_wns_fast_ns 0.009
+   FIGURE clock_timc_skew_fast_ns 0.510
+   ok   u_lane0 flops at 1.391 ns, +0.039 ns from the mean of the timc flops at fast (within 0.30)
+   MISS PHY clock pin plus its 0.9 ns at 2.046 ns, +0.694 ns from the mean of the timc flops at fast (within 0.50)
+
+Hold is met across both levels at both corners, and the lanes' flops lie within 0.24 ns of the
+top's at both corners. The PHY misses at the fast corner: the trim moved the top's flops 0.27 ns
+earlier there, and the check adds the PHY's 0.9 ns of insertion at both corners, while the PHY's
+fast view gives 0.41 ns, with which the offset would be +0.20 ns. That difference between the
+check and the view is listed with the miss and not changed here. The scan shift passes through
+all ten chains of the two sign-off netlists (``make scan-top`` on ``build/signoff/timc-v3``), and
+tests/check_layout.tcl and tests/check_floorplan.tcl pass on ``v3_eco/6_final.odb`` (above). The
+hand-off views of the top come from ``v3_eco`` (``make top-handoff FLOW_VARIANT=v3``), and
+runs/timc-routed.png shows its layout. The bad cases of the layout and floorplan checks were last
+run at 435bd5d on ``base_eco``; the checks have not changed since.
+
+What the next pass needs, from these runs: the keep-out's north-east corner takes the traffic
+between the hub and the strip's east part below the PHY's top, where 170 of the 173 violations
+lie, so cells and turns must be kept off it (a placement margin round the corner, since a
+global-routing region adjustment miscounted the grid); nets that the placer reads straight
+across the PHY need buffering by length before routing, since repair on global-route
+parasitics left single-load nets of 0.20 and 0.26 pF on the worst path; the ECO should buffer
+every input port that meets logic directly; and the register names of synthesis must let the
+RTL comparison pair the array registers.

@@ -35,15 +35,15 @@ LVS, DRC and the comparison with the RTL miss (signoff/pending, runs/top-route.r
 | lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
 | lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
 | top global route | no overflow | 0 (4,155,451 um of wire) | `top-v3-grt` at c7e8753, runs/top-route.rst |
-| top DRC after routing | none | 173 router violations after the ECO (142 shorts, 31 spacing), 170 at the north-east corner of the PHY's keep-out; DRC_DECK_FIGURE | `top-v3-eco` at bc3abc3, runs/top-route.rst |
-| IR drop, top, static | at most 1.2% | VDD 0.80%, VSS 0.78%, VDDPHY 0.019% | sign-off runs at 95642f5 and 157e6a2 |
+| top DRC after routing | none | 173 router violations after the ECO (142 shorts, 31 spacing), 170 at the north-east corner of the PHY's keep-out; 24 spacing faults of the kit's deck, 23 there and one at a pin (M2.b 7, M3.b 3, M4.b 10, M5.b 3, M5.e 1) | `top-v3-eco` at bc3abc3, runs/top-route.rst |
+| IR drop, top, static | at most 1.2% | VDD 0.80%, VSS 0.76%, VDDPHY 0.019% | sign-off run of `top-v3-eco` at bc3abc3 |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, electrical, slack, macros, LVS, DRC and the RTL comparison stand open in signoff/pending | `signoff run signoff/timc.toml --record` on the ECO's database at 157e6a2, runs/top-route.rst |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, electrical, slack, macros, LVS, DRC and the RTL comparison stand open in signoff/pending | `signoff run signoff/timc.toml -D variant=v3 -D final=v3_eco --record` at bc3abc3, runs/top-route.rst |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
@@ -106,10 +106,15 @@ Other targets:
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
 | `tests/algorithm/run.sh` | the long-run model checks of the adaptation |
 
-The flow runs the lane at 8 threads and the top at 12 (`LANE_CORES`, `TOP_CORES`), the counts of
-the recorded runs; the placer and router repeat a run exactly only at the same count. The top's
-sign-off run judges the database of its ECO (`base_eco`); `-D final=base` judges the routed
-database before it.
+The flow runs the lane at 8 threads and the top at 12 (`LANE_CORES`, `TOP_CORES`); the placer
+and router repeat a run exactly only at the same count. The lane's recorded runs used those
+counts. The top's recorded run, flow variant `v3`, was built by the committed flow in three
+sessions of the same make targets: synthesis to the tree at 12 threads (`FLOW_VARIANT=v2`), then
+global and detailed routing at 7 threads and the final stage and ECO at 9 (`FLOW_VARIANT=v3`,
+from a copy of the tree's database), so `make top-eco` at 12 threads gives a database of the
+same construction, not an identical one. The top's sign-off run judges the database of its ECO:
+`signoff run signoff/timc.toml -D variant=v3 -D final=v3_eco` for the recorded run, `base` and
+`base_eco` by default.
 
 ## Layout of the repository
 
