@@ -41,6 +41,10 @@ export UTILIZATION_LIMIT = 0.60
 export TREE_REPAIR_GROWTH = 0.18
 export MACRO_HALO = 20
 export PHY_KEEP_OUT = 20
+# half-width and half-height (um) of a box round each northern corner of the PHY's keep-out that
+# takes no cells: without it detailed routing left 170 of its 173 violations at the north-east
+# corner; with it, 3 after six passes (runs/top-route.rst, flow/timc/floorplan.tcl)
+export PHY_CORNER_MARGIN = 30 20
 export PRE_FLOORPLAN_TCL = $(TIMC_ROOT)/flow/timc/outline.tcl
 export POST_FLOORPLAN_TCL = $(TIMC_ROOT)/flow/timc/floorplan.tcl
 export PDN_TCL = $(TIMC_ROOT)/flow/timc/pdn.tcl

@@ -64,6 +64,19 @@ set keep_out $::env(PHY_KEEP_OUT)
 keep_out [expr {$phy_x - $keep_out}] $core_south \
   [expr {[dbu_to_micron [$phy_box xMax]] + $keep_out}] [expr {[dbu_to_micron [$phy_box yMax]] + $keep_out}]
 
+# Routing between the hub and the strip beside the PHY turns round the keep-out's northern
+# corners, and detailed routing left nearly all its violations within 30 um of them, among cells
+# placed up to the corner (runs/top-route.rst). PHY_CORNER_MARGIN gives the half-width and
+# half-height (um) of a box round each corner that takes no cells.
+if {[info exists ::env(PHY_CORNER_MARGIN)] && $::env(PHY_CORNER_MARGIN) ne ""} {
+  lassign $::env(PHY_CORNER_MARGIN) half_width half_height
+  set corner_y [expr {[dbu_to_micron [$phy_box yMax]] + $keep_out}]
+  foreach corner_x [list [expr {$phy_x - $keep_out}] [expr {[dbu_to_micron [$phy_box xMax]] + $keep_out}]] {
+    keep_out [expr {$corner_x - $half_width}] [expr {$corner_y - $half_height}] \
+      [expr {$corner_x + $half_width}] [expr {$corner_y + $half_height}]
+  }
+}
+
 # The profile table sits in the east part of the strip near the cfg and rbk pins, unrotated so
 # that its pins face the configuration logic below it. A channel above it keeps lane 0's pins
 # reachable. Placing puts its pins on tracks, which can move it by up to a track, so it starts a
