@@ -55,3 +55,7 @@ top-v3-grt,c7e8753,timc,grt,-0.192,-6.1,-0.010,0,,,,top-route.rst
 top-v3-route,c7e8753,timc,route,,,,0,195,,,top-route.rst
 top-v3-eco,bc3abc3,timc,eco,-1.318,-40.0,,,173,,,top-route.rst
 top-v3-signoff,bc3abc3,timc,signoff,-1.180,-10.08,0.029,,173,824501,46313,top-route.rst
+top-v4-place,6163d49,timc,place,-0.005,,,,,,,top-route.rst
+top-v4-cts,6163d49,timc,cts,0.020,0.0,,,,,,top-route.rst
+top-v4-grt,6163d49,timc,grt,-0.177,-0.5,,0,,,,top-route.rst
+top-v4-route,6163d49,timc,route,,,,0,0,,,top-route.rst

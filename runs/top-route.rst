@@ -763,3 +763,25 @@ across the PHY need buffering by length before routing, since repair on global-r
 parasitics left single-load nets of 0.20 and 0.26 pF on the worst path; the ECO should buffer
 every input port that meets logic directly; and the register names of synthesis must let the
 RTL comparison pair the array registers.
+
+Corners of the keep-out kept free (``v4``)
+------------------------------------------
+
+The floorplan now keeps cells out of a box of 60 x 40 um centred on each northern corner of the
+PHY's keep-out (``PHY_CORNER_MARGIN = 30 20``, commit 6163d49), where the cells of ``v3`` stood up
+to the corner. Flow variant ``v4`` was synthesized, floorplanned and placed again with it, at 7
+threads to the end of global routing and 12 for detailed routing. Setup on each stage's own
+parasitics, before and after its repair:
+
+::
+
+   placement        -0.509 ns -> -0.005 ns
+   clock tree       -0.368 ns -> +0.020 ns   (hold: 411 endpoints repaired)
+   global routing   -1.419 ns -> -0.177 ns   (154 endpoints; 30 buffers; hold: 136 endpoints)
+
+Global routing had no overflow and 4,133,253 um of wire. Detailed routing ended clean in 14
+minutes on 12 threads:
+
+::
+
+   22259. 7991. 7244. 232. 12. 3. 3. 0.
