@@ -59,3 +59,4 @@ top-v4-place,6163d49,timc,place,-0.005,,,,,,,top-route.rst
 top-v4-cts,6163d49,timc,cts,0.020,0.0,,,,,,top-route.rst
 top-v4-grt,6163d49,timc,grt,-0.177,-0.5,,0,,,,top-route.rst
 top-v4-route,6163d49,timc,route,,,,0,0,,,top-route.rst
+top-v4-eco,6163d49,timc,eco,-1.16,-87.95,-0.00,,0,,,top-route.rst

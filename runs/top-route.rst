@@ -785,3 +785,30 @@ minutes on 12 threads:
 ::
 
    22259. 7991. 7244. 232. 12. 3. 3. 0.
+
+The ECO (``make top-eco FLOW_VARIANT=v4``, 12 threads) measured on its extraction:
+
+::
+
+   worst slack max -1.16
+   worst slack min -0.00
+   tns max -87.95
+   [INFO FLW-0975] slow: flops at 3.300 ns, lanes -0.567, PHY -0.085, 0.106 ns a delay buffer
+   [INFO FLW-0975] fast: flops at 1.411 ns, lanes -0.166, PHY +0.009, 0.045 ns a delay buffer
+   [INFO FLW-0976] trim: 5 of 16 delay buffers out, worst offset of the lanes 0.061 ns
+   [INFO FLW-0979] slow after the trim: lanes -0.036 ns, PHY +0.446 ns from the flops
+   [INFO FLW-0979] fast after the trim: lanes +0.061 ns, PHY +0.236 ns from the flops
+
+It inserted 14 hold buffers, sized 50 cells for setup and routed the 211 nets that it touched
+clean in five passes and 2 minutes:
+
+::
+
+   1902. 175. 142. 8. 0.
+
+Setup reads -0.177 ns on global-route parasitics after the repair there and -1.16 ns on
+extraction: the gap that the next pass must close before routing. tests/check_layout.tcl and
+tests/check_floorplan.tcl pass on ``v4_eco/6_final.odb`` (45,618 nets routed, none across the PHY
+or its keep-out; top signals take 115 and 63 of the 328 and 327 free TopMetal1 tracks over
+``u_lane0`` and ``u_lane3``; no cell inside a keep-out, the corner boxes included), and
+runs/timc-routed.png shows its layout.
