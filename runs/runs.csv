@@ -59,4 +59,5 @@ top-v4-place,6163d49,timc,place,-0.005,,,,,,,top-route.rst
 top-v4-cts,6163d49,timc,cts,0.020,0.0,,,,,,top-route.rst
 top-v4-grt,6163d49,timc,grt,-0.177,-0.5,,0,,,,top-route.rst
 top-v4-route,6163d49,timc,route,,,,0,0,,,top-route.rst
-top-v4-eco,6163d49,timc,eco,-1.16,-87.95,-0.00,,0,,,top-route.rst
+top-v4-eco,6163d49,timc,eco,-0.098,-0.2,0.032,,0,,,top-route.rst
+top-v4-signoff,e310603,timc,signoff,-0.188,-1.32,0.028,,0,819539,45925,top-route.rst

@@ -812,3 +812,92 @@ tests/check_floorplan.tcl pass on ``v4_eco/6_final.odb`` (45,618 nets routed, no
 or its keep-out; top signals take 115 and 63 of the 328 and 327 free TopMetal1 tracks over
 ``u_lane0`` and ``u_lane3``; no cell inside a keep-out, the corner boxes included), and
 runs/timc-routed.png shows its layout.
+
+Whole sign-off run of ``v4``
+----------------------------
+
+``signoff run signoff/timc.toml -D variant=v4 -D final=v4_eco -j 12 --record``
+(``build/signoff/timc-v4``, at commit e310603) judged the ECO's database of ``v4``:
+
+::
+
+   figures: bench_samples_per_cycle=4 bench_latency_cycles=12 synth_cells=69724
+   die_area_um2=5.2015e+06 core_area_um2=5.1116e+06 cell_area_um2=8.1954e+05
+   wire_length_um=3.3347e+06 power_mw=210.83 period_ns=7.2727 setup_slack_ns=-0.18829
+   hold_slack_ns=0.028479
+   SIGNOFF FAIL timc (not signed off): 22 passed; failed: routing, drc, lvs; open: rtl, macros,
+   antenna, slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+The routing, LVS and DRC checks found nothing: every item of each passed, and each failed only
+its ``pending`` item, because signoff/pending still held the rows timc:routing, timc:lvs and
+timc:drc of the ``v3`` run ("nothing fails under the pending row timc:drc: remove the row"). The
+kit's deck ran 862 rules in 58 minutes with no marker, and the GDS holds every shape and cell of
+the database. The
+rows were taken out after the run, so the run's own verdict line reads FAIL where a run on the
+present signoff/pending would read OPEN; no whole run was made on the present file in this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``v3_eco`` (bc3abc3)
+     - ``v4_eco`` (e310603)
+   * - slack
+     - setup -1.180 ns slow, 59 endpoints; hold and removal met
+     - setup -0.188 ns slow, 22 endpoints (1.32 ns in all), from ``u_control_bus.acknowledged[0]``
+       to ``u_readback.g_entry[13].entry_data[28]``; hold and removal met in every mode
+   * - routing
+     - 168 by the check
+     - none
+   * - lvs
+     - 8 shorts
+     - clean
+   * - drc
+     - 24
+     - none (862 rules)
+   * - antenna
+     - 194 nets
+     - 192 nets
+   * - electrical
+     - slew 6 pins (2.674 ns), capacitance 11 pins (340.8 fF), ``scan_in[8]`` unbuffered
+     - slew 22 pins (3.584 ns, at the diodes beside the lanes' pins), capacitance 10 pins at the
+       slow corner (518.5 fF), 5 at the typical and 2 at the fast; every port buffered
+
+IR drop: VDD 0.78%, VSS 0.76%, VDDPHY 0.019%. 45,925 cells are placed (819,539 um2), power
+210.8 mW. The macros check and the RTL comparison are as before (523 of 4,249
+registers differ, 491 RTL and 236 netlist registers unpaired).
+
+Flat timing (``make flat-timing TOP_SIGNOFF=build/signoff/timc-v4``):
+
+::
+
+   FIGURE setup_wns_slow_ns -0.188
+   FIGURE setup_tns_slow_ns -1.304
+   FIGURE hold_wns_slow_ns 0.090
+   FIGURE clock_timc_skew_slow_ns 1.169
+   ok   u_lane0 flops at 2.901 ns, -0.214 ns from the mean of the timc flops at slow (within 0.30)
+   ok   PHY clock pin plus its 0.9 ns at 3.329 ns, +0.215 ns from the mean of the timc flops at slow (within 0.50)
+   FIGURE setup_wns_fast_ns 2.157
+   FIGURE hold_wns_fast_ns 0.027
+   FIGURE clock_timc_skew_fast_ns 0.535
+   ok   u_lane0 flops at 1.363 ns, +0.016 ns from the mean of the timc flops at fast (within 0.30)
+   MISS PHY clock pin plus its 0.9 ns at 1.991 ns, +0.643 ns from the mean of the timc flops at fast (within 0.50)
+
+The PHY's offset at the fast corner misses as on ``v3`` (with the PHY's fast view's 0.41 ns it
+would be +0.15 ns). The scan shift passes through all ten chains of the two sign-off netlists
+(``make scan-top`` on ``build/signoff/timc-v4``). The hand-off views of the top come from
+``v4_eco`` (``make top-handoff FLOW_VARIANT=v4``).
+
+An antenna round on the clean route, tried. The ECO was run again from the routed ``v4`` with one
+antenna round (``ECO_ANTENNA_ROUNDS=1``, flow variant ``v4_ant``, not judged): check_antennas
+found 192 nets and 228 pins over the ratio, and after the diodes went in detailed routing went
+from 9,078 violations to 135 after eight passes (9078, 1388, 1092, 224, 185, 145, 139, 135), where
+the ECO without the round had routed clean. The top keeps no antenna round
+(``ECO_ANTENNA_ROUNDS = 0``), and the antenna check stays open.
+
+What the next pass needs: antenna repair that routes clean (diodes placed before detailed
+routing, as the lane's pins already have, or a round with room left round the diodes); repair of
+the long nets before routing, since the worst paths read 1 ns better on global-route parasitics
+than on extraction; slew and capacitance at the diodes beside the lanes' pins; the PHY's clock
+branch, which the trim leaves 0.64 ns late at the fast corner by the flat check's figure; and the
+register names of synthesis for the RTL comparison.

@@ -13,10 +13,10 @@ clock is 137.5 MHz.
 ![routed top level](runs/timc-routed.png)
 
 The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
-(SIGNOFF PASS). The top is routed to GDS with the four lanes and its SRAM, through its ECO, and its
-whole sign-off run leaves misses open: detailed routing leaves 173 shorts and spacing faults, 170
-of them at the north-east corner of the PHY's keep-out, and setup (1.18 ns short), slew, antenna,
-LVS, DRC and the comparison with the RTL miss (signoff/pending, runs/top-route.rst).
+(SIGNOFF PASS). The top is routed clean to GDS with the four lanes and its SRAM, through its ECO,
+and its whole sign-off run leaves misses open: setup (0.188 ns short at the slow corner), slew
+and capacitance, antenna, the lane abstract's obstructions and the comparison with the RTL
+(signoff/pending, runs/top-route.rst).
 
 ## Targets and results
 
@@ -27,23 +27,23 @@ LVS, DRC and the comparison with the RTL miss (signoff/pending, runs/top-route.r
 | lane cells | about 18,000 (planned) | 20,996 at `CONJ_TAPS = 1`, buffers aside | `lane-synth-abc`, runs/lane-conj-taps.rst |
 | top cells | about 13,000 (planned), at most 39,000 | 33,731, buffers aside | `top-base-place`, runs/top-rtl-timing.rst, fd653bf |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
-| placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.120 ns | `top-v2-place`, runs/top-route.rst, 2aa8fc1 |
+| placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.005 ns | `top-v4-place`, runs/top-route.rst, 6163d49 |
 | routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 9556ad2, runs/lane-route.rst |
-| routed setup / hold WNS, top, extracted | positive | setup -1.180 ns slow (59 endpoints); hold met in every mode at both corners | `top-v3-eco`, sign-off run at bc3abc3, runs/top-route.rst |
-| flat setup / hold WNS, both levels, extracted | positive | setup -1.180 ns slow, 2.041 ns fast; hold 0.170 ns slow, 0.009 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
-| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.238 to -0.224 ns slow, +0.030 to +0.039 ns fast | `make flat-timing`, as above |
+| routed setup / hold WNS, top, extracted | positive | setup -0.188 ns slow (22 endpoints); hold met in every mode at both corners | `top-v4-eco`, sign-off run at e310603, runs/top-route.rst |
+| flat setup / hold WNS, both levels, extracted | positive | setup -0.188 ns slow, 2.157 ns fast; hold 0.090 ns slow, 0.027 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.223 to -0.214 ns slow, +0.009 to +0.016 ns fast | `make flat-timing`, as above |
 | lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
 | lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
-| top global route | no overflow | 0 (4,155,451 um of wire) | `top-v3-grt` at c7e8753, runs/top-route.rst |
-| top DRC after routing | none | 173 router violations after the ECO (142 shorts, 31 spacing), 170 at the north-east corner of the PHY's keep-out; 24 spacing faults of the kit's deck, 23 there and one at a pin (M2.b 7, M3.b 3, M4.b 10, M5.b 3, M5.e 1) | `top-v3-eco` at bc3abc3, runs/top-route.rst |
-| IR drop, top, static | at most 1.2% | VDD 0.80%, VSS 0.76%, VDDPHY 0.019% | sign-off run of `top-v3-eco` at bc3abc3 |
+| top global route | no overflow | 0 (4,133,253 um of wire) | `top-v4-grt` at 6163d49, runs/top-route.rst |
+| top DRC after routing | none | 0 router violations after routing and after the ECO; the kit's deck clean (862 rules) | `top-v4-route` and `top-v4-eco` at 6163d49, runs/top-route.rst |
+| IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.76%, VDDPHY 0.019% | sign-off run of `top-v4-eco` at e310603 |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, electrical, slack, macros, LVS, DRC and the RTL comparison stand open in signoff/pending | `signoff run signoff/timc.toml -D variant=v3 -D final=v3_eco --record` at bc3abc3, runs/top-route.rst |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL as run: routing, LVS and DRC passed every item and failed only on their rows in signoff/pending, which were then removed; antenna, electrical, slack, macros and the RTL comparison stand open in signoff/pending; 22 checks pass | `signoff run signoff/timc.toml -D variant=v4 -D final=v4_eco --record` at e310603, runs/top-route.rst |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
@@ -66,13 +66,13 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
   and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top's detailed routing leaves 173 violations after the ECO, 170 of them at the north-east
-  corner of the PHY's keep-out, where the strip's traffic turns round it, with no overflow in
-  global routing. No antenna repair follows routing. Setup misses by 1.18 ns at the slow corner on
-  nets that the placer reads straight across the PHY and routing takes round its keep-out; the
-  ECO can only size cells on the routed database. The top's sign-off run leaves routing, antenna,
-  electrical, slack, macros, LVS, DRC and the comparison with the RTL open, and flat timing misses
-  setup and the PHY's clock offset at the fast corner (runs/top-route.rst).
+- The top routes clean, but no antenna repair follows routing (192 nets over the ratio). Setup
+  misses by 0.188 ns at the slow corner, slew and capacitance miss on nets to the diodes beside the
+  lanes' pins and on long nets, and the ECO can only size cells on the routed database. Repair at
+  global routing reads the worst nets lighter than extraction does (-0.177 ns against -1.16 ns
+  before the ECO). The top's sign-off run leaves antenna, electrical, slack, macros and the
+  comparison with the RTL open, and flat timing misses setup and the PHY's clock offset at the
+  fast corner (runs/top-route.rst).
 - The lane's abstract that the top routes on leaves out the lane's obstructions below
   TopMetal1 (the sign-off macros check). The top now blocks Metal4 along the lanes' pin edges but
   at the pins, and the sign-off LVS no longer finds a top wire on a lane's inner Metal4.
@@ -108,12 +108,11 @@ Other targets:
 
 The flow runs the lane at 8 threads and the top at 12 (`LANE_CORES`, `TOP_CORES`); the placer
 and router repeat a run exactly only at the same count. The lane's recorded runs used those
-counts. The top's recorded run, flow variant `v3`, was built by the committed flow in three
-sessions of the same make targets: synthesis to the tree at 12 threads (`FLOW_VARIANT=v2`), then
-global and detailed routing at 7 threads and the final stage and ECO at 9 (`FLOW_VARIANT=v3`,
-from a copy of the tree's database), so `make top-eco` at 12 threads gives a database of the
-same construction, not an identical one. The top's sign-off run judges the database of its ECO:
-`signoff run signoff/timc.toml -D variant=v3 -D final=v3_eco` for the recorded run, `base` and
+counts. The top's recorded run, flow variant `v4`, was built by the committed flow's make targets at 7
+threads from synthesis to global routing and at 12 for detailed routing, the final stage and the
+ECO, so `make top-eco` at 12 threads throughout gives a database of the same construction, not
+an identical one. The top's sign-off run judges the database of its ECO:
+`signoff run signoff/timc.toml -D variant=v4 -D final=v4_eco` for the recorded run, `base` and
 `base_eco` by default.
 
 ## Layout of the repository
