@@ -833,8 +833,10 @@ its ``pending`` item, because signoff/pending still held the rows timc:routing, 
 timc:drc of the ``v3`` run ("nothing fails under the pending row timc:drc: remove the row"). The
 kit's deck ran 862 rules in 58 minutes with no marker, and the GDS holds every shape and cell of
 the database. The
-rows were taken out after the run, so the run's own verdict line reads FAIL where a run on the
-present signoff/pending would read OPEN; no whole run was made on the present file in this pass.
+rows were taken out after the run, so the run's own verdict line reads FAIL. A run of those two
+checks alone on the present signoff/pending (``signoff run signoff/timc.toml -D variant=v4 -D
+final=v4_eco --only routing,lvs``, no sign-off) passed both; DRC was not run again, and no whole
+run was made on the present file in this pass.
 
 .. list-table::
    :header-rows: 1
