@@ -13,7 +13,7 @@ LANE_GDS = $(TIMC_ROOT)/$(LANE_SIGNED_RESULTS)/6_final.gds
 TOP_CORNERS = slow typ fast
 TOP_MODES = func shift capture
 
-.PHONY: top-cts top-route top-final top-eco top-handoff top-clock-report top-clock-extracted top-route-report top-picture
+.PHONY: top-cts top-route top-final top-eco top-handoff check-rebind-bad top-clock-report top-clock-extracted top-route-report top-picture
 
 top-cts: $(TOP_RUN)/4_cts.odb
 
@@ -49,10 +49,11 @@ $(LANE_GDS):
 
 # The ECO works on the routed database and writes the next stage's input of its own variant,
 # which the flow's final report and GDS steps then take up.
-$(ECO_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds flow/timc/eco.tcl flow/timc/clock_arrival.tcl
+$(ECO_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds flow/timc/eco.tcl flow/timc/clock_arrival.tcl flow/timc/rebind.tcl
 	mkdir -p $(ECO_RUN)
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=extract RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=repair RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) LANE_ABSTRACT=$(TIMC_ROOT)/$(LANE_HANDOFF)/timc_lane.lef RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/rebind.tcl RUN_LOG_NAME_STEM=6_0_eco_rebind run
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # hand-off views, one session for each corner
@@ -101,3 +102,16 @@ top-picture:
 	  openroad -no_init -no_splash -threads 1 -exit flow/lib/picture.tcl
 	klayout -zz -r flow/lib/picture.py -rd shapes=build/timc/picture-$(TOP_VARIANT).txt \
 	  -rd png=runs/timc-routed.png -rd width=1000
+
+# The rebind must stop on a layout that lost wires on the way through DEF: a copy of the ECO's DEF
+# whose first routed signal net has none (tests/cases/rebind/drop_wires.py).
+REBIND_BAD = $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/rebind_bad
+check-rebind-bad:
+	@mkdir -p $(REBIND_BAD) build/checks
+	@python3 tests/cases/rebind/drop_wires.py $(ECO_RUN)/6_1_fill.def $(REBIND_BAD)/6_1_fill.def
+	@if $(TOP) FLOW_VARIANT=rebind_bad LANE_ABSTRACT=$(TIMC_ROOT)/$(LANE_HANDOFF)/timc_lane.lef \
+	    RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/rebind.tcl RUN_LOG_NAME_STEM=rebind run > build/checks/rebind_bad.log 2>&1; then \
+	  echo "FAIL rebind_bad: the rebind passed a DEF without a net's wires"; exit 1; \
+	fi
+	@grep -q "FLW-0991" build/checks/rebind_bad.log || { echo "FAIL rebind_bad: no FLW-0991 in build/checks/rebind_bad.log"; exit 1; }
+	@echo "PASS rebind_bad: the rebind stops on a DEF that lost a net's wires"

@@ -20,6 +20,8 @@ include $(TIMC_ROOT)/flow/lib/orfs.mk
 # ABC's speed script maps the interpolators into a quarter fewer cells than its area script
 # (runs/top-abc-speed.rst)
 export ABC_AREA = 0
+# register arrays as one register per word (flow/lib/synth_map.tcl)
+export SYNTH_MEMORY_WORDS = 1
 
 # slang elaborates the lane's SRAM wrappers even with the lane a black box, so synthesis
 # needs those memories as cells too
@@ -87,6 +89,15 @@ export CTS_SETUP_REACH = 2.0
 # tree's estimate had -0.205 ns. The repair buffers them while their global routes are known
 # (-0.192 ns on global-route parasitics after it, in 33 s; runs/top-route.rst).
 export SKIP_INCREMENTAL_REPAIR = 0
+# Extraction reads slew and load above the estimates on the long nets round the PHY: on the
+# sign-off run of runs/top-route.rst, 22 pins broke the slew limit (worst 3.58 ns against 2.51,
+# a buf_1 driving two lanes' pins 1,400 um away, and xnor2_1 gates 590 um from their flops across
+# the keep-out) and 10 the load limit (518 fF against 300), where repair on the global route had
+# found no slew miss. Repair keeps this margin (%) below both limits at every stage, and repairs
+# setup on the global route with a margin of its own (flow/timc/route_prepare.tcl).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
+export GRT_SETUP_SLACK_MARGIN = 0.2
 export FASTROUTE_TCL = $(TIMC_ROOT)/flow/timc/route_layers.tcl
 # Global routing hands what overflow is left to detailed routing, which reports what it cannot
 # mend, and stops there after a bounded number of passes.
@@ -99,10 +110,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TIMC_ROOT)/flow/timc/route_prepare.tcl
-# Antenna repair on the global route placed 124 diodes and then rerouted in the hub's congestion
-# for over 25 minutes. The diodes at the lanes' pins go in beforehand, and the rest of the repair
-# follows detailed routing.
+# The diodes at the lanes' pins go in beforehand (flow/timc/route_prepare.tcl). The flow's own
+# antenna repair on the global route is left out for the hook below: on the congested route of
+# the first floorplans it placed 124 diodes and then rerouted for over 25 minutes. With the global
+# route free of overflow, the hook repairs with a margin of 20% on the ratio, as at the lane: the
+# route without it ended with 192 nets over the ratio in the sign-off antenna check
+# (runs/top-route.rst).
 export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TIMC_ROOT)/flow/lib/route_antennas.tcl
 
 # finishing: the lanes' own GDS goes into the top's, and the PHY has none. The platform sets
 # the cells allowed without GDS after this file is read, so its list is repeated here.
@@ -115,7 +130,12 @@ override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_
 # at global routing it took the extracted slack from -2.43 to -1.39 ns in three minutes, with 213
 # cells sized up and 102 pin swaps (runs/top-route.rst), so it runs on any miss within 3 ns.
 export ECO_SETUP_REACH = 3.0
-# Antenna repair rounds after the ECO's detailed routing. On the rebuilt top the ECO's routing
-# ended at 482 violations; one round of antenna repair (375 violations) then took it to 24,045
-# and back only to 3,053 after five passes, so the top takes none until the hub routes clean.
-export ECO_ANTENNA_ROUNDS = 0
+# the PHY's internal clock insertion (ns) by the specification, which the ECO allows for when it
+# places the PHY's clock pin on its branch
+export PHY_CLOCK_INSERTION = 0.9
+# Antenna repair rounds after the ECO's detailed routing. On a rebuilt top whose routing had
+# shorts, the ECO's routing ended at 482 violations, and one round of antenna repair (375
+# violations) took it to 24,045 and back only to 3,053 after five passes.
+# With antenna repair on the global route, the ECO's reroute takes one round for what its own
+# wires break.
+export ECO_ANTENNA_ROUNDS = 1

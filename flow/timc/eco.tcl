@@ -129,6 +129,81 @@ if {[llength $chain] > 2} {
   }
   set ::trimmed_net $into
 }
+
+# The PHY's clock pin hangs on the macro branch, padded by its own chain of delay buffers. The
+# PHY clocks its samples PHY_CLOCK_INSERTION (the specification's 0.9 ns) after its pin, which
+# on the route of runs/top-route.rst put its internal clock 0.643 ns after the top's flops at the
+# fast corner and 0.215 ns at the slow one (at most 0.50, make flat-timing). The pin moves onto a
+# buffer of its own, fed from the net along its branch towards the root that brings the PHY
+# nearest the flops at both corners together; the gain counts the branch's buffers it skips.
+set phy_inst [$block findInst u_phy]
+set phy_pin [$phy_inst findITerm clk]
+set phy_net [$phy_pin getNet]
+set phy_leaf [$phy_net getFirstOutput]
+if {[info exists ::env(PHY_CLOCK_INSERTION)] && $phy_leaf ne "NULL"} {
+  sta::worst_slack_cmd max
+  set phy_sta_pin [get_pins u_phy/clk]
+  set leaf_in [[$phy_leaf getInst] findITerm A]
+  set offsets {}
+  foreach corner {slow fast} {
+    dict set offsets $corner [expr {[arrival $phy_sta_pin $corner] + $::env(PHY_CLOCK_INSERTION) - [flop_mean_arrival $corner]}]
+  }
+  # candidates: the leaf's own input net, then each net further up, with what each gains
+  set candidates {}
+  set net [$leaf_in getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend candidates $net [get_pins [[$driver getInst] getName]/X]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set reference [lindex $candidates 1]
+  set best_net ""
+  set best_worst [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
+  set best_shift {0.0 0.0}
+  foreach {net pin} [lrange $candidates 2 end] {
+    set worst 0.0
+    set shift {}
+    foreach corner {slow fast} {
+      set gain [expr {[arrival $reference $corner] - [arrival $pin $corner]}]
+      lappend shift $gain
+      set worst [expr {max($worst, abs([dict get $offsets $corner] - $gain))}]
+    }
+    if {$worst < $best_worst - 1e-6} {
+      set best_worst $worst
+      set best_net $net
+      set best_shift $shift
+    }
+  }
+  utl::info FLW 982 [format "PHY clock: %+.3f ns (slow) and %+.3f ns (fast) from the flops with its insertion" \
+    [dict get $offsets slow] [dict get $offsets fast]]
+  if {$best_net ne ""} {
+    lassign [[$phy_leaf getInst] getLocation] x y
+    set micron [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [[[$phy_leaf getInst] getMaster] getName]] phy_clkbuf]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set phy_clock [odb::dbNet_create $block phy_clknet]
+    $phy_clock setSigType CLOCK
+    $phy_pin disconnect
+    $phy_pin connect $phy_clock
+    [$buffer findITerm X] connect $phy_clock
+    [$buffer findITerm A] connect $best_net
+    global_connect
+    foreach net [list $phy_net $best_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set ::phy_nets [list $phy_net $best_net $phy_clock]
+    utl::info FLW 983 [format "PHY clock from %s by phy_clkbuf: %.3f ns (slow) and %.3f ns (fast) earlier, worst offset %.3f ns" \
+      [$best_net getName] {*}$best_shift $best_worst]
+  } else {
+    utl::info FLW 984 "PHY clock stays on [$phy_net getName]"
+  }
+}
 # The tree builder drove the 32 branches below the weight registers' clock gate from one buffer,
 # which breaks the kit's fanout limit of 8: a clock net with more loads is split into groups of
 # neighbours by x, each behind a buffer of its own.
@@ -169,6 +244,41 @@ foreach net [$block getNets] {
   }
   utl::info FLW 977 "[$net getName]: [llength $loads] loads split behind $groups buffers"
 }
+
+# Every input port meets a buffer first. Scan stitching joins a chain's first flop to its scan_in
+# port after the flow has buffered the ports, and on the route of runs/top-route.rst the port of
+# the top's first chain (scan_in[8]) still met the flop's SCD pin (sign-off electrical:
+# port_buffers). The buffer stands by the port and is kept from later repair.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && ![string match sg13g2_buf_* [$master getName]]
+        && ![string match sg13g2_dlygate* [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer_$name \
+    -net_name port_net_$name -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+  # the buffer takes a number after the given name
+  foreach iterm [[$bterm getNet] getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+    utl::info FLW 981 "[$bterm getName] buffered by [[$iterm getInst] getName]"
+  }
+  incr port_buffers
+}
+utl::info FLW 980 "$port_buffers input ports buffered"
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -211,6 +321,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[info exists ::phy_nets]} {
+  foreach net $::phy_nets {
+    dict set touched [$net getName] $net
+  }
+}
 if {[info exists ::trimmed_net]} {
   dict set touched [$::trimmed_net getName] $::trimmed_net
 }
@@ -244,3 +359,6 @@ check_placement
 
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 orfs_write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+# the layout as DEF, from which flow/timc/rebind.tcl builds the final database on the lane's own
+# abstract
+write_def [file join $::env(RESULTS_DIR) 6_1_fill.def]

@@ -146,3 +146,12 @@ utl::info FLW 961 "$diodes antenna diodes on the lanes' nets"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Setup is repaired on the global route with a margin, since the extracted route reads slower:
+# on the route of runs/top-route.rst the repair left -0.177 ns on global-route parasitics and the
+# extraction after detailed routing read -1.16 ns, most of it on nets whose detours the estimate
+# takes short. Only this stage takes the margin.
+if {[info exists ::env(GRT_SETUP_SLACK_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+  utl::info FLW 963 "setup repair on the global route with a margin of $::env(SETUP_SLACK_MARGIN) ns"
+}

@@ -1,0 +1,40 @@
+# The top is routed on a copy of the lane's abstract without its obstructions on Metal2 to
+# Metal5 (flow/lib/routing_view.tcl), because global routing takes a block's obstructions on the
+# layer below the top routing layer as closing that layer too, and the top blocks those layers
+# over the lanes itself, but at the lanes' pins (flow/timc/route_prepare.tcl). The finished
+# layout is read again from its DEF into a database whose lane is the lane's own abstract, so that
+# the final database, its checks and its views all see the lane's real obstructions.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+set swapped 0
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[file tail $lef] eq "timc_lane.lef"} {
+    set lef $::env(LANE_ABSTRACT)
+    incr swapped
+  }
+  read_lef $lef
+}
+if {$swapped != 1} {
+  utl::error FLW 990 "$swapped lane abstracts among ADDITIONAL_LEFS, not one"
+}
+read_def [file join $::env(RESULTS_DIR) 6_1_fill.def]
+
+# every signal net of two or more pins keeps its wires
+set block [ord::get_db_block]
+set unrouted 0
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr nets
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 991 "$unrouted of $nets signal nets lost their wires in the DEF"
+}
+set obstructions [llength [[[ord::get_db] findMaster timc_lane] getObstructions]]
+utl::info FLW 992 "[llength [$block getInsts]] instances and $nets signal nets on the lane's own abstract ($obstructions obstructions)"
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
