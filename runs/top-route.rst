@@ -903,3 +903,20 @@ the long nets before routing, since the worst paths read 1 ns better on global-r
 than on extraction; slew and capacitance at the diodes beside the lanes' pins; the PHY's clock
 branch, which the trim leaves 0.64 ns late at the fast corner by the flat check's figure; and the
 register names of synthesis for the RTL comparison.
+
+Whole sign-off run on the present pending list (``v4``)
+-------------------------------------------------------
+
+``signoff run signoff/timc.toml -D variant=v4 -D final=v4_eco -j 6`` (``build/signoff/timc-v4b``,
+at commit 281674a, not recorded in runs/signoff.csv, whose figures it matched: the record check
+passed 17 of 17) judged the same database whole on the signoff/pending of that commit:
+
+::
+
+   SIGNOFF OPEN timc (not signed off): 26 passed; open: rtl, macros, antenna, slack, electrical;
+   not applicable: frozen, rebuilt, faults
+
+Every miss stands on its pending row, with the figures of the run above (setup -0.188 ns; slew
+22 pins, capacitance 10, 5 and 2 pins; 192 antenna nets; 523 registers and 94 SRAM inputs against
+the RTL; the lane abstract's obstructions on Metal2 to Metal5). DRC passed 3 of 3 items in 56
+minutes, LVS 11 of 11, routing 6 of 6 and IR 3 of 3.
