@@ -2,7 +2,7 @@ export TIMC_ROOT := $(CURDIR)
 # Thread counts, pinned per level, since the placer and router repeat exactly only at a fixed
 # count: the recorded lane and top runs were made with these.
 LANE_CORES ?= 8
-TOP_CORES ?= 12
+TOP_CORES ?= 8
 export TMPDIR = /tmp
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile

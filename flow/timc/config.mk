@@ -45,8 +45,10 @@ export MACRO_HALO = 20
 export PHY_KEEP_OUT = 20
 # half-width and half-height (um) of a box round each northern corner of the PHY's keep-out that
 # takes no cells: without it detailed routing left 170 of its 173 violations at the north-east
-# corner; with it, 3 after six passes (runs/top-route.rst, flow/timc/floorplan.tcl)
-export PHY_CORNER_MARGIN = 30 20
+# corner; with 30 x 20 um, 3 after six passes on one netlist, and 218 after nine on the next, 201
+# of them within 40 um of the north-west corner; with 40 x 40 um, 76 after five passes on that
+# netlist (runs/top-route.rst, flow/timc/floorplan.tcl)
+export PHY_CORNER_MARGIN = 40 40
 export PRE_FLOORPLAN_TCL = $(TIMC_ROOT)/flow/timc/outline.tcl
 export POST_FLOORPLAN_TCL = $(TIMC_ROOT)/flow/timc/floorplan.tcl
 export PDN_TCL = $(TIMC_ROOT)/flow/timc/pdn.tcl
@@ -136,6 +138,8 @@ export PHY_CLOCK_INSERTION = 0.9
 # Antenna repair rounds after the ECO's detailed routing. On a rebuilt top whose routing had
 # shorts, the ECO's routing ended at 482 violations, and one round of antenna repair (375
 # violations) took it to 24,045 and back only to 3,053 after five passes.
-# With antenna repair on the global route, the ECO's reroute takes one round for what its own
-# wires break.
-export ECO_ANTENNA_ROUNDS = 1
+# With antenna repair on the global route, 73 nets were still over the ratio after detailed
+# routing; one round in the ECO put in 253 diodes, which took the ECO's routing from 144
+# violations to 5,039 and only back to 469 in three passes (runs/top-route.rst), so the ECO takes
+# none.
+export ECO_ANTENNA_ROUNDS = 0
