@@ -132,6 +132,11 @@ override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_
 # at global routing it took the extracted slack from -2.43 to -1.39 ns in three minutes, with 213
 # cells sized up and 102 pin swaps (runs/top-route.rst), so it runs on any miss within 3 ns.
 export ECO_SETUP_REACH = 3.0
+# Output slew (ns, slow corner) above which the ECO puts a buf_8 beside a driver
+# (flow/timc/eco.tcl); empty for none. On v6, 1.2 ns buffered 249 nets and the ECO's incremental
+# global route stopped on congestion (GRT-0232); 1.5 ns buffered 107 and its routing kept 20
+# violations after nine passes, where the ECO without them routes clean (runs/top-route.rst).
+export ECO_LONG_NET_SLEW =
 # the PHY's internal clock insertion (ns) by the specification, which the ECO allows for when it
 # places the PHY's clock pin on its branch
 export PHY_CLOCK_INSERTION = 0.9

@@ -273,15 +273,73 @@ foreach bterm [$block getBTerms] {
     -net_name port_net_$name -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
   # the buffer takes a number after the given name
   foreach iterm [[$bterm getNet] getITerms] {
-    set_dont_touch [get_cells [[$iterm getInst] getName]]
+    lappend kept [[$iterm getInst] getName]
     utl::info FLW 981 "[$bterm getName] buffered by [[$iterm getInst] getName]"
   }
   incr port_buffers
+}
+# The buffers join the supplies before they are kept from repair, since global_connect leaves a
+# kept cell alone: on the route of runs/top-route.rst five port buffers kept no supply pin.
+global_connect
+if {[info exists kept]} {
+  foreach name $kept {
+    set_dont_touch [get_cells $name]
+  }
 }
 utl::info FLW 980 "$port_buffers input ports buffered"
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# A small gate left driving a long net reads fast on global-route parasitics and slow once
+# extracted: on the route of runs/top-route.rst an o21ai_1 drove 167 fF with a slew of 2.49 ns on
+# the worst setup path (2.01 ns of its 9.86), and xnor2_1 gates and buf_1 wire buffers drove nets
+# of 500 um and more to slews of up to 3.6 ns, past the limit. Buffering does not find its way on
+# the routed database (RSZ-0075), so each driver whose output slew at the slow corner exceeds
+# ECO_LONG_NET_SLEW (ns) gets a buf_8 beside it, which takes over all its loads.
+set long_nets {}
+if {[info exists ::env(ECO_LONG_NET_SLEW)] && $::env(ECO_LONG_NET_SLEW) ne ""} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_buf_8 [$master getName]] || [string match sg13g2_buf_16 [$master getName]]} {
+      continue
+    }
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_LONG_NET_SLEW)} {
+      lappend long_nets [list $net $driver $slew]
+    }
+  }
+  foreach entry $long_nets {
+    lassign $entry net driver slew
+    # beside a gate, or at a macro's pin, from where legalizing moves it out of the macro
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set box [$driver getBBox]
+    } else {
+      set box [[$driver getInst] getBBox]
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]
+    set name [string trim [regsub -all {\W+} [$net getName] _] _]
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list $x $y] \
+                  -buffer_name long_net_buffer_$name -net_name long_net_$name} message]} {
+      utl::warn FLW 987 "[$net getName]: not buffered: $message"
+    } else {
+      utl::info FLW 985 [format "%s (%s): %.3f ns, buffered" [$net getName] [[[$driver getInst] getMaster] getName] $slew]
+    }
+  }
+  global_connect
+}
+utl::info FLW 986 "[llength $long_nets] long nets buffered at their drivers"
+
 repair_timing_helper -hold
 
 # Setup is repaired only near closure. A deeper miss belongs to the RTL or the placement, and
@@ -338,7 +396,9 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 970 "[dict size $touched] nets touched by the ECO, $rewired wires removed"
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+# Overflow left by the incremental route goes to detailed routing, which reports what it cannot
+# mend: without -allow_congestion the ECO stopped here (GRT-0232) once it had buffered 249 nets.
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
