@@ -61,3 +61,10 @@ top-v4-grt,6163d49,timc,grt,-0.177,-0.5,,0,,,,top-route.rst
 top-v4-route,6163d49,timc,route,,,,0,0,,,top-route.rst
 top-v4-eco,6163d49,timc,eco,-0.098,-0.2,0.032,,0,,,top-route.rst
 top-v4-signoff,e310603,timc,signoff,-0.188,-1.32,0.028,,0,819539,45925,top-route.rst
+top-v5-grt,005cb79,timc,grt,-0.430,-0.7,,0,,,,top-route.rst
+top-v5-route,005cb79,timc,route,,,,,218,,,top-route.rst
+top-v6-place,7527d12,timc,place,0.006,0.0,,,,,,top-route.rst
+top-v6-cts,7527d12,timc,cts,-0.154,-0.4,,,,,,top-route.rst
+top-v6-grt,7527d12,timc,grt,-0.005,-0.0,,0,,,,top-route.rst
+top-v6-route,7527d12,timc,route,,,,0,0,,,top-route.rst
+top-v6-eco,5916dbb,timc,eco,-0.335,-1.5,0.030,,0,,,top-route.rst
