@@ -29,7 +29,7 @@ bit-exact reference model, which the bench shows equal to the RTL.
      - Each north lane needs about 160 wires to the top. The 40 um centre channel has about 125 routable tracks, and a stock lane abstract blocks all of TopMetal1 over the south lanes, so global routing at the top overflows.
      - high
      - Lane abstract written from its real shapes, lane TopMetal1 straps that leave at least 75% of the layer free, and an error bus of three wires (two signs and the update enable). The track budget is in the plan.
-     - Top global and detailed route (runs/top-route.rst). The abstract first closed TopMetal1 over the whole lane, because ``write_abstract_lef`` merges the straps into one obstruction, and ``flow/lib/open_top_layer.tcl`` drops it. With the north lanes' pins on 662 um of the edge the route overflowed by 8,947 over the south lanes. The lane's pins now take its whole south edge, and the top reads a copy of the abstract without obstructions below TopMetal1 (``flow/lib/routing_view.tcl``), because global routing copies a block's Metal5 obstructions onto the top routing layer. Global routing then left no overflow over the lanes and 940 in the hub above the PHY; with no reserve on Metal3 and Metal5 it leaves none at all (run ``top-rebuild-grt``), and detailed routing left 482 violations after the ECO, all but three at the corners of the PHY's keep-out (runs ``top-rebuild-route`` and ``top-rebuild-eco``). With the top's scan chains walked in serpentine rows and repair at global routing, 173 were left after the ECO, 170 of them at the keep-out's north-east corner (runs ``top-v3-route`` and ``top-v3-eco``). With no cells within 30 x 20 um of the keep-out's northern corners, detailed routing and the ECO's routing end clean, and the sign-off routing and LVS checks pass (runs ``top-v4-route`` and ``top-v4-eco``). tests/check_layout.tcl counts the TopMetal1 tracks that top signals take over each south lane: 115 and 63 of 328 and 327 free on the top after its ECO. The sign-off LVS of ``top-rebuild-eco`` found one top wire touching a north lane's inner Metal4 at its pin edge, because the top routes on the abstract without the lane's lower obstructions; the top now blocks Metal4 along the pin edge but over the pins (commit 2aa8fc1), and the sign-off LVS of ``top-v3-eco`` and ``top-v4-eco`` finds no such contact.
+     - Top global and detailed route (runs/top-route.rst). The abstract first closed TopMetal1 over the whole lane, because ``write_abstract_lef`` merges the straps into one obstruction, and ``flow/lib/open_top_layer.tcl`` drops it. With the north lanes' pins on 662 um of the edge the route overflowed by 8,947 over the south lanes. The lane's pins now take its whole south edge, and the top reads a copy of the abstract without obstructions below TopMetal1 (``flow/lib/routing_view.tcl``), because global routing copies a block's Metal5 obstructions onto the top routing layer. Global routing then left no overflow over the lanes and 940 in the hub above the PHY; with no reserve on Metal3 and Metal5 it leaves none at all (run ``top-rebuild-grt``), and detailed routing left 482 violations after the ECO, all but three at the corners of the PHY's keep-out (runs ``top-rebuild-route`` and ``top-rebuild-eco``). With the top's scan chains walked in serpentine rows and repair at global routing, 173 were left after the ECO, 170 of them at the keep-out's north-east corner (runs ``top-v3-route`` and ``top-v3-eco``). With no cells within 30 x 20 um of the keep-out's northern corners, detailed routing and the ECO's routing end clean, and the sign-off routing and LVS checks pass (runs ``top-v4-route`` and ``top-v4-eco``). tests/check_layout.tcl counts the TopMetal1 tracks that top signals take over each south lane: 115 and 63 of 328 and 327 free on the top after its ECO. The sign-off LVS of ``top-rebuild-eco`` found one top wire touching a north lane's inner Metal4 at its pin edge, because the top routes on the abstract without the lane's lower obstructions; the top now blocks Metal4 along the pin edge but over the pins (commit 2aa8fc1), and the sign-off LVS of ``top-v3-eco`` and ``top-v4-eco`` finds no such contact. On the netlist with registers per array word the route kept 218 violations at the keep-out's north-west corner (run ``top-v5-route``); with 40 x 40 um corner boxes it routes clean and so does the ECO (runs ``top-v6-route`` and ``top-v6-eco``), with 114 and 67 of 328 and 327 free TopMetal1 tracks taken over the south lanes. The ECO's layout is now read again onto the lane's own abstract (``flow/timc/rebind.tcl``), so that the sign-off routing check judges the top against the lane's real obstructions: the routing, LVS and macros checks pass on ``top-v6-eco``.
    * - DR-3
      - The lane outline sized from synthesized area ends near 69% utilization once scan flops and the tree and repair are added.
      - high

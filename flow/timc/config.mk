@@ -45,9 +45,9 @@ export MACRO_HALO = 20
 export PHY_KEEP_OUT = 20
 # half-width and half-height (um) of a box round each northern corner of the PHY's keep-out that
 # takes no cells: without it detailed routing left 170 of its 173 violations at the north-east
-# corner; with 30 x 20 um, 3 after six passes on one netlist, and 218 after nine on the next, 201
-# of them within 40 um of the north-west corner; with 40 x 40 um, 76 after five passes on that
-# netlist (runs/top-route.rst, flow/timc/floorplan.tcl)
+# corner; with 30 x 20 um, 3 after six passes on one netlist, and 218 after nine on the next, 183
+# of them along the keep-out's west edge up to 60 um north of its north-west corner; with
+# 40 x 40 um, none after nine passes on that netlist (runs/top-route.rst, flow/timc/floorplan.tcl)
 export PHY_CORNER_MARGIN = 40 40
 export PRE_FLOORPLAN_TCL = $(TIMC_ROOT)/flow/timc/outline.tcl
 export POST_FLOORPLAN_TCL = $(TIMC_ROOT)/flow/timc/floorplan.tcl

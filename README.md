@@ -14,9 +14,9 @@ clock is 137.5 MHz.
 
 The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
 (SIGNOFF PASS). The top is routed clean to GDS with the four lanes and its SRAM, through its ECO,
-and its whole sign-off run leaves misses open: setup (0.188 ns short at the slow corner), slew
-and capacitance, antenna, the lane abstract's obstructions and the comparison with the RTL
-(signoff/pending, runs/top-route.rst).
+and its whole sign-off run ends SIGNOFF OPEN with three checks open: setup (0.529 ns short at the
+slow corner), slew and capacitance on long nets, and antenna (80 nets); DRC, LVS, routing, the
+comparison with the RTL and the macros' views pass (signoff/pending, runs/top-route.rst).
 
 ## Targets and results
 
@@ -25,25 +25,25 @@ and capacitance, antenna, the lane abstract's obstructions and the comparison wi
 | throughput | 4.0 samples a cycle | 4.00 | bench `test=workload`, CI at fd653bf |
 | latency, capture to output | exactly 12 cycles | 12 | bench `test=workload`, CI at fd653bf |
 | lane cells | about 18,000 (planned) | 20,996 at `CONJ_TAPS = 1`, buffers aside | `lane-synth-abc`, runs/lane-conj-taps.rst |
-| top cells | about 13,000 (planned), at most 39,000 | 33,731, buffers aside | `top-base-place`, runs/top-rtl-timing.rst, fd653bf |
+| top cells | about 13,000 (planned), at most 39,000 | 33,663, buffers and ties aside | sign-off size check of `top-v6-eco`, runs/top-route.rst |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
-| placed setup WNS, top, slow corner | no worse than -0.36 ns | -0.005 ns | `top-v4-place`, runs/top-route.rst, 6163d49 |
+| placed setup WNS, top, slow corner | no worse than -0.36 ns | +0.006 ns | `top-v6-place`, runs/top-route.rst, 7527d12 |
 | routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 9556ad2, runs/lane-route.rst |
-| routed setup / hold WNS, top, extracted | positive | setup -0.188 ns slow (22 endpoints); hold met in every mode at both corners | `top-v4-eco`, sign-off run at e310603, runs/top-route.rst |
-| flat setup / hold WNS, both levels, extracted | positive | setup -0.188 ns slow, 2.157 ns fast; hold 0.090 ns slow, 0.027 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
-| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.223 to -0.214 ns slow, +0.009 to +0.016 ns fast | `make flat-timing`, as above |
+| routed setup / hold WNS, top, extracted | positive | setup -0.529 ns slow (21 endpoints); hold 0.136 ns slow, 0.036 ns fast, met in every mode | `top-v6-eco`, sign-off run of d43bfd4, runs/top-route.rst |
+| flat setup / hold WNS, both levels, extracted | positive | setup -0.529 ns slow, 2.182 ns fast; hold 0.136 ns slow, 0.036 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.239 to -0.224 ns slow, -0.028 to -0.017 ns fast | `make flat-timing`, as above |
 | lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
 | lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
-| top global route | no overflow | 0 (4,133,253 um of wire) | `top-v4-grt` at 6163d49, runs/top-route.rst |
-| top DRC after routing | none | 0 router violations after routing and after the ECO; the kit's deck clean (862 rules) | `top-v4-route` and `top-v4-eco` at 6163d49, runs/top-route.rst |
-| IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.76%, VDDPHY 0.019% | sign-off run of `top-v4-eco` at e310603 |
+| top global route | no overflow | 0 (4,142,563 um of wire) | `top-v6-grt` at 7527d12, runs/top-route.rst |
+| top DRC after routing | none | 0 router violations after routing and after the ECO; the kit's deck clean (862 rules) | `top-v6-route` and `top-v6-eco`, sign-off run of d43bfd4, runs/top-route.rst |
+| IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | sign-off run of `top-v6-eco` |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL as run: routing, LVS and DRC passed every item and failed only on their rows in signoff/pending, which were then removed; antenna, electrical, slack, macros and the RTL comparison stand open in signoff/pending; 22 checks pass | `signoff run signoff/timc.toml -D variant=v4 -D final=v4_eco --record` at e310603, runs/top-route.rst |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; antenna, electrical and slack stand open in signoff/pending | `signoff run signoff/timc.toml -D variant=v6 -D final=v6_eco --record`, runs/top-route.rst |
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
@@ -66,19 +66,21 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
   and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top routes clean, but no antenna repair follows routing (192 nets over the ratio). Setup
-  misses by 0.188 ns at the slow corner, slew and capacitance miss on nets to the diodes beside the
-  lanes' pins and on long nets, and the ECO can only size cells on the routed database. Repair at
-  global routing reads the worst nets lighter than extraction does (-0.177 ns against -1.16 ns
-  before the ECO). The top's sign-off run leaves antenna, electrical, slack, macros and the
-  comparison with the RTL open, and flat timing misses setup and the PHY's clock offset at the
-  fast corner (runs/top-route.rst).
-- The lane's abstract that the top routes on leaves out the lane's obstructions below
-  TopMetal1 (the sign-off macros check). The top now blocks Metal4 along the lanes' pin edges but
-  at the pins, and the sign-off LVS no longer finds a top wire on a lane's inner Metal4.
+- The top routes clean. Antenna repair on the global route leaves 80 nets over the ratio after
+  detailed routing, and no repair follows it, since a round after routing did not route clean.
+  Setup misses by 0.529 ns at the slow corner and slew and capacitance miss, on long nets whose
+  small drivers repair on the global route reads as fast enough (-0.005 ns there against -1.03 ns
+  on extraction before the ECO), and the ECO can only size cells on the routed database. Flat
+  timing misses setup and the PHY's clock offset at the slow corner (-0.565 ns against 0.50);
+  the top's flops spread 2.13 ns at the slow corner (runs/top-route.rst).
+- The top routes on a copy of the lane's abstract without the lane's obstructions below
+  TopMetal1, because global routing reads a block's Metal5 obstructions as closing TopMetal1, and
+  blocks those layers over the lanes itself but at the pins. The final database is read again
+  from DEF onto the lane's own abstract (flow/timc/rebind.tcl), so that sign-off judges the
+  routing against the lane's real obstructions; the macros and routing checks pass.
 - The lane's scan chains keep the walk that sorts each half of a chain's strip by y, which gives
   its 1,952 links 196,281 um of wire; the top's chains are walked in serpentine rows.
-- The top is larger than planned (33,731 cells against 13,000), because the interpolation needs
+- The top is larger than planned (33,663 cells against 13,000), because the interpolation needs
   24 exact 17 x 16 multiplies a cycle.
 
 ## Building and testing
@@ -104,16 +106,16 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-lane`, `make scan-top`, `make xcheck` | scan shift simulation and four-state reset check |
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
+| `make check-rebind-bad` | shows that the rebuild of the top's final database on the lane's own abstract stops on a DEF that lost a net's wires |
 | `tests/algorithm/run.sh` | the long-run model checks of the adaptation |
 
-The flow runs the lane at 8 threads and the top at 12 (`LANE_CORES`, `TOP_CORES`); the placer
-and router repeat a run exactly only at the same count. The lane's recorded runs used those
-counts. The top's recorded run, flow variant `v4`, was built by the committed flow's make targets at 7
-threads from synthesis to global routing and at 12 for detailed routing, the final stage and the
-ECO, so `make top-eco` at 12 threads throughout gives a database of the same construction, not
-an identical one. The top's sign-off run judges the database of its ECO:
-`signoff run signoff/timc.toml -D variant=v4 -D final=v4_eco` for the recorded run, `base` and
-`base_eco` by default.
+The flow runs both levels at 8 threads (`LANE_CORES`, `TOP_CORES`); the placer and router repeat
+a run exactly only at the same count. The lane's recorded runs used that count. The top's
+recorded run, flow variant `v6`, was built by the committed flow's make targets at 8 threads
+throughout (its synthesis was made as variant `v5`, whose later stages had the smaller corner
+boxes), so `make top-eco` gives a database of the same construction. The top's sign-off run
+judges the database of its ECO: `signoff run signoff/timc.toml -D variant=v6 -D final=v6_eco`
+for the recorded run, `base` and `base_eco` by default.
 
 ## Layout of the repository
 
