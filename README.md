@@ -72,7 +72,7 @@ Open, each listed in signoff/pending with its figure:
   small drivers repair on the global route reads as fast enough (-0.005 ns there against -1.03 ns
   on extraction before the ECO), and the ECO can only size cells on the routed database. Flat
   timing misses setup and the PHY's clock offset at the slow corner (-0.565 ns against 0.50);
-  the top's flops spread 2.13 ns at the slow corner (runs/top-route.rst).
+  the flat check reads the top's flops spread 2.13 ns at the slow corner, where sign-off's clock skew figure is 0.94 ns (runs/top-route.rst).
 - The top routes on a copy of the lane's abstract without the lane's obstructions below
   TopMetal1, because global routing reads a block's Metal5 obstructions as closing TopMetal1, and
   blocks those layers over the lanes itself but at the pins. The final database is read again
