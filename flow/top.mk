@@ -115,3 +115,28 @@ check-rebind-bad:
 	fi
 	@grep -q "FLW-0991" build/checks/rebind_bad.log || { echo "FAIL rebind_bad: no FLW-0991 in build/checks/rebind_bad.log"; exit 1; }
 	@echo "PASS rebind_bad: the rebind stops on a DEF that lost a net's wires"
+
+# The global route's estimate set against the extraction of the same route before the ECO: each
+# net's wire capacitance and worst load slew (tests/net_rc_compare.py), and the terms of the
+# worst setup paths of the global route on both (launch clock, arrival, capture clock, slack).
+TOP_STAGE = $(TOP) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib
+RC_COMPARE = $(TIMC_ROOT)/build/timc/rc-compare-$(TOP_VARIANT)
+
+$(TOP_RUN)/6_final_slow.spef: $(TOP_RUN)/6_final.gds
+	$(TOP) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/extract.tcl EXTRACT_ODB=6_final.odb RUN_LOG_NAME_STEM=6_extract run
+
+.PHONY: top-rc-compare
+top-rc-compare: $(TOP_RUN)/6_final_slow.spef
+	@mkdir -p $(RC_COMPARE)
+	$(TOP_STAGE)/net_rc.tcl NET_RC_SOURCE=grt NET_RC_ODB=5_1_grt.odb NET_RC_OUT=$(RC_COMPARE)/nets-grt.txt RUN_LOG_NAME_STEM=net_rc_grt run > /dev/null
+	$(TOP_STAGE)/net_rc.tcl NET_RC_SOURCE=spef NET_RC_ODB=6_final.odb NET_RC_OUT=$(RC_COMPARE)/nets-spef.txt RUN_LOG_NAME_STEM=net_rc_spef run > /dev/null
+	python3 tests/net_rc_compare.py $(RC_COMPARE)/nets-grt.txt $(RC_COMPARE)/nets-spef.txt | tee $(RC_COMPARE)/nets.txt
+	$(TOP_STAGE)/path_terms.tcl PATH_TERMS_SOURCE=grt PATH_TERMS_ODB=5_1_grt.odb PATH_TERMS_COUNT=40 \
+	  PATH_TERMS_OUT=$(RC_COMPARE)/paths-grt.txt RUN_LOG_NAME_STEM=path_terms_grt run > /dev/null
+	sort -k3 -g $(RC_COMPARE)/paths-grt.txt | grep -v '^endpoint' | head -40 | cut -d' ' -f1 > $(RC_COMPARE)/endpoints.txt
+	$(TOP_STAGE)/path_terms.tcl PATH_TERMS_SOURCE=spef PATH_TERMS_ODB=6_final.odb PATH_TERMS_ENDPOINTS=$(RC_COMPARE)/endpoints.txt \
+	  PATH_TERMS_OUT=$(RC_COMPARE)/paths-spef.txt RUN_LOG_NAME_STEM=path_terms_spef run > /dev/null
+	$(TOP_STAGE)/path_terms.tcl PATH_TERMS_SOURCE=grt PATH_TERMS_ODB=5_1_grt.odb PATH_TERMS_ENDPOINTS=$(RC_COMPARE)/endpoints.txt \
+	  PATH_TERMS_OUT=$(RC_COMPARE)/paths-grt-same.txt RUN_LOG_NAME_STEM=path_terms_grt_same run > /dev/null
+	paste -d' ' $(RC_COMPARE)/paths-grt-same.txt $(RC_COMPARE)/paths-spef.txt | awk '{print $$1, $$3, $$9, $$5, $$11, $$6, $$12}' \
+	  | sed '1s/.*/endpoint slack_grt slack_spef launch_grt launch_spef capture_grt capture_spef/' | tee $(RC_COMPARE)/paths.txt

@@ -253,6 +253,7 @@ proc summary {values} {
   return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 set groups [dict create]
+set sinks [dict create]
 set srams {}
 foreach pin [all_registers -clock_pins] {
   set master [get_property [$pin instance] ref_name]
@@ -269,6 +270,7 @@ foreach pin [all_registers -clock_pins] {
     lappend srams [list [get_full_name $pin] $level $time]
   } else {
     dict lappend groups $level $time
+    dict lappend sinks $level [list $time [get_full_name $pin] $master]
   }
 }
 set means [dict create]
@@ -279,6 +281,10 @@ dict for {level values} $groups {
     $level $corner [llength $values] $low $high $mean [expr {$high - $low}]]
   puts "FIGURE clock_${level}_mean_${corner}_ns [format %.3f $mean]"
   puts "FIGURE clock_${level}_skew_${corner}_ns [format %.3f [expr {$high - $low}]]"
+  set ordered [lsort -real -index 0 [dict get $sinks $level]]
+  foreach {end sink} [list earliest [lindex $ordered 0] latest [lindex $ordered end]] {
+    puts [format "     clock %s %s sink at %s: %s (%s) at %.3f ns" $level $end $corner {*}[lrange $sink 1 2] [lindex $sink 0]]
+  }
 }
 
 # Each level's registers at the ports are held near their mean, as sign-off holds them within
