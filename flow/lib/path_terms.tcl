@@ -23,23 +23,39 @@ if {$source eq "grt"} {
 proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
+# Every figure of a path is read at once, since the next query of the timer frees the paths
+# that it found.
+proc path_row {end} {
+  return [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+    [ns [$end slack]] [ns [$end data_arrival_time]] [ns [$end target_clk_delay]]]
+}
+set rows {}
 if {[info exists ::env(PATH_TERMS_ENDPOINTS)] && $::env(PATH_TERMS_ENDPOINTS) ne ""} {
-  set pins {}
+  set names {}
   set in [open $::env(PATH_TERMS_ENDPOINTS)]
   while {[gets $in line] >= 0} {
     if {[string trim $line] ne ""} {
-      lappend pins [get_pins [string trim $line]]
+      lappend names [string trim $line]
     }
   }
   close $in
-  set ends {}
-  foreach pin $pins {
-    lappend ends [find_timing_paths -to $pin -path_delay max]
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no pin $name"
+    }
+    set found [find_timing_paths -to $pin -path_delay max]
+    if {[llength $found] == 0} {
+      error "no setup path to $name"
+    }
+    lappend rows [path_row [lindex $found 0]]
   }
 } else {
-  set ends [find_timing_paths -path_delay max -group_path_count $::env(PATH_TERMS_COUNT) -endpoint_path_count 1]
+  foreach end [find_timing_paths -path_delay max -group_path_count $::env(PATH_TERMS_COUNT) -endpoint_path_count 1] {
+    lappend rows [path_row $end]
+  }
 }
-if {[llength $ends] == 0} {
+if {[llength $rows] == 0} {
   error "no setup path found"
 }
 set out [open $::env(PATH_TERMS_OUT) w]
@@ -56,17 +72,9 @@ proc launch_latency {name} {
   }
   return [get_property $clock arrival_max_rise]
 }
-# every figure of the paths is read before any clock arrival, since a new query of the timer
-# invalidates the paths that it found
-set rows {}
-foreach end $ends {
-  set start [get_full_name [get_property $end startpoint]]
-  lappend rows [list [get_full_name [get_property $end endpoint]] $start [ns [$end slack]] \
-    [ns [$end data_arrival_time]] [ns [$end target_clk_delay]]]
-}
 foreach row $rows {
   lassign $row endpoint start slack arrival capture
   puts $out [format "%s %s %s %s %s %s" $endpoint $start $slack $arrival [format %.3f [launch_latency $start]] $capture]
 }
 close $out
-utl::info FLW 965 "[llength $ends] paths from $source written to $::env(PATH_TERMS_OUT)"
+utl::info FLW 965 "[llength $rows] paths from $source written to $::env(PATH_TERMS_OUT)"

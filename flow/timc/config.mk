@@ -148,3 +148,14 @@ export PHY_CLOCK_INSERTION = 0.9
 # violations to 5,039 and only back to 469 in three passes (runs/top-route.rst), so the ECO takes
 # none.
 export ECO_ANTENNA_ROUNDS = 0
+
+# v7 changes, from the route of runs/top-route.rst (see there):
+# layer resistance (kohm/um, the platform's) and capacitance (pF/um, fitted to the extraction of
+# the routed top) for the estimate on the global route (flow/timc/route_prepare.tcl)
+export GRT_LAYER_RC = Metal2 2.53519E-03 1.56E-04 Metal3 1.54329E-03 2.06E-04 Metal4 6.31424E-04 1.57E-04 \
+  Metal5 6.84051E-04 1.97E-04 TopMetal1 1.28E-05 1.22E-04
+# Antenna repair on the global route puts diodes on every net within half the ratio of the rule:
+# after detailed routing of that route, 78 nets broke the cumulative ratio of Metal3 to Metal5
+# (median 284 against 200, up to 1,020) where the repair with 20% and jumpers had found none.
+export ANTENNA_GRT_MARGIN = 50
+export ANTENNA_GRT_DIODES_ONLY = 1

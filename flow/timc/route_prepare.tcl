@@ -147,6 +147,24 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# The platform's estimate puts 0.086 fF/um on Metal5, half of what extraction finds there: fitted
+# over the nets of the routed top (tests/layer_cap_fit.py on the route of runs/top-route.rst, the
+# kit's nominal rules), the layers carry 0.156, 0.206, 0.157, 0.197 and 0.122 fF/um on Metal2 to
+# TopMetal1, and nets above 60 fF came out of detailed routing with 1.38 to 1.45 times their
+# estimated wire load. Repair on the global route takes the fitted figures (GRT_LAYER_RC: layer,
+# kohm/um and pF/um in threes). set_layer_rc without a resistance sets it to zero, so each layer
+# repeats the platform's resistance (the technology LEF's for TopMetal1).
+if {[info exists ::env(GRT_LAYER_RC)] && $::env(GRT_LAYER_RC) ne ""} {
+  foreach {layer resistance capacitance} $::env(GRT_LAYER_RC) {
+    if {[$tech findLayer $layer] eq "NULL" || $capacitance eq ""} {
+      utl::error FLW 966 "GRT_LAYER_RC: cannot read '$layer $resistance $capacitance'"
+    }
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  report_layer_rc
+  utl::info FLW 967 "layer resistance and capacitance for the global route's estimate: $::env(GRT_LAYER_RC)"
+}
+
 # Setup is repaired on the global route with a margin, since the extracted route reads slower:
 # on the route of runs/top-route.rst the repair left -0.177 ns on global-route parasitics and the
 # extraction after detailed routing read -1.16 ns, most of it on nets whose detours the estimate
