@@ -70,3 +70,7 @@ top-v6-route,7527d12,timc,route,,,,0,0,,,top-route.rst
 top-v6-eco,5916dbb,timc,eco,-0.335,-1.5,0.030,,0,,,top-route.rst
 top-v4-signoff-open,281674a,timc,signoff,-0.188,-1.32,0.028,,0,819539,45925,top-route.rst
 top-v6-signoff,d43bfd4,timc,signoff,-0.529,-3.513,0.036,,0,822772,46013,top-route.rst
+lane-rebuild2-signoff,a1e5a74,timc_lane,signoff,0.062,0,0.082,,0,357558,25733,top-route.rst
+top-base-grt,d6b6213,timc,grt,-0.005,-0.0,,0,,,,top-route.rst
+top-base-route,d6b6213,timc,route,,,,0,0,,,top-route.rst
+top-base-eco,d6b6213,timc,eco,-0.335,-1.5,0.030,,0,,,top-route.rst

@@ -266,9 +266,12 @@ foreach pin [all_registers -clock_pins] {
   if {$time eq ""} {
     continue
   }
+  # The PHY's clock pin is judged with its insertion below, and stays out of the flops: counted
+  # among them, it gave the top's flops a spread of 2.13 ns at the slow corner, where the flops
+  # alone spread 0.94 ns.
   if {[string match RM_IHPSG13_* $master]} {
     lappend srams [list [get_full_name $pin] $level $time]
-  } else {
+  } elseif {[string match sg13g2_* $master]} {
     dict lappend groups $level $time
     dict lappend sinks $level [list $time [get_full_name $pin] $master]
   }

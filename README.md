@@ -106,6 +106,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-lane`, `make scan-top`, `make xcheck` | scan shift simulation and four-state reset check |
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
+| `make top-rc-compare` | sets the top's global route against the extraction of its detailed route: each net's wire load and load slew, and the terms of the worst setup paths (`FLOW_VARIANT` picks the run); `python3 tests/layer_cap_fit.py DEF TABLE 1.12` fits each layer's capacitance per micron to such an extraction (needs numpy) |
 | `make check-rebind-bad` | shows that the rebuild of the top's final database on the lane's own abstract stops on a DEF that lost a net's wires |
 | `tests/algorithm/run.sh` | the long-run model checks of the adaptation |
 
