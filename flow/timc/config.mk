@@ -159,3 +159,6 @@ export GRT_LAYER_RC = Metal2 2.53519E-03 1.56E-04 Metal3 1.54329E-03 2.06E-04 Me
 # (median 284 against 200, up to 1,020) where the repair with 20% and jumpers had found none.
 export ANTENNA_GRT_MARGIN = 50
 export ANTENNA_GRT_DIODES_ONLY = 1
+# share of Metal4 and Metal5 capacity held back over the profile SRAM on the global route
+# (flow/timc/route_prepare.tcl): v7's detailed routing left 85 shorts over it (runs/top-route.rst)
+export SRAM_ROUTE_ADJUSTMENT = Metal4 0.7 Metal5 0.5

@@ -6,6 +6,27 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set tech [$block getTech]
 
+# Over the profile SRAM, Metal2 and Metal3 are its own and Metal4 carries its upright supply pins
+# between the grid's Metal5 straps, so a net across it cannot leave Metal4 and Metal5 there. On the
+# route of v7 (runs/top-route.rst) detailed routing left 85 shorts and spacing violations over it,
+# on nets from cells south of it to the channel north of it that the global route had put on
+# Metal4 there. SRAM_ROUTE_ADJUSTMENT (layer and share of capacity held back, in pairs) holds
+# those layers back over each SRAM.
+if {[info exists ::env(SRAM_ROUTE_ADJUSTMENT)] && $::env(SRAM_ROUTE_ADJUSTMENT) ne ""} {
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $micron}}]
+    foreach {layer share} $::env(SRAM_ROUTE_ADJUSTMENT) {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment $share
+    }
+    utl::info FLW 968 "[$inst getName]: $::env(SRAM_ROUTE_ADJUSTMENT) held back over $area"
+  }
+}
+
 # Only the TopMetal2 grid may cross the PHY's keep-out, so its west and east bands are blocked on
 # every signal layer. The north band keeps the upright Metal2 and Metal4 tracks, which lead only
 # to the PHY's own pins on its north edge. The PHY's abstract blocks the area above it.
