@@ -154,11 +154,13 @@ export ECO_ANTENNA_ROUNDS = 0
 # the routed top) for the estimate on the global route (flow/timc/route_prepare.tcl)
 export GRT_LAYER_RC = Metal2 2.53519E-03 1.56E-04 Metal3 1.54329E-03 2.06E-04 Metal4 6.31424E-04 1.57E-04 \
   Metal5 6.84051E-04 1.97E-04 TopMetal1 1.28E-05 1.22E-04
-# Antenna repair on the global route puts diodes on every net within half the ratio of the rule:
-# after detailed routing of that route, 78 nets broke the cumulative ratio of Metal3 to Metal5
-# (median 284 against 200, up to 1,020) where the repair with 20% and jumpers had found none.
-export ANTENNA_GRT_MARGIN = 50
-export ANTENNA_GRT_DIODES_ONLY = 1
+# Antenna repair on the global route keeps the margin of 20% and its layer jumpers. With diodes
+# alone on every net within half the ratio (v7: 530 diodes), 66 nets still broke the cumulative
+# ratio after detailed routing (78 on base), and the diodes, each a load, took 51 nets over the
+# fanout limit of 8, which the ECO then split with buf_1 gates on long routed nets (sign-off setup
+# -2.43 ns on v7_eco; runs/top-route.rst).
+export ANTENNA_GRT_MARGIN = 20
+export ANTENNA_GRT_DIODES_ONLY = 0
 # share of Metal4 and Metal5 capacity held back over the profile SRAM on the global route
 # (flow/timc/route_prepare.tcl): v7's detailed routing left 85 shorts over it (runs/top-route.rst)
 export SRAM_ROUTE_ADJUSTMENT = Metal4 0.7 Metal5 0.5
