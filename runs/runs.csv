@@ -74,3 +74,7 @@ lane-rebuild2-signoff,a1e5a74,timc_lane,signoff,0.062,0,0.082,,0,357558,25733,to
 top-base-grt,d6b6213,timc,grt,-0.005,-0.0,,0,,,,top-route.rst
 top-base-route,d6b6213,timc,route,,,,0,0,,,top-route.rst
 top-base-eco,d6b6213,timc,eco,-0.335,-1.5,0.030,,0,,,top-route.rst
+top-v7-grt,febf77b,timc,grt,-0.462,-8.5,0.030,0,,,,top-route.rst
+top-v7-route,febf77b,timc,route,-0.47,-6.39,-0.18,0,85,,,top-route.rst
+top-v7-eco,febf77b,timc,eco,-0.091,-0.8,,,52,,,top-route.rst
+top-v7-signoff-partial,2f9477b,timc,signoff,-2.428,-583.7,0.039,,,,,top-route.rst
