@@ -149,18 +149,22 @@ export PHY_CLOCK_INSERTION = 0.9
 # none.
 export ECO_ANTENNA_ROUNDS = 0
 
-# v7 changes, from the route of runs/top-route.rst (see there):
+# Changes for the next pass, variant v8 (runs/top-route.rst), which has not yet reached sign-off,
+# so that the default variant still builds the recorded run (base, as v6).
+ifneq ($(filter v8,$(FLOW_VARIANT)),)
 # layer resistance (kohm/um, the platform's) and capacitance (pF/um, fitted to the extraction of
-# the routed top) for the estimate on the global route (flow/timc/route_prepare.tcl)
+# the routed top) for the estimate on the global route (flow/timc/route_prepare.tcl); v7
+# (commit febf77b) used them
 export GRT_LAYER_RC = Metal2 2.53519E-03 1.56E-04 Metal3 1.54329E-03 2.06E-04 Metal4 6.31424E-04 1.57E-04 \
   Metal5 6.84051E-04 1.97E-04 TopMetal1 1.28E-05 1.22E-04
-# Antenna repair on the global route keeps the margin of 20% and its layer jumpers. With diodes
-# alone on every net within half the ratio (v7: 530 diodes), 66 nets still broke the cumulative
-# ratio after detailed routing (78 on base), and the diodes, each a load, took 51 nets over the
-# fanout limit of 8, which the ECO then split with buf_1 gates on long routed nets (sign-off setup
-# -2.43 ns on v7_eco; runs/top-route.rst).
+# share of Metal4 and Metal5 capacity held back over the profile SRAM on the global route
+# (flow/timc/route_prepare.tcl): v7's detailed routing left 85 shorts over it
+export SRAM_ROUTE_ADJUSTMENT = Metal4 0.7 Metal5 0.5
+endif
+# Antenna repair on the global route keeps the margin of 20% and its layer jumpers. v7 (commit
+# febf77b) put diodes alone on every net within half the ratio (530 diodes): 66 nets still broke
+# the cumulative ratio after detailed routing (78 on base), and the diodes, each a load, took 51
+# nets over the fanout limit of 8, which the ECO then split with buf_1 gates on long routed nets
+# (sign-off setup -2.43 ns on v7_eco; runs/top-route.rst).
 export ANTENNA_GRT_MARGIN = 20
 export ANTENNA_GRT_DIODES_ONLY = 0
-# share of Metal4 and Metal5 capacity held back over the profile SRAM on the global route
-# (flow/timc/route_prepare.tcl): v7's detailed routing left 85 shorts over it (runs/top-route.rst)
-export SRAM_ROUTE_ADJUSTMENT = Metal4 0.7 Metal5 0.5

@@ -45,6 +45,12 @@ comparison with the RTL and the macros' views pass (signoff/pending, runs/top-ro
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; antenna, electrical and slack stand open in signoff/pending | `signoff run signoff/timc.toml -D variant=v6 -D final=v6_eco --record`, runs/top-route.rst |
 
+The top's figures were made again from an empty build folder (variant `base`, commit d6b6213):
+every stage repeated `v6` figure for figure, and its whole sign-off run
+(`signoff run signoff/timc.toml`, `build/signoff/timc-base`) gave the same figures, SIGNOFF OPEN
+with 28 checks passed; the lane's rebuild signed off again (SIGNOFF PASS, setup 0.062 ns, hold
+0.082 ns). runs/signoff.csv comes from those two runs.
+
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
 
@@ -71,8 +77,18 @@ Open, each listed in signoff/pending with its figure:
   Setup misses by 0.529 ns at the slow corner and slew and capacitance miss, on long nets whose
   small drivers repair on the global route reads as fast enough (-0.005 ns there against -1.03 ns
   on extraction before the ECO), and the ECO can only size cells on the routed database. Flat
-  timing misses setup and the PHY's clock offset at the slow corner (-0.565 ns against 0.50);
-  the flat check reads the top's flops spread 2.13 ns at the slow corner, where sign-off's clock skew figure is 0.94 ns (runs/top-route.rst).
+  timing misses setup and the PHY's clock offset at the slow corner (-0.566 ns against 0.50);
+  the top's flops spread 0.99 ns at the slow corner (the 2.13 ns read before had counted the PHY's
+  clock pin among them).
+- Setup misses because repair on the global route reads long nets light: fitted to the routed
+  top's extraction, Metal5 carries 0.197 fF/um where the platform's estimate gives 0.086
+  (tests/layer_cap_fit.py). Pass `v7` repaired on the fitted figures and came out of detailed
+  routing at -0.47 ns (TNS -6.39 ns, against -1.03 and -91.94 ns), but left 85 shorts over the
+  profile SRAM, and its antenna diodes took 51 nets over the fanout limit, so that the ECO's
+  fanout buffers made setup -2.43 ns at sign-off (`build/signoff/timc-v7-partial`). Variant `v8`
+  (`make top-eco FLOW_VARIANT=v8`) keeps the fitted figures, holds Metal4 and Metal5 back over
+  the SRAM and keeps the antenna repair of `base`; it has not reached sign-off
+  (runs/top-route.rst).
 - The top routes on a copy of the lane's abstract without the lane's obstructions below
   TopMetal1, because global routing reads a block's Metal5 obstructions as closing TopMetal1, and
   blocks those layers over the lanes itself but at the pins. The final database is read again
@@ -114,7 +130,8 @@ The flow runs both levels at 8 threads (`LANE_CORES`, `TOP_CORES`); the placer a
 a run exactly only at the same count. The lane's recorded runs used that count. The top's
 recorded run, flow variant `v6`, was built by the committed flow's make targets at 8 threads
 throughout (its synthesis was made as variant `v5`, whose later stages had the smaller corner
-boxes), so `make top-eco` gives a database of the same construction. The top's sign-off run
+boxes), so `make top-eco` gives a database of the same construction; from an empty build
+folder at d6b6213 it gave `v6`'s figures (variant `base`). The top's sign-off run
 judges the database of its ECO: `signoff run signoff/timc.toml -D variant=v6 -D final=v6_eco`
 for the recorded run, `base` and `base_eco` by default.
 
