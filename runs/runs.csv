@@ -78,3 +78,6 @@ top-v7-grt,febf77b,timc,grt,-0.462,-8.5,0.030,0,,,,top-route.rst
 top-v7-route,febf77b,timc,route,-0.47,-6.39,-0.18,0,85,,,top-route.rst
 top-v7-eco,febf77b,timc,eco,-0.091,-0.8,,,52,,,top-route.rst
 top-v7-signoff-partial,2f9477b,timc,signoff,-2.428,-583.7,0.039,,,,,top-route.rst
+top-v8-grt,b57382c,timc,grt,-0.462,-8.5,0.032,0,,,,top-route.rst
+top-v8-route,b57382c,timc,route,-0.39,-0.88,-0.17,0,0,,,top-route.rst
+top-v8-eco,b57382c,timc,eco,-0.083,-0.3,0.032,,0,,,top-route.rst
