@@ -136,7 +136,15 @@ export ECO_SETUP_REACH = 3.0
 # (flow/timc/eco.tcl); empty for none. On v6, 1.2 ns buffered 249 nets and the ECO's incremental
 # global route stopped on congestion (GRT-0232); 1.5 ns buffered 107 and its routing kept 20
 # violations after nine passes, where the ECO without them routes clean (runs/top-route.rst).
+# On v8, 0.6 ns on drivers with under 0.05 ns of slack (v8b) buffered 29 nets and the ECO routed
+# clean, for setup -0.321 ns against -0.363 (runs/top-route.rst); the recorded run has it off.
 export ECO_LONG_NET_SLEW =
+# With ECO_LONG_NET_SLACK (ns) set, only drivers over that slew whose setup slack lies below it
+# are buffered (flow/timc/eco.tcl); empty for every driver over the slew.
+export ECO_LONG_NET_SLACK =
+# cells kept from the ECO's repair_design, whose buffers are routed after it judged them
+# (flow/timc/eco.tcl); empty for none
+export ECO_REPAIR_DONT_USE =
 # the PHY's internal clock insertion (ns) by the specification, which the ECO allows for when it
 # places the PHY's clock pin on its branch
 export PHY_CLOCK_INSERTION = 0.9
@@ -148,10 +156,10 @@ export PHY_CLOCK_INSERTION = 0.9
 # violations to 5,039 and only back to 469 in three passes (runs/top-route.rst), so the ECO takes
 # none.
 export ECO_ANTENNA_ROUNDS = 0
+# passes of detailed routing after a round of diodes; empty for DETAILED_ROUTE_END_ITERATION
+export ECO_ANTENNA_ROUTE_END_ITERATION = 20
 
-# Changes for the next pass, variant v8 (runs/top-route.rst), which has not yet reached sign-off,
-# so that the default variant still builds the recorded run (base, as v6).
-ifneq ($(filter v8,$(FLOW_VARIANT)),)
+# Global route as in v8 (runs/top-route.rst), the top's recorded route.
 # layer resistance (kohm/um, the platform's) and capacitance (pF/um, fitted to the extraction of
 # the routed top) for the estimate on the global route (flow/timc/route_prepare.tcl); v7
 # (commit febf77b) used them
@@ -160,7 +168,6 @@ export GRT_LAYER_RC = Metal2 2.53519E-03 1.56E-04 Metal3 1.54329E-03 2.06E-04 Me
 # share of Metal4 and Metal5 capacity held back over the profile SRAM on the global route
 # (flow/timc/route_prepare.tcl): v7's detailed routing left 85 shorts over it
 export SRAM_ROUTE_ADJUSTMENT = Metal4 0.7 Metal5 0.5
-endif
 # Antenna repair on the global route keeps the margin of 20% and its layer jumpers. v7 (commit
 # febf77b) put diodes alone on every net within half the ratio (530 diodes): 66 nets still broke
 # the cumulative ratio after detailed routing (78 on base), and the diodes, each a load, took 51

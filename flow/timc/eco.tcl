@@ -289,14 +289,27 @@ if {[info exists kept]} {
 utl::info FLW 980 "$port_buffers input ports buffered"
 
 set_dont_use $::env(DONT_USE_CELLS)
+# Cells kept from the ECO's repair_design (ECO_REPAIR_DONT_USE): its buffers are placed and routed
+# after it has judged them on estimated wires. On v7 the buf_1 gates that it put into nets over
+# the fanout limit drove up to 336 fF (sign-off setup -2.43 ns), and on v8b such a buf_1 drove
+# 112 fF with 0.81 ns of delay on the worst path (runs/top-route.rst).
+if {[env_var_exists_and_non_empty ECO_REPAIR_DONT_USE]} {
+  set_dont_use $::env(ECO_REPAIR_DONT_USE)
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {[env_var_exists_and_non_empty ECO_REPAIR_DONT_USE]} {
+  unset_dont_use $::env(ECO_REPAIR_DONT_USE)
+}
 
 # A small gate left driving a long net reads fast on global-route parasitics and slow once
 # extracted: on the route of runs/top-route.rst an o21ai_1 drove 167 fF with a slew of 2.49 ns on
 # the worst setup path (2.01 ns of its 9.86), and xnor2_1 gates and buf_1 wire buffers drove nets
 # of 500 um and more to slews of up to 3.6 ns, past the limit. Buffering does not find its way on
 # the routed database (RSZ-0075), so each driver whose output slew at the slow corner exceeds
-# ECO_LONG_NET_SLEW (ns) gets a buf_8 beside it, which takes over all its loads.
+# ECO_LONG_NET_SLEW (ns) gets a buf_8 beside it, which takes over all its loads. With
+# ECO_LONG_NET_SLACK (ns) set, only drivers whose worst setup slack at the slow corner lies below
+# it are buffered: on v8 the worst path lost 1.4 ns in a nand2_2 (the largest nand2 of the
+# library) driving 208 fF with a slew of 1.12 ns and in the buf_8 after it.
 set long_nets {}
 if {[info exists ::env(ECO_LONG_NET_SLEW)] && $::env(ECO_LONG_NET_SLEW) ne ""} {
   foreach net [$block getNets] {
@@ -314,6 +327,12 @@ if {[info exists ::env(ECO_LONG_NET_SLEW)] && $::env(ECO_LONG_NET_SLEW) ne ""} {
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $::env(ECO_LONG_NET_SLEW)} {
+      if {[info exists ::env(ECO_LONG_NET_SLACK)] && $::env(ECO_LONG_NET_SLACK) ne ""} {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= $::env(ECO_LONG_NET_SLACK)} {
+          continue
+        }
+      }
       lappend long_nets [list $net $driver $slew]
     }
   }
@@ -406,11 +425,62 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 
+# Each diode is a load, and the library's fanout limit is 8: on v8 one round of diodes after
+# detailed routing left 12 of 90 nets over the antenna rule but took 47 nets over 8 loads
+# (runs/top-route.rst). So diodes that take a net over the limit are taken out again, and that
+# net keeps its antenna miss. Only the diodes of this round go: those placed earlier (beside the
+# lanes' pins and by the repair on the global route) stay.
+proc limit_diode_loads {max_loads earlier} {
+  set removed 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"
+          && ![dict exists $earlier [[$iterm getInst] getName]]} {
+        lappend diodes [$iterm getInst]
+      }
+    }
+    set excess [expr {[llength $loads] - $max_loads}]
+    if {$excess <= 0 || [llength $diodes] == 0} {
+      continue
+    }
+    incr nets
+    foreach inst [lrange $diodes 0 [expr {$excess - 1}]] {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  utl::info FLW 964 "$removed diodes taken out of $nets nets over $max_loads loads"
+}
+
 # rerouted long nets can break the antenna rule again
 set rounds [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+# passes of detailed routing after a round of diodes, which disturbs more wires than the ECO
+set antenna_route_args $route_args
+if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUTE_END_ITERATION]} {
+  set antenna_route_args [list -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 \
+                            -droute_end_iter $::env(ECO_ANTENNA_ROUTE_END_ITERATION)]
+}
 for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
+  set earlier [dict create]
+  foreach inst [$block getInsts] {
+    dict set earlier [$inst getName] 1
+  }
   repair_antennas
-  detailed_route {*}$route_args
+  limit_diode_loads 8 $earlier
+  detailed_route {*}$antenna_route_args
+}
+if {$rounds > 0} {
+  utl::info FLW 963 "[check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]] nets over the antenna rule after the ECO"
 }
 
 filler_placement $::env(FILL_CELLS)
