@@ -81,3 +81,12 @@ top-v7-signoff-partial,2f9477b,timc,signoff,-2.428,-583.7,0.039,,,,,top-route.rs
 top-v8-grt,b57382c,timc,grt,-0.462,-8.5,0.032,0,,,,top-route.rst
 top-v8-route,b57382c,timc,route,-0.39,-0.88,-0.17,0,0,,,top-route.rst
 top-v8-eco,b57382c,timc,eco,-0.083,-0.3,0.032,,0,,,top-route.rst
+top-v8-signoff-unrecorded,1cfb2f9,timc,signoff,-0.363,-1.138,0.014,,0,826125,46145,top-route.rst
+top-v8a-eco,1cfb2f9,timc,eco,,,,,11,,,top-route.rst
+top-v8b-eco,0a0ee8b,timc,eco,-0.142,-1.2,0.032,,0,,,top-route.rst
+top-v8b-signoff-partial,0a0ee8b,timc,signoff,-0.321,-1.618,,,0,,,top-route.rst
+top-v8e-eco,0a0ee8b,timc,eco,-0.142,-1.2,0.032,,0,,,top-route.rst
+top-v8f-signoff-partial,0a0ee8b,timc,signoff,-0.895,-45.78,,,0,,,top-route.rst
+top-v8g-eco,0a0ee8b,timc,eco,-0.142,-1.2,0.032,,0,,,top-route.rst
+top-v8g-signoff-partial,0a0ee8b,timc,signoff,-0.050,-0.050,,,0,,,top-route.rst
+top-v8-signoff,0a0ee8b,timc,signoff,-0.363,-1.138,0.014,,0,826125,46145,top-route.rst

@@ -14,8 +14,8 @@ clock is 137.5 MHz.
 
 The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
 (SIGNOFF PASS). The top is routed clean to GDS with the four lanes and its SRAM, through its ECO,
-and its whole sign-off run ends SIGNOFF OPEN with three checks open: setup (0.529 ns short at the
-slow corner), slew and capacitance on long nets, and antenna (80 nets); DRC, LVS, routing, the
+and its whole sign-off run ends SIGNOFF OPEN with two checks open: setup (0.363 ns short at the
+slow corner, 14 endpoints) and antenna (90 nets); DRC, LVS, routing, electrical, IR, the
 comparison with the RTL and the macros' views pass (signoff/pending, runs/top-route.rst).
 
 ## Targets and results
@@ -25,31 +25,34 @@ comparison with the RTL and the macros' views pass (signoff/pending, runs/top-ro
 | throughput | 4.0 samples a cycle | 4.00 | bench `test=workload`, CI at fd653bf |
 | latency, capture to output | exactly 12 cycles | 12 | bench `test=workload`, CI at fd653bf |
 | lane cells | about 18,000 (planned) | 20,996 at `CONJ_TAPS = 1`, buffers aside | `lane-synth-abc`, runs/lane-conj-taps.rst |
-| top cells | about 13,000 (planned), at most 39,000 | 33,663, buffers and ties aside | sign-off size check of `top-v6-eco`, runs/top-route.rst |
+| top cells | about 13,000 (planned), at most 39,000 | 33,663, buffers and ties aside | sign-off size check of `top-v8-eco`, runs/top-route.rst |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
 | placed setup WNS, top, slow corner | no worse than -0.36 ns | +0.006 ns | `top-v6-place`, runs/top-route.rst, 7527d12 |
 | routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 9556ad2, runs/lane-route.rst |
-| routed setup / hold WNS, top, extracted | positive | setup -0.529 ns slow (21 endpoints); hold 0.136 ns slow, 0.036 ns fast, met in every mode | `top-v6-eco`, sign-off run of d43bfd4, runs/top-route.rst |
-| flat setup / hold WNS, both levels, extracted | positive | setup -0.529 ns slow, 2.182 ns fast; hold 0.136 ns slow, 0.036 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
-| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.239 to -0.224 ns slow, -0.028 to -0.017 ns fast | `make flat-timing`, as above |
+| routed setup / hold WNS, top, extracted | positive | setup -0.363 ns slow (14 endpoints), 2.181 ns fast; hold 0.076 ns slow, 0.014 ns fast, met in every mode | `top-v8-eco`, sign-off run `top-v8-signoff`, runs/top-route.rst |
+| flat setup / hold WNS, both levels, extracted | positive | setup -0.363 ns slow, 2.196 ns fast; hold 0.076 ns slow, 0.014 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.259 to -0.248 ns slow, -0.029 to -0.021 ns fast | `make flat-timing`, as above |
+| PHY clock pin plus 0.9 ns against the top's flops, flat | within 0.50 ns | -0.373 ns slow, +0.385 ns fast | `make flat-timing`, as above |
 | lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
 | lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
-| top global route | no overflow | 0 (4,142,563 um of wire) | `top-v6-grt` at 7527d12, runs/top-route.rst |
-| top DRC after routing | none | 0 router violations after routing and after the ECO; the kit's deck clean (862 rules) | `top-v6-route` and `top-v6-eco`, sign-off run of d43bfd4, runs/top-route.rst |
-| IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | sign-off run of `top-v6-eco` |
+| top global route | no overflow | 0 (4,145,824 um of wire) | `top-v8-grt` at b57382c, runs/top-route.rst |
+| top DRC after routing | none | 0 router violations after routing and after the ECO; the kit's deck and the extra rules clean | `top-v8-route` and `top-v8-eco`, sign-off run `top-v8-signoff`, runs/top-route.rst |
+| IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | sign-off run `top-v8-signoff` |
 | lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
 | block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
 | coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
 | lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; antenna, electrical and slack stand open in signoff/pending | `signoff run signoff/timc.toml -D variant=v6 -D final=v6_eco --record`, runs/top-route.rst |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (DRC, LVS, routing, electrical, IR, the RTL comparison, gate simulation among them); antenna (90 nets) and slack (setup -0.363 ns, 14 endpoints) stand open in signoff/pending | `signoff run signoff/timc.toml --record` on the default variant (`v8`'s layout), run `top-v8-signoff`, runs/top-route.rst |
 
-The top's figures were made again from an empty build folder (variant `base`, commit d6b6213):
-every stage repeated `v6` figure for figure, and its whole sign-off run
-(`signoff run signoff/timc.toml`, `build/signoff/timc-base`) gave the same figures, SIGNOFF OPEN
-with 28 checks passed; the lane's rebuild signed off again (SIGNOFF PASS, setup 0.062 ns, hold
-0.082 ns). runs/signoff.csv comes from those two runs.
+The top's earlier recorded run (`v6`) was made again from an empty build folder at d6b6213 and
+repeated figure for figure (setup -0.529 ns, antenna 80 nets, slew and capacitance misses). The
+recorded top is now `v8`: the same tree, with the global route's repair on layer loads fitted to
+the routed top's extraction and Metal4 and Metal5 held back over the profile SRAM, which
+flow/timc/config.mk now gives every variant, so that the default variant builds it. The lane's
+rebuild signed off again (SIGNOFF PASS, setup 0.062 ns, hold 0.082 ns). runs/signoff.csv comes
+from the lane's run and the top's recorded run.
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
@@ -72,23 +75,26 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
   and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
   it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top routes clean. Antenna repair on the global route leaves 80 nets over the ratio after
-  detailed routing, and no repair follows it, since a round after routing did not route clean.
-  Setup misses by 0.529 ns at the slow corner and slew and capacitance miss, on long nets whose
-  small drivers repair on the global route reads as fast enough (-0.005 ns there against -1.03 ns
-  on extraction before the ECO), and the ECO can only size cells on the routed database. Flat
-  timing misses setup and the PHY's clock offset at the slow corner (-0.566 ns against 0.50);
-  the top's flops spread 0.99 ns at the slow corner (the 2.13 ns read before had counted the PHY's
-  clock pin among them).
-- Setup misses because repair on the global route reads long nets light: fitted to the routed
-  top's extraction, Metal5 carries 0.197 fF/um where the platform's estimate gives 0.086
-  (tests/layer_cap_fit.py). Pass `v7` repaired on the fitted figures and came out of detailed
-  routing at -0.47 ns (TNS -6.39 ns, against -1.03 and -91.94 ns), but left 85 shorts over the
-  profile SRAM, and its antenna diodes took 51 nets over the fanout limit, so that the ECO's
-  fanout buffers made setup -2.43 ns at sign-off (`build/signoff/timc-v7-partial`). Variant `v8`
-  (`make top-eco FLOW_VARIANT=v8`) keeps the fitted figures, holds Metal4 and Metal5 back over
-  the SRAM and keeps the antenna repair of `base`; it has not reached sign-off
+- The top routes clean. Antenna repair on the global route leaves 90 nets over the ratio after
+  detailed routing, since its metal areas are off from detailed routing's by more than a factor
+  of two on those nets, and the recorded ECO takes no antenna round. A round of diodes in the ECO
+  mended most of them (12 left on `v8a`) but took nets over the fanout limit of 8 and left
+  routing violations; the ECO can now take out the diodes that break the limit and route longer
+  after the round, which routed clean with 12 nets left on `v8e` and 11 on `v8g` (options in
+  flow/timc/config.mk, off in the recorded run; runs/top-route.rst).
+- Setup misses by 0.363 ns at the slow corner on 14 endpoints: small gates and the ECO's own
+  fanout buffers drive routed nets that the ECO can only size, not buffer (RSZ-0075). Repair on
+  the global route now uses layer loads fitted to the extraction (tests/layer_cap_fit.py;
+  Metal5 0.197 fF/um against the platform's 0.086), which took the slack before the ECO from
+  -1.03 to -0.39 ns and removed every slew and load miss. Buffering beside slow drivers on failing
+  paths (`ECO_LONG_NET_SLEW`, `ECO_LONG_NET_SLACK`) gave -0.321 ns on `v8b`; with the ECO's
+  fanout buffers kept from buf_1, buf_2 and the delay cells (`ECO_REPAIR_DONT_USE`) and the
+  antenna round with its fanout guard, `v8g` read setup -0.050 ns on one endpoint and 11 antenna
+  nets in a partial sign-off run (antenna, electrical, slack, routing). It has had no whole
+  sign-off run, so the flow's defaults and the recorded run stay those of `v8`
   (runs/top-route.rst).
+- Flat timing across both levels misses only that setup; hold, the lanes' clock and the PHY's
+  clock offset are met at both corners.
 - The top routes on a copy of the lane's abstract without the lane's obstructions below
   TopMetal1, because global routing reads a block's Metal5 obstructions as closing TopMetal1, and
   blocks those layers over the lanes itself but at the pins. The final database is read again
@@ -128,12 +134,12 @@ Other targets:
 
 The flow runs both levels at 8 threads (`LANE_CORES`, `TOP_CORES`); the placer and router repeat
 a run exactly only at the same count. The lane's recorded runs used that count. The top's
-recorded run, flow variant `v6`, was built by the committed flow's make targets at 8 threads
-throughout (its synthesis was made as variant `v5`, whose later stages had the smaller corner
-boxes), so `make top-eco` gives a database of the same construction; from an empty build
-folder at d6b6213 it gave `v6`'s figures (variant `base`). The top's sign-off run
-judges the database of its ECO: `signoff run signoff/timc.toml -D variant=v6 -D final=v6_eco`
-for the recorded run, `base` and `base_eco` by default.
+recorded run, variant `v8`, was built by the committed flow's make targets at 8 threads from the
+tree of the rebuilt `base` (d6b6213), with the global-route settings that flow/timc/config.mk now
+gives every variant and the ECO as committed with its new options off; `make top-eco` thus
+builds the same construction as the default variant `base`. The top's sign-off run judges the
+database of its ECO: `base` and `base_eco` by default, `-D variant=v8 -D final=v8_eco` for the
+run under its own name.
 
 ## Layout of the repository
 
