@@ -16,9 +16,11 @@
     "rtl/timc_sram_profile.sv",
     "rtl/adc_phy.sv",
     "rtl/timc_capture.sv",
+    "rtl/timc_estimate.sv",
     "rtl/timc_interpolator.sv",
     "rtl/timc_reference.sv",
     "rtl/timc_error.sv",
+    "rtl/timc_error_pipeline.sv",
     "rtl/timc_output.sv",
     "rtl/timc_decoder.sv",
     "rtl/timc_switch.sv",
@@ -57,7 +59,8 @@
       "+test=cfgerrors",
       "+test=backpressure +seed=3",
       "+test=gaps +seed=4",
-      "+test=reset +seed=5"
+      "+test=reset +seed=5",
+      "+test=skewgaps +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

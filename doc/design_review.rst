@@ -5,7 +5,12 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below is a case that
 breaks the plan as it then stood, with the fix that the plan and the
 specification now carry and the test or run that covers it. Findings DR-15 and
-DR-16 come from a later reading of the plan against the requirements.
+DR-16 come from a later reading of the plan against the requirements, and DR-17
+from the long model runs. DR-18 to DR-22 come from the review of the
+adaptation's revision (the skew weights ``v`` and ``w``, the quadrature and
+slope estimates formed in the top, and the error register at edge 15), which a
+reader with no part in the revision worked through against the requirements,
+the plan and the study of runs/algorithm-study.rst.
 
 Bench runs are named by their plusargs (``test=NAME``) in designs/timc.json.
 The model-only runs under tests/algorithm are long convergence runs of the
@@ -105,3 +110,28 @@ bit-exact reference model, which the bench shows equal to the RTL.
      - high
      - Partly handled. The dead zone (``CONTROL.dead_zone``, reset 3) stops the drift of matched, noiseless lanes, which made the bench's matched runs pass. The study of runs/algorithm-study.rst traces the walk to a mode of the gains that the symmetric reference cannot see (a null eigenvalue at 137.5 MHz). Holding a second lane pins it, but no candidate met the drift bound with noise. Convergence with mismatch and noise still needs a change of the adaptation, which must be reviewed with DR-15.
      - tests/algorithm cases ``converge137``, ``converge68``, ``drift68`` and ``drift137noise`` fail; ``drift137`` passes. Open, listed in signoff/pending.
+   * - DR-18
+     - Matched lanes, a zone-centre profile (NCO at 137.5 MHz) and a chirp passing 34.4 MHz above the NCO. The interpolator's response at that profile is ``R(v) = 0.5 cos v + cos 2v - 0.5 cos 3v``, 0.978 on the wanted line and 0.436 on the image, so the error holds about 56% of the image. The error is the same on every free lane, well above the dead zone, and steps each free lane's gain down against the held lane in every cycle of the sweep.
+     - critical
+     - The reference must be accurate to the spur floor wherever the adaptation updates. The choice among weights solved over a band on both lines, a longer window within the loop, an update gate counted from the switch and a common gain on the reference adapted in the top is made by the adaptation study (runs/algorithm-study.rst, Revised adaptation), and the specification states the band over which the adaptation holds.
+     - tests/algorithm chirp cases with matched lanes (every coefficient within its walk bound) and with injected mismatch (residual against the injected values and the spur floor) inside the stated band. Not yet run on the RTL model.
+   * - DR-19
+     - Fifth zone with 12.9 ps of skew, which is 0.0944, 0.100 and 0.1056 rad at aliases of 68.75, 137.5 and 206.25 MHz. A quadrature estimate on taps 1 and 3 has 0.884 of its centre gain at both ends and no slope at the centre, so one skew weight leaves about 0.009 rad at the edges (-53 dBc).
+     - high
+     - A second real weight ``w`` on the slope estimate ``p[n] = x[n-2] - x[n+2]``, whose response is zero at the zone centre. ``v`` and ``w`` share the fourth state word, so ``CONJ_TAPS`` accepts 1 and 2.
+     - tests/algorithm chirp cases with a skew, residual phase at the band's edges against the spur floor. Not yet run on the RTL model.
+   * - DR-20
+     - A tone at 137.5 MHz and lane 2 skewed by 0.1 rad. Each sub-ADC samples the tone at one phase, so only ``Re(g) x + v q`` is seen and the split between gain and skew weight is free. At tone phase 0 the estimate ``q`` of lane 2 is zero, ``v`` stays at 0 and the gain settles at 1.005, which is spur-free for the tone but leaves the skew for the chirp that follows. The same holds at 0, 68.75, 206.25 and 275 MHz.
+     - high
+     - The specification lists the patterns and splits that each degenerate tone leaves unseen. A walk mechanism, chosen by the study, holds every coefficient there, ``v`` and ``w`` included. Skew convergence is judged on tones a few MHz away from these frequencies, and tones on them are judged on spurs and the walk bound only.
+     - tests/algorithm skew cases off the degenerate tones, and on-tone cases at 68.75 and 137.5 MHz at two tone phases. Not yet run on the RTL model.
+   * - DR-21
+     - The quadrature estimate formed between the capture register and the lanes' pins. The crossing leaves about 3.6 ns for logic after its 1.3 mm route, the ``cor_`` crossing's 9-bit carry already takes 3.3 ns as placed, and the smallest estimate needs three adder levels and a 17-bit carry. Formed in the lane instead, it would be registered at edge 3 and two delays of the own sample would put ``out_`` at edge 13.
+     - high
+     - ``q`` and ``p`` are registered in the top at edge 2 and cross to the lane's ``qdr_`` register at edge 3 as plain wire. The products ``v qz`` and ``w pz`` join the corrector's sum one stage after ``g z``, so ``cor_`` stays at edge 9 and ``out_`` at edge 12.
+     - The locked goal ``bench_latency_cycles`` of exactly 12, the bench's bit-exact runs, and the placed timing of the ``qdr_`` crossing. Not yet run on the changed RTL.
+   * - DR-22
+     - A tone at 137.5 MHz, ``v`` near 0.1 and a sample gap at group ``p+1``. The update of sample ``4p-1`` is enabled by the window ``m-3`` to ``m+3``, yet its reference reaches the gap's zeros through ``q`` of its neighbours and moves by about 75 LSB against a converged error of a few LSB, so the gap sets the error's sign.
+     - medium
+     - With ``y`` carrying ``v q`` and ``w p``, the update enable checks validity, epoch and code limits over the raw samples ``m-6`` to ``m+6``.
+     - A bench run with injected skew, sample gaps and clipping at those positions (``test=skewgaps``). Not yet run on the changed RTL.

@@ -115,58 +115,71 @@ samples every cycle.
      - capture register, drives ``smp_*`` of every lane
      -
    * - ``p+1``
-     - lane
-     - input register
+     - lane, top
+     - lane input register; the top captures group ``p+1``
      -
-   * - ``p+2``, ``p+3``
-     - lane
-     - mixer
+   * - ``p+2``
+     - lane, top
+     - own sample delayed; the top registers ``q`` and ``p`` of group ``p``, drives ``qdr_*``
      -
-   * - ``p+4`` to ``p+7``
+   * - ``p+3``
      - lane
-     - corrector, round, saturate
+     - ``qdr_*`` input register, mixer of the own sample
      -
-   * - ``p+8``
+   * - ``p+4``
+     - lane
+     - mixer of the own sample, mixer of ``q`` and ``p``
+     -
+   * - ``p+5`` to ``p+8``
+     - lane
+     - corrector, round, saturate (``v qz + w pz`` joins the sum at ``p+6``)
+     -
+   * - ``p+9``
      - lane
      - ``cor_*`` output register
      - corrected sample ``y``
-   * - ``p+9``
+   * - ``p+10``
      - top
      - receive register
      - ``y`` of group ``p`` received
-   * - ``p+10``
-     - top
-     - alignment
-     - group ``p+1`` received, pair sums of the window
    * - ``p+11``
      - top
      - zone conjugation
-     - interpolation, weighted rows reduced
+     - group ``p+1`` received, the window complete
    * - ``p+12``
      - top
      - ``out_*`` register
-     - interpolation, carry propagate and round
+     - interpolation, first stage
    * - ``p+13``
      - top
      -
-     - saturation, error register, drives ``err_*``
+     - interpolation, second stage
    * - ``p+14``
+     - top
+     -
+     - error register
+   * - ``p+15``
+     - top
+     -
+     - error pipeline register, drives ``err_*``
+   * - ``p+16``
      - lane
      -
      - error input register
-   * - ``p+15``
+   * - ``p+17``
      - lane
      -
      - update term
-   * - ``p+16``
+   * - ``p+18``
      - lane
      -
      - coefficient accumulate
 
-The update from the error of group ``n`` is therefore first used by the
-corrector for group ``n + 13``. The lane's own sample delay that feeds the
-update is built for exactly this loop, so any change to the top's part of the
-loop changes the lane too.
+The loop from ``cor_*`` to the accumulate takes 9 of its 11 cycles. The update
+from the error of group ``n`` is first used by the corrector for group
+``n + 14``. The lane's delays of the samples that feed the update are built
+for exactly this loop, so any change to the top's part of the loop changes the
+lane too.
 
 Profiles and epochs
 ~~~~~~~~~~~~~~~~~~~
@@ -212,19 +225,46 @@ increment ``F``:
   17-bit pair ``(c, s)`` is ``(C, S)`` for ``q = 0``, ``(-S, C)`` for
   ``q = 1``, ``(-C, -S)`` for ``q = 2`` and ``(S, -C)`` for ``q = 3``.
 * Mixer: ``z_i = sat16(rnd(x * c, 11))`` and ``z_q = sat16(rnd(-(x * s), 11))``.
+* Quadrature and slope estimates, formed in the top from the raw samples of
+  the lanes' own ``x`` (global sample ``m = 4p + k``):
+
+  ``q[m] = rnd(9 (x[m-1] - x[m+1]) + (x[m-3] - x[m+3]), 2)`` (15-bit, 2
+  fractional bits)
+
+  ``p[m] = x[m-2] - x[m+2]`` (13-bit)
+
+* Mixer of the estimates, with the same ``(c, s)`` as the sample:
+  ``qz_i = sat16(rnd(q * c, 13))``, ``qz_q = sat16(rnd(-(q * s), 13))``,
+  ``pz_i = sat16(rnd(p * c, 12))`` and ``pz_q = sat16(rnd(-(p * s), 12))``.
 * Corrector, with the gain ``g`` and the conjugate taps ``c_t`` for ``t = 0`` to
-  ``T - 1`` (``T`` is the parameter ``CONJ_TAPS``), all 24-bit with 22
-  fractional bits, and ``z_t`` the lane's ``z`` of group ``p - t``:
+  ``T - 1`` (``T`` is the parameter ``CONJ_TAPS``), the real skew weights ``v``
+  and ``w``, all 24-bit with 22 fractional bits, and ``z_t`` the lane's ``z`` of
+  group ``p - t``:
 
-  ``A_i = g_i z_i - g_q z_q + sum_t (c_ti z_ti + c_tq z_tq)``
+  ``A_i = g_i z_i - g_q z_q + sum_t (c_ti z_ti + c_tq z_tq) + v qz_i + w pz_i``
 
-  ``A_q = g_i z_q + g_q z_i + sum_t (c_tq z_ti - c_ti z_tq)``
+  ``A_q = g_i z_q + g_q z_i + sum_t (c_tq z_ti - c_ti z_tq) + v qz_q + w pz_q``
 
   ``y_i = sat16(rnd(A_i, 22))`` and ``y_q = sat16(rnd(A_q, 22))``.
 
+``q`` is a Hilbert transform on taps 1 and 3, maximally flat at a quarter of
+the block's sample rate. For a real tone at alias frequency ``f`` it has a
+phase of exactly -90 degrees and the gain
+``A(f) = (9 sin(theta) + sin(3 theta)) / 8`` with ``theta = 2 pi f / 550 MHz``:
+1.000 at 137.5 MHz, 0.884 at 68.75 and 206.25 MHz, and 0.546 at 34.4 and
+240.6 MHz. ``p`` has the phase -90 degrees and the gain
+``2 sin(2 theta)``, which is 0 at 137.5 MHz, 2 at 68.75 MHz and -2 at
+206.25 MHz. With real
+``v`` the term ``v q`` turns a tone's wanted line by ``-v A(f)`` and its image
+by ``+v A(f)``, the opposite rotations that a skew needs, and ``w p`` adds the
+part that grows across the zone.
+
 The ``z`` history runs on across epoch changes and holds 0 for invalid groups
-and for groups with no active profile. In an invalid group ``y`` is computed
-as above but is not marked valid. Groups with no active profile give
+and for groups with no active profile. The estimates use the same ``x``, so a
+raw sample of another epoch enters them as it is and one of an invalid group
+as 0. The update enable excludes such windows. ``qz`` and ``pz`` are 0 in a
+group with no active profile. In an invalid group ``y`` is not marked
+valid, and its value reaches no port. Groups with no active profile give
 ``y = 0``.
 
 Reference, error and update enable
@@ -239,13 +279,16 @@ of sample ``m``'s epoch (16-bit, 14 fractional bits):
 ``r = sat16(rnd(R, 14))``, and ``e = y[m] - r`` at 17 bits, per component.
 
 The error is sent to the lane as its two sign bits, ``err_sign_i = e_i < 0``
-and ``err_sign_q = e_q < 0``, with the update enable ``err_update``. The
-window of ``m`` is ``m - 3`` to ``m + 3``. The window is *good* when all of
-the following hold:
+and ``err_sign_q = e_q < 0``, with the update enable ``err_update``. Since ``y[m-3]`` to ``y[m+3]`` carry
+``q`` and ``p``, the error of ``m`` depends on the raw samples ``m - 6`` to
+``m + 6``, and the window of ``m`` is those samples. They lie in groups
+``p - 2`` to ``p + 1`` for lanes 0 and 1 and in groups ``p - 1`` to ``p + 2``
+for lanes 2 and 3. The window is *good* when all of the following hold:
 
-* every group that the window touches is valid and belongs to the epoch of
-  ``m``;
-* no raw sample in the window sits at a code limit (``-2048`` or ``2047``);
+* every group that holds a sample of the window is valid and belongs to the
+  epoch of ``m``;
+* no raw sample ``m - 6`` to ``m + 6`` sits at a code limit (``-2048`` or
+  ``2047``);
 * neither component of ``y[m]`` is ``-32768`` or ``32767``;
 * neither component of ``r`` and neither component of ``e`` is saturated
   (``e`` is saturated when it lies outside the 16-bit range).
@@ -284,7 +327,9 @@ let ``a = -1`` if ``err_sign_i`` else ``+1``, ``b = -1`` if ``err_sign_q`` else
 ``n - t``. The update terms (17-bit) are, for the gain,
 ``U_i = a z_i + b z_q`` and ``U_q = b z_i - a z_q`` (``csgn(e) conj(z)``), and
 for tap ``c_t``, ``U_i = a z_ti - b z_tq`` and ``U_q = a z_tq + b z_ti``
-(``csgn(e) z_t``). Each component is scaled by the profile's step ``s``:
+(``csgn(e) z_t``), and for the skew weights ``U_v = a qz_i + b qz_q`` and
+``U_w = a pz_i + b pz_q`` (``Re(csgn(e) conj(qz))``, with ``qz`` and ``pz``
+those of group ``n``). Each component is scaled by the profile's step ``s``:
 
 ``D = sign(U) * (|U| >> s)``
 
@@ -294,12 +339,45 @@ applied together, groups in order.
 
 With ``G(E)`` the coefficients that epoch ``E`` starts with, the corrector of
 group ``p`` in epoch ``E`` uses ``G(E)`` plus the updates of the groups ``n``
-of the same epoch with ``n <= p - 13``. When epoch ``E`` ends at the next
+of the same epoch with ``n <= p - 14``, for every coefficient (``g``, ``c_t``,
+``v`` and ``w`` alike). When epoch ``E`` ends at the next
 switch (first group ``p1`` of the next epoch), its coefficients with the
-updates of its groups ``n <= p1 - 13`` are the ones that are stored back (or
+updates of its groups ``n <= p1 - 14`` are the ones that are stored back (or
 kept, when the next epoch has the same profile). Updates of epoch ``E`` that
 would arrive later are discarded. A switch to the same profile therefore
 continues from those coefficients.
+
+Observability of the mismatch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference is blind: it sees a mismatch only through the spurs that it puts
+away from the signal. Write the per-lane mismatch ``a_k`` (gain and skew, or a
+coefficient's offset) as its patterns ``P_j = sum_k a_k exp(-2 pi i j k / 4)``
+for ``j = 0`` to 3, with ``fs = 550 MHz``. For a stationary real tone at alias
+frequency ``f``, pattern ``j`` puts images at ``+f + j fs/4`` and
+``-f + j fs/4``.
+
+* Pattern 0 is common to all lanes and puts no image. No blind reference sees
+  it, so the reference lane (``CONTROL.ref_lane``) keeps its coefficients and
+  pins it.
+* An image falls on the tone itself, and is unseen and harmless for that tone,
+  when ``2f = j fs/4`` modulo ``fs``. This leaves pattern 2 unseen at
+  ``f = fs/4`` (137.5 MHz), and one image each of patterns 1 and 3 at ``fs/8``
+  and ``3 fs/8`` (68.75 and 206.25 MHz), which leaves two combinations of
+  patterns 1 and 3 unseen there.
+
+A second blindness is per lane. At ``f = 0``, ``fs/8``, ``fs/4``, ``3 fs/8`` and
+``fs/2`` (0, 68.75, 137.5, 206.25 and 275 MHz) each sub-ADC samples the tone
+at the same phase every time, or at alternating signs, so its ``x``, ``q`` and
+``p`` are constants up to that sign. Only the sum ``Re(g) x + v q + w p`` is
+then seen, and the split between the gain and the skew weights follows from
+the tone's phase alone. With a tone at 137.5 MHz and phase 0, ``q`` of lane 2
+is 0, ``v`` stays at 0, and a skew of 0.1 rad on lane 2 is absorbed into
+``g_i = 1 / cos(0.1)``, which is free of spurs for that tone but leaves the
+skew uncorrected for the signal that follows.
+
+At such a tone the updates of an unseen pattern or split carry only noise and
+rounding, whose signs walk the coefficients along it.
 
 Output
 ~~~~~~
@@ -478,20 +556,22 @@ Lane registers and memories (targets 0 to 3)
      - NCO table word ``a``: 31:16 ``C(a)``, 15:0 ``S(a)``
      - 256 words; only while the channel is stopped; not reset
    * - 0x100 + 8p + 2c
-     - coefficient ``c`` of profile ``p``, I part, 23:0 (reads sign-extend)
-     - ``c`` = 0 is the gain, ``c`` = 1 + ``t`` tap ``t``
+     - state word ``c`` of profile ``p``, I half, 23:0 (reads sign-extend)
+     - ``c`` = 0 the gain, ``c`` = 1 + ``t`` tap ``t``, ``c`` = 3 the weight ``v``
    * - 0x101 + 8p + 2c
-     - coefficient ``c`` of profile ``p``, Q part
-     -
+     - state word ``c`` of profile ``p``, Q half
+     - ``c`` = 3 the weight ``w``
    * - 0x3F0
      - lane status: 0 initialized, 1 profile active, 7:2 active profile
      - read only
 
-Every other lane address is unmapped for configuration. Coefficients with
-``c > T`` are stored and returned but never used or adapted.
+Every other lane address is unmapped for configuration. A profile's state
+is four 48-bit words, the I half in bits 47:24. With ``T = 1`` word 2 is stored
+and returned but never used or adapted. ``CONJ_TAPS`` accepts 1 and 2, since a
+third tap would need a fifth word.
 
-After reset each lane writes unity gain (``g = 2^22 + 0j``) and zero taps into
-all 256 state words, then reports that it is initialized; this takes about 260
+After reset each lane writes unity gain (``g = 2^22 + 0j``), zero taps and
+``v = w = 0`` into all 256 state words, then reports that it is initialized; this takes about 260
 cycles. The NCO table and the profile table keep their contents through a
 reset and start undefined at power-up, so the host loads them before the first
 switch.
@@ -590,6 +670,10 @@ registered inside the lane next to its pin, except ``clk``, ``rst_n``,
      - in
      - 12, 1
      - sample word ``k`` and ``sample_valid`` from the top's capture register
+   * - ``qdr_q``, ``qdr_p``
+     - in
+     - 15, 13
+     - quadrature and slope estimates ``q`` and ``p`` of sample ``k``
    * - ``prf_apply``
      - in
      - 1
@@ -620,8 +704,9 @@ registered inside the lane next to its pin, except ``clk``, ``rst_n``,
      - scan
 
 Timing at the lane pins, for group ``p`` (edges counted as in the pipeline
-table): ``smp_*`` change after edge ``p``; ``cor_*`` change after edge
-``p + 8``; ``err_*`` for group ``p``'s samples change after edge ``p + 13``.
+table): ``smp_*`` change after edge ``p``, ``qdr_*`` after edge ``p + 2``,
+``cor_*`` after edge ``p + 9``, and ``err_*`` for group ``p``'s samples after
+edge ``p + 15``.
 ``cor_valid`` is ``V(p)`` as the lane sees it: ``smp_valid`` of group ``p``
 while a profile is active for group ``p``.
 

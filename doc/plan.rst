@@ -164,7 +164,7 @@ it meets the cycle with 0.06 ns to spare.
      - mode
      - input delay min, max
      - output delay min, max
-   * - ``smp_*``, ``prf_apply``, ``err_*``, ``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``, ``lane_index``
+   * - ``smp_*``, ``qdr_*``, ``prf_apply``, ``err_*``, ``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``, ``lane_index``
      - func
      - 0.1, 5.0
      -
@@ -212,9 +212,14 @@ Pipeline budget
 ---------------
 
 The interface specification (section Sample path) fixes the cycle of every stage. Its crossings
-between the levels are the capture register to the lane's input register, the lane's ``cor_*``
-register to the top's receive register, and the top's error register to the lane's error input
-register. Each is one full cycle within the budgets above. The SRAMs' read data arrives 5.13 to
+between the levels are the capture register to the lane's input register, the top's register of
+the quadrature and slope estimates to the lane's ``qdr_*`` register, the lane's ``cor_*``
+register to the top's receive register, and the top's error pipeline register to the lane's error
+input register. Each is one full cycle within the budgets above. The estimates are formed in the
+top after the next group's capture and registered there, because a filter of three adder levels
+and a 17-bit carry does not fit beside a 1.3 mm route in one crossing. The error pipeline
+register stands next to each lane's ``err_*`` pins, so that the path from the interpolator to the
+error register stays within the hub. The SRAMs' read data arrives 5.13 to
 5.26 ns after the clock at the slow corner, so each read port goes to a register placed at the
 macro's pins. The PHY's samples arrive 3.8 ns into the cycle at the capture register, which is
 placed at the PHY's north pins.

@@ -33,6 +33,9 @@ module timc (
   logic [7:0]   phy_control;
   logic [47:0]  capture_data;
   logic         capture_valid;
+  logic         capture_active;
+  logic [59:0]  quadrature;
+  logic [51:0]  slope;
   logic         group_start;
   logic [3:0]   group_zone;
   logic [3:0]   group_clip;
@@ -51,10 +54,10 @@ module timc (
   logic [3:0]   ctl_ack;
   logic [3:0]   ctl_init_done;
 
-  logic [63:0]  aligned_i;
-  logic [63:0]  aligned_q;
-  logic         aligned_valid;
-  logic         aligned_conjugate;
+  logic [63:0]  received_i;
+  logic [63:0]  received_q;
+  logic         received_valid;
+  logic         group_conjugate;
   logic [79:0]  reference_i;
   logic [79:0]  reference_q;
   logic [3:0]   reference_carry_i;
@@ -62,6 +65,9 @@ module timc (
   logic [63:0]  sample_i;
   logic [63:0]  sample_q;
   logic [3:0]   window_ok;
+  logic [3:0]   error_sign_i;
+  logic [3:0]   error_sign_q;
+  logic [3:0]   error_update;
   logic [63:0]  out_i;
   logic [63:0]  out_q;
 
@@ -135,17 +141,28 @@ module timc (
 
   // sample path
   timc_capture u_capture (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .sample_data   (sample_data),
-    .sample_valid  (sample_valid),
-    .epoch_start   (epoch_start),
-    .epoch_zone    (epoch_zone),
-    .capture_data  (capture_data),
-    .capture_valid (capture_valid),
-    .group_start   (group_start),
-    .group_zone    (group_zone),
-    .group_clip    (group_clip)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .sample_data    (sample_data),
+    .sample_valid   (sample_valid),
+    .epoch_start    (epoch_start),
+    .epoch_active   (epoch_active),
+    .epoch_zone     (epoch_zone),
+    .capture_data   (capture_data),
+    .capture_valid  (capture_valid),
+    .capture_active (capture_active),
+    .group_start    (group_start),
+    .group_zone     (group_zone),
+    .group_clip     (group_clip)
+  );
+
+  timc_estimate u_estimate (
+    .clk            (clk),
+    .capture_data   (capture_data),
+    .capture_valid  (capture_valid),
+    .capture_active (capture_active),
+    .quadrature     (quadrature),
+    .slope          (slope)
   );
 
   timc_lane u_lane0 (
@@ -154,6 +171,8 @@ module timc (
     .lane_index    (2'd0),
     .smp_data      (capture_data[11:0]),
     .smp_valid     (capture_valid),
+    .qdr_q         (quadrature[14:0]),
+    .qdr_p         (slope[12:0]),
     .prf_apply     (prf_apply),
     .err_sign_i    (err_sign_i[0]),
     .err_sign_q    (err_sign_q[0]),
@@ -180,6 +199,8 @@ module timc (
     .lane_index    (2'd1),
     .smp_data      (capture_data[23:12]),
     .smp_valid     (capture_valid),
+    .qdr_q         (quadrature[29:15]),
+    .qdr_p         (slope[25:13]),
     .prf_apply     (prf_apply),
     .err_sign_i    (err_sign_i[1]),
     .err_sign_q    (err_sign_q[1]),
@@ -206,6 +227,8 @@ module timc (
     .lane_index    (2'd2),
     .smp_data      (capture_data[35:24]),
     .smp_valid     (capture_valid),
+    .qdr_q         (quadrature[44:30]),
+    .qdr_p         (slope[38:26]),
     .prf_apply     (prf_apply),
     .err_sign_i    (err_sign_i[2]),
     .err_sign_q    (err_sign_q[2]),
@@ -232,6 +255,8 @@ module timc (
     .lane_index    (2'd3),
     .smp_data      (capture_data[47:36]),
     .smp_valid     (capture_valid),
+    .qdr_q         (quadrature[59:45]),
+    .qdr_p         (slope[51:39]),
     .prf_apply     (prf_apply),
     .err_sign_i    (err_sign_i[3]),
     .err_sign_q    (err_sign_q[3]),
@@ -264,10 +289,10 @@ module timc (
     .zone_conjugate      (zone_conjugate),
     .zone_hold           (zone_hold),
     .test_mode           (test_mode),
-    .aligned_i           (aligned_i),
-    .aligned_q           (aligned_q),
-    .aligned_valid       (aligned_valid),
-    .aligned_conjugate   (aligned_conjugate),
+    .received_i          (received_i),
+    .received_q          (received_q),
+    .received_valid      (received_valid),
+    .group_conjugate     (group_conjugate),
     .reference_i         (reference_i),
     .reference_q         (reference_q),
     .reference_carry_i   (reference_carry_i),
@@ -291,19 +316,63 @@ module timc (
     .reference_lane      (reference_lane),
     .dead_zone           (dead_zone),
     .monitor_clear       (monitor_clear),
-    .err_sign_i          (err_sign_i),
-    .err_sign_q          (err_sign_q),
-    .err_update          (err_update),
+    .error_sign_i        (error_sign_i),
+    .error_sign_q        (error_sign_q),
+    .error_update        (error_update),
     .monitor             (monitor)
+  );
+
+  timc_error_pipeline u_error_pipeline0 (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .error_sign_i (error_sign_i[0]),
+    .error_sign_q (error_sign_q[0]),
+    .error_update (error_update[0]),
+    .err_sign_i   (err_sign_i[0]),
+    .err_sign_q   (err_sign_q[0]),
+    .err_update   (err_update[0])
+  );
+
+  timc_error_pipeline u_error_pipeline1 (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .error_sign_i (error_sign_i[1]),
+    .error_sign_q (error_sign_q[1]),
+    .error_update (error_update[1]),
+    .err_sign_i   (err_sign_i[1]),
+    .err_sign_q   (err_sign_q[1]),
+    .err_update   (err_update[1])
+  );
+
+  timc_error_pipeline u_error_pipeline2 (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .error_sign_i (error_sign_i[2]),
+    .error_sign_q (error_sign_q[2]),
+    .error_update (error_update[2]),
+    .err_sign_i   (err_sign_i[2]),
+    .err_sign_q   (err_sign_q[2]),
+    .err_update   (err_update[2])
+  );
+
+  timc_error_pipeline u_error_pipeline3 (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .error_sign_i (error_sign_i[3]),
+    .error_sign_q (error_sign_q[3]),
+    .error_update (error_update[3]),
+    .err_sign_i   (err_sign_i[3]),
+    .err_sign_q   (err_sign_q[3]),
+    .err_update   (err_update[3])
   );
 
   timc_output u_output (
     .clk               (clk),
     .rst_n             (reset_n),
-    .aligned_i         (aligned_i),
-    .aligned_q         (aligned_q),
-    .aligned_valid     (aligned_valid),
-    .aligned_conjugate (aligned_conjugate),
+    .received_i     (received_i),
+    .received_q     (received_q),
+    .received_valid (received_valid),
+    .conjugate      (group_conjugate),
     .out_i             (out_i),
     .out_q             (out_q),
     .out_valid         (out_valid)

@@ -4,15 +4,17 @@ module timc_capture (
   input  logic [47:0] sample_data,
   input  logic        sample_valid,
   input  logic        epoch_start,
+  input  logic        epoch_active,
   input  logic [3:0]  epoch_zone,
   output logic [47:0] capture_data,
   output logic        capture_valid,
+  output logic        capture_active,
   output logic        group_start,
   output logic [3:0]  group_zone,
   output logic [3:0]  group_clip
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 10;
   // the zone weights are selected two cycles ahead of the group
   localparam int ZONE_STAGES = STAGES - 2;
 
@@ -31,10 +33,12 @@ module timc_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid  <= 1'b0;
+      capture_active <= 1'b0;
       capture_start  <= 1'b0;
       capture_zone   <= 4'd0;
     end else begin
       capture_valid  <= sample_valid;
+      capture_active <= epoch_active;
       capture_start  <= epoch_start;
       capture_zone   <= epoch_zone;
     end

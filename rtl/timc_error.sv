@@ -12,9 +12,9 @@ module timc_error (
   input  logic [1:0]   reference_lane,
   input  logic [3:0]   dead_zone,
   input  logic         monitor_clear,
-  output logic [3:0]   err_sign_i,
-  output logic [3:0]   err_sign_q,
-  output logic [3:0]   err_update,
+  output logic [3:0]   error_sign_i,
+  output logic [3:0]   error_sign_q,
+  output logic [3:0]   error_update,
   output logic [127:0] monitor
 );
 
@@ -84,18 +84,18 @@ module timc_error (
     end
   end
 
-  // error register, drives err_*
+  // error register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_sign_i <= 4'd0;
-      err_sign_q <= 4'd0;
-      err_update <= 4'd0;
-      held_good  <= 4'd0;
+      error_sign_i <= 4'd0;
+      error_sign_q <= 4'd0;
+      error_update <= 4'd0;
+      held_good    <= 4'd0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        err_sign_i[lane] <= sign_i[lane];
-        err_sign_q[lane] <= sign_q[lane];
-        err_update[lane] <= good[lane] & outside[lane] & adapt & (reference_lane != 2'(lane));
+        error_sign_i[lane] <= sign_i[lane];
+        error_sign_q[lane] <= sign_q[lane];
+        error_update[lane] <= good[lane] & outside[lane] & adapt & (reference_lane != 2'(lane));
       end
       held_good <= good;
     end

@@ -6,6 +6,8 @@ module timc_lane #(
   input  logic [1:0]  lane_index,
   input  logic [11:0] smp_data,
   input  logic        smp_valid,
+  input  logic [14:0] qdr_q,
+  input  logic [12:0] qdr_p,
   input  logic        prf_apply,
   input  logic        err_sign_i,
   input  logic        err_sign_q,
@@ -28,12 +30,19 @@ module timc_lane #(
   output logic [1:0]  scan_out
 );
 
+  // state word 3 holds v and w, so a third tap would need a fifth word
+  if (CONJ_TAPS < 1 || CONJ_TAPS > 2) begin : g_taps_check
+    $error("timc_lane: CONJ_TAPS must be 1 or 2");
+  end
+
   // scan chains are stitched in the netlist
   assign scan_out = 2'b00;
 
   // input registers at the pins
   logic [11:0] sample;
   logic        sample_valid;
+  logic [14:0] quadrature;
+  logic [12:0] slope;
   logic        apply;
   logic        error_sign_i;
   logic        error_sign_q;
@@ -59,6 +68,8 @@ module timc_lane #(
 
   always_ff @(posedge clk) begin
     sample <= smp_data;
+    quadrature <= qdr_q;
+    slope <= qdr_p;
     error_sign_i <= err_sign_i;
     error_sign_q <= err_sign_q;
     request_write <= ctl_write;
@@ -142,73 +153,155 @@ module timc_lane #(
     .sample_active   (sample_active)
   );
 
-  // mixer
+  // The own sample waits a cycle, since its estimates q and p arrive a cycle later, and
+  // the NCO pair waits another cycle for the estimates' mixers.
+  logic [11:0] own_sample;
+  logic        own_valid;
+  logic        group_valid;
+  logic [31:0] estimate_table_word;
+  logic [1:0]  estimate_quadrant;
+  logic        estimate_valid;
+
+  assign group_valid = own_valid & sample_active;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      own_valid <= 1'b0;
+      estimate_valid <= 1'b0;
+    end
+    else begin
+      own_valid <= sample_valid;
+      estimate_valid <= group_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    own_sample <= sample;
+    estimate_table_word <= table_word;
+    estimate_quadrant <= quadrant;
+  end
+
+  // mixers of x, q and p
   logic signed [15:0] mixed_i;
   logic signed [15:0] mixed_q;
   logic               mixed_valid;
+  logic signed [15:0] quadrature_i;
+  logic signed [15:0] quadrature_q;
+  logic signed [15:0] slope_i;
+  logic signed [15:0] slope_q;
 
-  timc_lane_mixer u_mixer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .sample        (sample),
-    .sample_valid  (sample_valid),
-    .sample_active (sample_active),
-    .table_word    (table_word),
-    .quadrant      (quadrant),
-    .mixed_i       (mixed_i),
-    .mixed_q       (mixed_q),
-    .mixed_valid   (mixed_valid)
+  timc_lane_mixer #(
+    .WIDTH (12),
+    .SHIFT (11)
+  ) u_mixer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample       (own_sample),
+    .sample_valid (group_valid),
+    .table_word   (table_word),
+    .quadrant     (quadrant),
+    .mixed_i      (mixed_i),
+    .mixed_q      (mixed_q),
+    .mixed_valid  (mixed_valid)
   );
 
+  // the corrector's valid follows z, so these two leave theirs open
+  /* verilator lint_off PINCONNECTEMPTY */
+  timc_lane_mixer #(
+    .WIDTH (15),
+    .SHIFT (13)
+  ) u_quadrature_mixer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample       (quadrature),
+    .sample_valid (estimate_valid),
+    .table_word   (estimate_table_word),
+    .quadrant     (estimate_quadrant),
+    .mixed_i      (quadrature_i),
+    .mixed_q      (quadrature_q),
+    .mixed_valid  ()
+  );
+
+  timc_lane_mixer #(
+    .WIDTH (13),
+    .SHIFT (12)
+  ) u_slope_mixer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample       (slope),
+    .sample_valid (estimate_valid),
+    .table_word   (estimate_table_word),
+    .quadrant     (estimate_quadrant),
+    .mixed_i      (slope_i),
+    .mixed_q      (slope_q),
+    .mixed_valid  ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // corrector
-  logic [CONJ_TAPS:0][23:0] active_i;
-  logic [CONJ_TAPS:0][23:0] active_q;
-  logic signed [15:0]       corrected_i;
-  logic signed [15:0]       corrected_q;
-  logic                     corrected_valid;
-  logic signed [15:0]       delayed_i;
-  logic signed [15:0]       delayed_q;
+  logic [CONJ_TAPS+1:0][23:0] active_i;
+  logic [CONJ_TAPS+1:0][23:0] active_q;
+  logic signed [15:0]         corrected_i;
+  logic signed [15:0]         corrected_q;
+  logic                       corrected_valid;
+  logic signed [15:0]         delayed_i;
+  logic signed [15:0]         delayed_q;
+  logic signed [15:0]         delayed_quadrature_i;
+  logic signed [15:0]         delayed_quadrature_q;
+  logic signed [15:0]         delayed_slope_i;
+  logic signed [15:0]         delayed_slope_q;
 
   timc_lane_corrector #(
     .CONJ_TAPS (CONJ_TAPS)
   ) u_corrector (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .mixed_i         (mixed_i),
-    .mixed_q         (mixed_q),
-    .mixed_valid     (mixed_valid),
-    .coefficient_i   (active_i),
-    .coefficient_q   (active_q),
-    .corrected_i     (corrected_i),
-    .corrected_q     (corrected_q),
-    .corrected_valid (corrected_valid),
-    .delayed_i       (delayed_i),
-    .delayed_q       (delayed_q)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .mixed_i              (mixed_i),
+    .mixed_q              (mixed_q),
+    .mixed_valid          (mixed_valid),
+    .quadrature_i         (quadrature_i),
+    .quadrature_q         (quadrature_q),
+    .slope_i              (slope_i),
+    .slope_q              (slope_q),
+    .coefficient_i        (active_i),
+    .coefficient_q        (active_q),
+    .corrected_i          (corrected_i),
+    .corrected_q          (corrected_q),
+    .corrected_valid      (corrected_valid),
+    .delayed_i            (delayed_i),
+    .delayed_q            (delayed_q),
+    .delayed_quadrature_i (delayed_quadrature_i),
+    .delayed_quadrature_q (delayed_quadrature_q),
+    .delayed_slope_i      (delayed_slope_i),
+    .delayed_slope_q      (delayed_slope_q)
   );
 
   // LMS update terms
-  logic [CONJ_TAPS:0][16:0] magnitude_i;
-  logic [CONJ_TAPS:0][16:0] magnitude_q;
-  logic [CONJ_TAPS:0]       negative_i;
-  logic [CONJ_TAPS:0]       negative_q;
-  logic                     term_valid;
+  logic [CONJ_TAPS+1:0][16:0] magnitude_i;
+  logic [CONJ_TAPS+1:0][16:0] magnitude_q;
+  logic [CONJ_TAPS+1:0]       negative_i;
+  logic [CONJ_TAPS+1:0]       negative_q;
+  logic                       term_valid;
 
   timc_lane_update #(
     .CONJ_TAPS (CONJ_TAPS)
   ) u_update (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .delayed_i    (delayed_i),
-    .delayed_q    (delayed_q),
-    .step         (step),
-    .error_sign_i (error_sign_i),
-    .error_sign_q (error_sign_q),
-    .error_update (error_update),
-    .magnitude_i  (magnitude_i),
-    .magnitude_q  (magnitude_q),
-    .negative_i   (negative_i),
-    .negative_q   (negative_q),
-    .term_valid   (term_valid)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .delayed_i            (delayed_i),
+    .delayed_q            (delayed_q),
+    .delayed_quadrature_i (delayed_quadrature_i),
+    .delayed_quadrature_q (delayed_quadrature_q),
+    .delayed_slope_i      (delayed_slope_i),
+    .delayed_slope_q      (delayed_slope_q),
+    .step                 (step),
+    .error_sign_i         (error_sign_i),
+    .error_sign_q         (error_sign_q),
+    .error_update         (error_update),
+    .magnitude_i          (magnitude_i),
+    .magnitude_q          (magnitude_q),
+    .negative_i           (negative_i),
+    .negative_q           (negative_q),
+    .term_valid           (term_valid)
   );
 
   // coefficient banks

@@ -1,36 +1,44 @@
 module timc_lane_bank #(
   parameter int CONJ_TAPS = 1
 ) (
-  input  logic                     clk,
-  input  logic                     test_mode,
-  input  logic [CONJ_TAPS:0][16:0] magnitude_i,
-  input  logic [CONJ_TAPS:0][16:0] magnitude_q,
-  input  logic [CONJ_TAPS:0]       negative_i,
-  input  logic [CONJ_TAPS:0]       negative_q,
-  input  logic                     update_enable,
-  input  logic                     config_write,
-  input  logic [1:0]               config_coefficient,
-  input  logic                     config_part,
-  input  logic [23:0]              config_data,
-  output logic [23:0]              config_read_data,
-  input  logic                     swap,
-  input  logic                     prefetch_write,
-  input  logic [1:0]               prefetch_coefficient,
-  input  logic [47:0]              prefetch_data,
-  input  logic [1:0]               writeback_coefficient,
-  output logic [47:0]              writeback_data,
-  output logic [CONJ_TAPS:0][23:0] active_i,
-  output logic [CONJ_TAPS:0][23:0] active_q
+  input  logic                       clk,
+  input  logic                       test_mode,
+  input  logic [CONJ_TAPS+1:0][16:0] magnitude_i,
+  input  logic [CONJ_TAPS+1:0][16:0] magnitude_q,
+  input  logic [CONJ_TAPS+1:0]       negative_i,
+  input  logic [CONJ_TAPS+1:0]       negative_q,
+  input  logic                       update_enable,
+  input  logic                       config_write,
+  input  logic [1:0]                 config_coefficient,
+  input  logic                       config_part,
+  input  logic [23:0]                config_data,
+  output logic [23:0]                config_read_data,
+  input  logic                       swap,
+  input  logic                       prefetch_write,
+  input  logic [1:0]                 prefetch_coefficient,
+  input  logic [47:0]                prefetch_data,
+  input  logic [1:0]                 writeback_coefficient,
+  output logic [47:0]                writeback_data,
+  output logic [CONJ_TAPS+1:0][23:0] active_i,
+  output logic [CONJ_TAPS+1:0][23:0] active_q
 );
 
-  logic [CONJ_TAPS:0][23:0] standby_i;
-  logic [CONJ_TAPS:0][23:0] standby_q;
+  // Entries 0 to T hold g and the taps in state words 0 to T. The last entry holds v (I part)
+  // and w (Q part) of state word 3.
+  localparam int SKEW = CONJ_TAPS + 1;
+
+  function automatic logic [1:0] word_of(input int index);
+    return index == SKEW ? 2'd3 : 2'(index);
+  endfunction
+
+  logic [SKEW:0][23:0] standby_i;
+  logic [SKEW:0][23:0] standby_q;
 
   // accumulate with saturation to 24 bits
-  logic [CONJ_TAPS:0][23:0] adapted_i;
-  logic [CONJ_TAPS:0][23:0] adapted_q;
+  logic [SKEW:0][23:0] adapted_i;
+  logic [SKEW:0][23:0] adapted_q;
 
-  for (genvar index = 0; index <= CONJ_TAPS; index++) begin : g_accumulate
+  for (genvar index = 0; index <= SKEW; index++) begin : g_accumulate
     logic signed [24:0] sum_i;
     logic signed [24:0] sum_q;
     logic [23:0]        saturated_i;
@@ -60,17 +68,17 @@ module timc_lane_bank #(
 
   // a configuration write wins over an update of the same component
   always_ff @(posedge active_clock)
-    for (int index = 0; index <= CONJ_TAPS; index++) begin
+    for (int index = 0; index <= SKEW; index++) begin
       if (swap) begin
         active_i[index] <= standby_i[index];
         active_q[index] <= standby_q[index];
       end
       else begin
-        if (config_write && config_coefficient == 2'(index) && !config_part)
+        if (config_write && config_coefficient == word_of(index) && !config_part)
           active_i[index] <= config_data;
         else
           active_i[index] <= adapted_i[index];
-        if (config_write && config_coefficient == 2'(index) && config_part)
+        if (config_write && config_coefficient == word_of(index) && config_part)
           active_q[index] <= config_data;
         else
           active_q[index] <= adapted_q[index];
@@ -78,14 +86,14 @@ module timc_lane_bank #(
     end
 
   // Standby bank, gated word by word. It is loaded by the prefetch and takes the retired
-  // coefficients on a swap.
-  for (genvar index = 0; index <= CONJ_TAPS; index++) begin : g_standby
+  // coefficients on a swap. The I part sits in bits 47:24 of a state word.
+  for (genvar index = 0; index <= SKEW; index++) begin : g_standby
     logic        standby_enable;
     logic        standby_clock;
     logic [23:0] word_i;
     logic [23:0] word_q;
 
-    assign standby_enable = swap | (prefetch_write & prefetch_coefficient == 2'(index));
+    assign standby_enable = swap | (prefetch_write & prefetch_coefficient == word_of(index));
 
     timc_clock_gate u_standby_gate (
       .clk         (clk),
@@ -100,8 +108,8 @@ module timc_lane_bank #(
         word_q <= adapted_q[index];
       end
       else begin
-        word_i <= prefetch_data[23:0];
-        word_q <= prefetch_data[47:24];
+        word_i <= prefetch_data[47:24];
+        word_q <= prefetch_data[23:0];
       end
 
     assign standby_i[index] = word_i;
@@ -112,10 +120,10 @@ module timc_lane_bank #(
   always_comb begin
     writeback_data = 48'd0;
     config_read_data = 24'd0;
-    for (int index = 0; index <= CONJ_TAPS; index++) begin
-      if (writeback_coefficient == 2'(index))
-        writeback_data = {standby_q[index], standby_i[index]};
-      if (config_coefficient == 2'(index))
+    for (int index = 0; index <= SKEW; index++) begin
+      if (writeback_coefficient == word_of(index))
+        writeback_data = {standby_i[index], standby_q[index]};
+      if (config_coefficient == word_of(index))
         config_read_data = config_part ? active_q[index] : active_i[index];
     end
   end

@@ -36,8 +36,8 @@ module timc_lane_control #(
   localparam logic [9:0] NEXT_CONTROL = 10'h301;
   localparam logic [9:0] LANE_STATUS = 10'h3F0;
 
-  // coefficients held in the banks, one bit each
-  localparam logic [3:0] BANK_COEFFICIENTS = 4'((1 << (CONJ_TAPS + 1)) - 1);
+  // state words held in the banks, one bit each: g, the taps and {v, w} in word 3
+  localparam logic [3:0] BANK_COEFFICIENTS = 4'b1000 | 4'((1 << (CONJ_TAPS + 1)) - 1);
 
   logic       profile_active;
   logic [5:0] active_profile;
@@ -111,7 +111,7 @@ module timc_lane_control #(
   logic [23:0] state_part;
   logic [31:0] memory_answer;
 
-  assign state_part = read_part_captured ? state_word[47:24] : state_word[23:0];
+  assign state_part = read_part_captured ? state_word[23:0] : state_word[47:24];
   assign memory_answer = !read_captured ? 32'd0 : read_table_captured ? table_word : {{8{state_part[23]}}, state_part};
 
   assign answer_valid = immediate_answer || read_captured || prefetch_done;
@@ -141,18 +141,18 @@ module timc_lane_control #(
       next_stop <= request_data[16];
     end
 
-  // The banks change five cycles after the announcement, when the corrector reads the
+  // The banks change six cycles after the announcement, when the corrector reads the
   // coefficients for the first group of the new epoch.
-  logic [4:1] apply_delay;
+  logic [5:1] apply_delay;
   logic       switch_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      apply_delay <= 4'd0;
+      apply_delay <= 5'd0;
     else
-      apply_delay <= {apply_delay[3:1], apply};
+      apply_delay <= {apply_delay[4:1], apply};
 
-  assign switch_now = apply_delay[4];
+  assign switch_now = apply_delay[5];
 
   // bank swap, write-back and epoch state
   logic same_profile;
@@ -178,7 +178,7 @@ module timc_lane_control #(
       step <= next_step;
     end
 
-  // Updates of the old epoch that are still in flight land in the 12 cycles after the swap,
+  // Updates of the old epoch that are still in flight land in the 13 cycles after the swap,
   // so they are dropped.
   logic [3:0] discard_count;
 
@@ -186,7 +186,7 @@ module timc_lane_control #(
     if (!rst_n)
       discard_count <= 4'd0;
     else if (switch_now)
-      discard_count <= 4'd12;
+      discard_count <= 4'd13;
     else if (discard_count != 4'd0)
       discard_count <= discard_count - 4'd1;
 

@@ -1,22 +1,30 @@
 module timc_lane_corrector #(
   parameter int CONJ_TAPS = 1
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic signed [15:0]       mixed_i,
-  input  logic signed [15:0]       mixed_q,
-  input  logic                     mixed_valid,
-  input  logic [CONJ_TAPS:0][23:0] coefficient_i,
-  input  logic [CONJ_TAPS:0][23:0] coefficient_q,
-  output logic signed [15:0]       corrected_i,
-  output logic signed [15:0]       corrected_q,
-  output logic                     corrected_valid,
-  output logic signed [15:0]       delayed_i,
-  output logic signed [15:0]       delayed_q
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic signed [15:0]         mixed_i,
+  input  logic signed [15:0]         mixed_q,
+  input  logic                       mixed_valid,
+  input  logic signed [15:0]         quadrature_i,
+  input  logic signed [15:0]         quadrature_q,
+  input  logic signed [15:0]         slope_i,
+  input  logic signed [15:0]         slope_q,
+  input  logic [CONJ_TAPS+1:0][23:0] coefficient_i,
+  input  logic [CONJ_TAPS+1:0][23:0] coefficient_q,
+  output logic signed [15:0]         corrected_i,
+  output logic signed [15:0]         corrected_q,
+  output logic                       corrected_valid,
+  output logic signed [15:0]         delayed_i,
+  output logic signed [15:0]         delayed_q,
+  output logic signed [15:0]         delayed_quadrature_i,
+  output logic signed [15:0]         delayed_quadrature_q,
+  output logic signed [15:0]         delayed_slope_i,
+  output logic signed [15:0]         delayed_slope_q
 );
 
   // z history, long enough to meet the error of the same group, with the mixer output as its first entry
-  localparam int HISTORY = 9;
+  localparam int HISTORY = 10;
 
   logic [HISTORY:2][15:0] older_i;
   logic [HISTORY:2][15:0] older_q;
@@ -34,6 +42,36 @@ module timc_lane_corrector #(
 
   assign delayed_i = history_i[HISTORY];
   assign delayed_q = history_q[HISTORY];
+
+  // qz and pz arrive a cycle after z, so their history is a cycle shorter
+  localparam int ESTIMATE_HISTORY = HISTORY - 1;
+
+  logic [ESTIMATE_HISTORY:2][15:0] older_quadrature_i;
+  logic [ESTIMATE_HISTORY:2][15:0] older_quadrature_q;
+  logic [ESTIMATE_HISTORY:2][15:0] older_slope_i;
+  logic [ESTIMATE_HISTORY:2][15:0] older_slope_q;
+  logic [ESTIMATE_HISTORY:1][15:0] quadrature_history_i;
+  logic [ESTIMATE_HISTORY:1][15:0] quadrature_history_q;
+  logic [ESTIMATE_HISTORY:1][15:0] slope_history_i;
+  logic [ESTIMATE_HISTORY:1][15:0] slope_history_q;
+
+  assign quadrature_history_i = {older_quadrature_i, quadrature_i};
+  assign quadrature_history_q = {older_quadrature_q, quadrature_q};
+  assign slope_history_i = {older_slope_i, slope_i};
+  assign slope_history_q = {older_slope_q, slope_q};
+
+  always_ff @(posedge clk)
+    for (int index = 2; index <= ESTIMATE_HISTORY; index++) begin
+      older_quadrature_i[index] <= quadrature_history_i[index - 1];
+      older_quadrature_q[index] <= quadrature_history_q[index - 1];
+      older_slope_i[index] <= slope_history_i[index - 1];
+      older_slope_q[index] <= slope_history_q[index - 1];
+    end
+
+  assign delayed_quadrature_i = quadrature_history_i[ESTIMATE_HISTORY];
+  assign delayed_quadrature_q = quadrature_history_q[ESTIMATE_HISTORY];
+  assign delayed_slope_i = slope_history_i[ESTIMATE_HISTORY];
+  assign delayed_slope_q = slope_history_q[ESTIMATE_HISTORY];
 
   // one weight row per z in the history, row 0 being the merged matrix
   localparam int ROWS = CONJ_TAPS;
@@ -115,6 +153,49 @@ module timc_lane_corrector #(
     end
   end
 
+  // Skew weights, read in the same cycle as the other weights and held one cycle more, so
+  // that their products, which start a cycle later, use the same updates.
+  localparam int SKEW = CONJ_TAPS + 1;
+
+  logic [23:0] read_v;
+  logic [23:0] read_w;
+  logic [23:0] weight_v;
+  logic [23:0] weight_w;
+
+  always_ff @(posedge clk) begin
+    read_v <= coefficient_i[SKEW];
+    read_w <= coefficient_q[SKEW];
+    weight_v <= read_v;
+    weight_w <= read_w;
+  end
+
+  // skew partial products, v on qz and w on pz, chunked like the other weights
+  logic [CHUNKS-1:0][20:0] quadrature_part_i;
+  logic [CHUNKS-1:0][20:0] quadrature_part_q;
+  logic [CHUNKS-1:0][20:0] slope_part_i;
+  logic [CHUNKS-1:0][20:0] slope_part_q;
+
+  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_skew
+    logic signed [5:0] chunk_v;
+    logic signed [5:0] chunk_w;
+
+    if (chunk == CHUNKS - 1) begin : g_upper
+      assign chunk_v = 6'($signed(weight_v[23:20]));
+      assign chunk_w = 6'($signed(weight_w[23:20]));
+    end
+    else begin : g_lower
+      assign chunk_v = {1'b0, weight_v[5 * chunk +: 5]};
+      assign chunk_w = {1'b0, weight_w[5 * chunk +: 5]};
+    end
+
+    always_ff @(posedge clk) begin
+      quadrature_part_i[chunk] <= 21'(quadrature_i * chunk_v);
+      quadrature_part_q[chunk] <= 21'(quadrature_q * chunk_v);
+      slope_part_i[chunk] <= 21'(slope_i * chunk_w);
+      slope_part_q[chunk] <= 21'(slope_q * chunk_w);
+    end
+  end
+
   // column sums per chunk, row by row, the opposite product of a tap row subtracted
   logic [ROWS-1:0][CHUNKS-1:0][23:0] partial_i;
   logic [ROWS-1:0][CHUNKS-1:0][23:0] partial_q;
@@ -137,19 +218,26 @@ module timc_lane_corrector #(
     end
   end
 
-  // total and round, chunk c weighted by 2^(5c)
+  // total and round, chunk c weighted by 2^(5c), the skew products joining their chunk
+  logic [CHUNKS-1:0][43:0] chunk_i;
+  logic [CHUNKS-1:0][43:0] chunk_q;
   logic [CHUNKS-1:0][43:0] running_i;
   logic [CHUNKS-1:0][43:0] running_q;
   logic signed [21:0]      rounded_i;
   logic signed [21:0]      rounded_q;
   logic                    rounded_valid;
 
-  assign running_i[0] = 44'($signed(column_i[0])) + 44'sd2097152;
-  assign running_q[0] = 44'($signed(column_q[0])) + 44'sd2097152;
+  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk_sum
+    assign chunk_i[chunk] = 44'($signed(column_i[chunk])) + 44'($signed(quadrature_part_i[chunk])) + 44'($signed(slope_part_i[chunk]));
+    assign chunk_q[chunk] = 44'($signed(column_q[chunk])) + 44'($signed(quadrature_part_q[chunk])) + 44'($signed(slope_part_q[chunk]));
+  end
+
+  assign running_i[0] = chunk_i[0] + 44'sd2097152;
+  assign running_q[0] = chunk_q[0] + 44'sd2097152;
 
   for (genvar chunk = 1; chunk < CHUNKS; chunk++) begin : g_total
-    assign running_i[chunk] = running_i[chunk - 1] + (44'($signed(column_i[chunk])) <<< (5 * chunk));
-    assign running_q[chunk] = running_q[chunk - 1] + (44'($signed(column_q[chunk])) <<< (5 * chunk));
+    assign running_i[chunk] = running_i[chunk - 1] + (chunk_i[chunk] << (5 * chunk));
+    assign running_q[chunk] = running_q[chunk - 1] + (chunk_q[chunk] << (5 * chunk));
   end
 
   always_ff @(posedge clk) begin

@@ -1,20 +1,27 @@
-module timc_lane_mixer (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic signed [11:0] sample,
-  input  logic               sample_valid,
-  input  logic               sample_active,
-  input  logic [31:0]        table_word,
-  input  logic [1:0]         quadrant,
-  output logic signed [15:0] mixed_i,
-  output logic signed [15:0] mixed_q,
-  output logic               mixed_valid
+module timc_lane_mixer #(
+  parameter int WIDTH = 12,
+  parameter int SHIFT = 11
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic signed [WIDTH-1:0] sample,
+  input  logic                    sample_valid,
+  input  logic [31:0]             table_word,
+  input  logic [1:0]              quadrant,
+  output logic signed [15:0]      mixed_i,
+  output logic signed [15:0]      mixed_q,
+  output logic                    mixed_valid
 );
 
   // table word halves cut into a signed upper chunk [15:11] and unsigned chunks [10:5], [4:0]
   localparam int CHUNKS = 3;
   localparam int SHIFT_MIDDLE = 5;
   localparam int SHIFT_UPPER = 11;
+
+  // widths of a partial product, of the folded sum and of the sum after rounding
+  localparam int PART = WIDTH + 6;
+  localparam int TOTAL = WIDTH + 17;
+  localparam int ROUNDED = TOTAL - SHIFT;
 
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
@@ -31,15 +38,15 @@ module timc_lane_mixer (
   assign sine_chunk[2] = 7'($signed(sine[15:11]));
 
   // partial products
-  logic [CHUNKS-1:0][17:0] cosine_part;
-  logic [CHUNKS-1:0][17:0] sine_part;
-  logic [1:0]              product_quadrant;
-  logic                    product_valid;
+  logic [CHUNKS-1:0][PART-1:0] cosine_part;
+  logic [CHUNKS-1:0][PART-1:0] sine_part;
+  logic [1:0]                  product_quadrant;
+  logic                        product_valid;
 
   always_ff @(posedge clk) begin
     for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-      cosine_part[chunk] <= 18'(sample * cosine_chunk[chunk]);
-      sine_part[chunk] <= 18'(sample * sine_chunk[chunk]);
+      cosine_part[chunk] <= PART'(sample * cosine_chunk[chunk]);
+      sine_part[chunk] <= PART'(sample * sine_chunk[chunk]);
     end
     product_quadrant <= quadrant;
   end
@@ -48,44 +55,46 @@ module timc_lane_mixer (
     if (!rst_n)
       product_valid <= 1'b0;
     else
-      product_valid <= sample_valid & sample_active;
+      product_valid <= sample_valid;
 
   // Quadrant folding takes C, -S, -C, S for I and -S, -C, S, C for Q. A negated product is
   // taken as the inverse of each shifted part, and the +3 that completes the negation joins
   // the rounding constant.
-  logic        negate_i;
-  logic        negate_q;
-  logic [28:0] upper_i;
-  logic [28:0] middle_i;
-  logic [28:0] lower_i;
-  logic [28:0] upper_q;
-  logic [28:0] middle_q;
-  logic [28:0] lower_q;
-  logic [28:0] constant_i;
-  logic [28:0] constant_q;
+  localparam logic [TOTAL-1:0] ROUNDING = TOTAL'(1) << (SHIFT - 1);
+
+  logic             negate_i;
+  logic             negate_q;
+  logic [TOTAL-1:0] upper_i;
+  logic [TOTAL-1:0] middle_i;
+  logic [TOTAL-1:0] lower_i;
+  logic [TOTAL-1:0] upper_q;
+  logic [TOTAL-1:0] middle_q;
+  logic [TOTAL-1:0] lower_q;
+  logic [TOTAL-1:0] constant_i;
+  logic [TOTAL-1:0] constant_q;
 
   assign negate_i = product_quadrant[1] ^ product_quadrant[0];
   assign negate_q = !product_quadrant[1];
-  assign upper_i = (29'($signed(product_quadrant[0] ? sine_part[2] : cosine_part[2])) << SHIFT_UPPER) ^ {29{negate_i}};
-  assign middle_i = (29'($signed(product_quadrant[0] ? sine_part[1] : cosine_part[1])) << SHIFT_MIDDLE) ^ {29{negate_i}};
-  assign lower_i = 29'($signed(product_quadrant[0] ? sine_part[0] : cosine_part[0])) ^ {29{negate_i}};
-  assign upper_q = (29'($signed(product_quadrant[0] ? cosine_part[2] : sine_part[2])) << SHIFT_UPPER) ^ {29{negate_q}};
-  assign middle_q = (29'($signed(product_quadrant[0] ? cosine_part[1] : sine_part[1])) << SHIFT_MIDDLE) ^ {29{negate_q}};
-  assign lower_q = 29'($signed(product_quadrant[0] ? cosine_part[0] : sine_part[0])) ^ {29{negate_q}};
-  assign constant_i = negate_i ? 29'd1027 : 29'd1024;
-  assign constant_q = negate_q ? 29'd1027 : 29'd1024;
+  assign upper_i = (TOTAL'($signed(product_quadrant[0] ? sine_part[2] : cosine_part[2])) << SHIFT_UPPER) ^ {TOTAL{negate_i}};
+  assign middle_i = (TOTAL'($signed(product_quadrant[0] ? sine_part[1] : cosine_part[1])) << SHIFT_MIDDLE) ^ {TOTAL{negate_i}};
+  assign lower_i = TOTAL'($signed(product_quadrant[0] ? sine_part[0] : cosine_part[0])) ^ {TOTAL{negate_i}};
+  assign upper_q = (TOTAL'($signed(product_quadrant[0] ? cosine_part[2] : sine_part[2])) << SHIFT_UPPER) ^ {TOTAL{negate_q}};
+  assign middle_q = (TOTAL'($signed(product_quadrant[0] ? cosine_part[1] : sine_part[1])) << SHIFT_MIDDLE) ^ {TOTAL{negate_q}};
+  assign lower_q = TOTAL'($signed(product_quadrant[0] ? cosine_part[0] : sine_part[0])) ^ {TOTAL{negate_q}};
+  assign constant_i = negate_i ? ROUNDING + TOTAL'(3) : ROUNDING;
+  assign constant_q = negate_q ? ROUNDING + TOTAL'(3) : ROUNDING;
 
   // Two carry-save levels bring the four terms down to a sum and a carry word, so the
   // carry-propagate add waits for the next stage.
-  logic [28:0] first_sum_i;
-  logic [28:0] first_carry_i;
-  logic [28:0] first_sum_q;
-  logic [28:0] first_carry_q;
-  logic [28:0] sum_i;
-  logic [28:0] carry_i;
-  logic [28:0] sum_q;
-  logic [28:0] carry_q;
-  logic        compressed_valid;
+  logic [TOTAL-1:0] first_sum_i;
+  logic [TOTAL-1:0] first_carry_i;
+  logic [TOTAL-1:0] first_sum_q;
+  logic [TOTAL-1:0] first_carry_q;
+  logic [TOTAL-1:0] sum_i;
+  logic [TOTAL-1:0] carry_i;
+  logic [TOTAL-1:0] sum_q;
+  logic [TOTAL-1:0] carry_q;
+  logic             compressed_valid;
 
   assign first_sum_i = upper_i ^ middle_i ^ lower_i;
   assign first_carry_i = ((upper_i & middle_i) | (upper_i & lower_i) | (middle_i & lower_i)) << 1;
@@ -105,20 +114,23 @@ module timc_lane_mixer (
     else
       compressed_valid <= product_valid;
 
-  // add, round and saturate, invalid groups give z = 0 whatever the table holds
-  logic signed [28:0] total_i;
-  logic signed [28:0] total_q;
-  logic signed [17:0] rounded_i;
-  logic signed [17:0] rounded_q;
-  logic signed [15:0] saturated_i;
-  logic signed [15:0] saturated_q;
+  // add, round and saturate, invalid groups give 0 whatever the table holds
+  localparam logic signed [ROUNDED-1:0] LARGEST = ROUNDED'(32767);
+  localparam logic signed [ROUNDED-1:0] SMALLEST = -ROUNDED'(32768);
+
+  logic signed [TOTAL-1:0]   total_i;
+  logic signed [TOTAL-1:0]   total_q;
+  logic signed [ROUNDED-1:0] rounded_i;
+  logic signed [ROUNDED-1:0] rounded_q;
+  logic signed [15:0]        saturated_i;
+  logic signed [15:0]        saturated_q;
 
   assign total_i = sum_i + carry_i;
   assign total_q = sum_q + carry_q;
-  assign rounded_i = 18'(total_i >>> 11);
-  assign rounded_q = 18'(total_q >>> 11);
-  assign saturated_i = rounded_i > 18'sd32767 ? 16'sd32767 : rounded_i < -18'sd32768 ? -16'sd32768 : 16'(rounded_i);
-  assign saturated_q = rounded_q > 18'sd32767 ? 16'sd32767 : rounded_q < -18'sd32768 ? -16'sd32768 : 16'(rounded_q);
+  assign rounded_i = ROUNDED'(total_i >>> SHIFT);
+  assign rounded_q = ROUNDED'(total_q >>> SHIFT);
+  assign saturated_i = rounded_i > LARGEST ? 16'sd32767 : rounded_i < SMALLEST ? -16'sd32768 : 16'(rounded_i);
+  assign saturated_q = rounded_q > LARGEST ? 16'sd32767 : rounded_q < SMALLEST ? -16'sd32768 : 16'(rounded_q);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

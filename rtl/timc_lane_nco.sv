@@ -31,13 +31,23 @@ module timc_lane_nco (
   always_ff @(posedge increment_clock)
     next_increment <= increment_data;
 
+  // The epoch starts a cycle after the announcement register, because the own sample waits a
+  // cycle for its estimates and the table word has to meet it.
+  logic start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      start <= 1'b0;
+    else
+      start <= apply;
+
   // epoch increment, four samples per cycle
   logic        step_clock;
   logic [29:0] phase_step;
 
   timc_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (apply),
+    .enable      (start),
     .test_enable (test_mode),
     .gated_clk   (step_clock)
   );
@@ -54,11 +64,11 @@ module timc_lane_nco (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       running <= 1'b0;
-    else if (apply)
+    else if (start)
       running <= !next_stop;
 
   always_ff @(posedge clk)
-    if (apply)
+    if (start)
       phase <= start_phase;
     else if (running)
       phase <= phase + {phase_step, 2'b00};

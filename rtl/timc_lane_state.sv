@@ -28,10 +28,13 @@ module timc_lane_state #(
     WRITEBACK
   } state_type;
 
-  localparam logic [1:0] LAST_COEFFICIENT = 2'(CONJ_TAPS);
+  // Prefetch and write-back walk all four words of a profile. Words that the bank does not
+  // hold (word 2 with one tap) are skipped, so the SRAM keeps what configuration wrote there.
+  localparam logic [1:0] LAST_COEFFICIENT = 2'd3;
+  localparam logic [3:0] BANK_WORDS = 4'b1000 | 4'((1 << (CONJ_TAPS + 1)) - 1);
 
-  // unity gain in coefficient 0 of every profile
-  localparam logic [47:0] UNITY_GAIN = 48'h000000_400000;
+  // unity gain in word 0 of every profile, the I part in bits 47:24
+  localparam logic [47:0] UNITY_GAIN = 48'h400000_000000;
 
   state_type  state;
   logic [7:0] counter;
@@ -80,8 +83,10 @@ module timc_lane_state #(
   logic [47:0] memory_mask;
   logic [7:0]  word_address;
   logic [47:0] initial_word;
+  logic        word_held;
 
   assign word_address = {profile, counter[1:0]};
+  assign word_held = BANK_WORDS[counter[1:0]];
   assign initial_word = counter[1:0] == 2'd0 ? UNITY_GAIN : 48'd0;
 
   always_comb begin
@@ -95,15 +100,18 @@ module timc_lane_state #(
         memory_address = counter;
         memory_data = initial_word;
       end
-      PREFETCH:
+      PREFETCH: begin
+        memory_enable = word_held;
         memory_write = 1'b0;
-      WRITEBACK: ;
+      end
+      WRITEBACK:
+        memory_enable = word_held;
       default: begin
         memory_enable = config_enable;
         memory_write = config_write;
         memory_address = config_address;
         memory_data = {config_data, config_data};
-        memory_mask = config_part ? {{24{1'b1}}, 24'd0} : {24'd0, {24{1'b1}}};
+        memory_mask = config_part ? {24'd0, {24{1'b1}}} : {{24{1'b1}}, 24'd0};
       end
     endcase
   end

@@ -1,10 +1,10 @@
 module timc_output (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [63:0] aligned_i,
-  input  logic [63:0] aligned_q,
-  input  logic        aligned_valid,
-  input  logic        aligned_conjugate,
+  input  logic [63:0] received_i,
+  input  logic [63:0] received_q,
+  input  logic        received_valid,
+  input  logic        conjugate,
   output logic [63:0] out_i,
   output logic [63:0] out_q,
   output logic        out_valid
@@ -16,14 +16,14 @@ module timc_output (
 
   // zone conjugation
   always_ff @(posedge clk) begin
-    conjugated_i <= aligned_i;
+    conjugated_i <= received_i;
     for (int lane = 0; lane < 4; lane++) begin
-      if (aligned_conjugate && aligned_q[16*lane +: 16] == 16'h8000)
+      if (conjugate && received_q[16*lane +: 16] == 16'h8000)
         conjugated_q[16*lane +: 16] <= 16'h7FFF;
-      else if (aligned_conjugate)
-        conjugated_q[16*lane +: 16] <= 16'd0 - aligned_q[16*lane +: 16];
+      else if (conjugate)
+        conjugated_q[16*lane +: 16] <= 16'd0 - received_q[16*lane +: 16];
       else
-        conjugated_q[16*lane +: 16] <= aligned_q[16*lane +: 16];
+        conjugated_q[16*lane +: 16] <= received_q[16*lane +: 16];
     end
   end
 
@@ -31,7 +31,7 @@ module timc_output (
     if (!rst_n)
       conjugated_valid <= 1'b0;
     else
-      conjugated_valid <= aligned_valid;
+      conjugated_valid <= received_valid;
   end
 
   // output registers at the pins, data zero while not valid

@@ -10,10 +10,10 @@ module timc_reference (
   input  logic        zone_conjugate,
   input  logic        zone_hold,
   input  logic        test_mode,
-  output logic [63:0] aligned_i,
-  output logic [63:0] aligned_q,
-  output logic        aligned_valid,
-  output logic        aligned_conjugate,
+  output logic [63:0] received_i,
+  output logic [63:0] received_q,
+  output logic        received_valid,
+  output logic        group_conjugate,
   output logic [79:0] reference_i,
   output logic [79:0] reference_q,
   output logic [3:0]  reference_carry_i,
@@ -23,9 +23,8 @@ module timc_reference (
   output logic [3:0]  window_ok
 );
 
-  logic [63:0] received_i;
-  logic [63:0] received_q;
-  logic        received_valid;
+  logic [63:0] previous_i;
+  logic [63:0] previous_q;
   logic [63:0] delayed_i;
   logic [63:0] delayed_q;
   logic [71:0] weight_sums;
@@ -38,18 +37,15 @@ module timc_reference (
   logic [17:0] weight_2;
   logic [17:0] weight_3;
   logic        weight_clock;
-  logic        aligned_start;
-  logic [3:0]  aligned_clip;
-  logic        previous_valid;
-  logic [3:0]  previous_clip;
+  logic [3:0]  older_valid;
+  logic [3:0]  older_clip [4];
+  logic [3:1]  older_start;
+  logic [4:0]  same_epoch;
   logic [3:0]  window_flags;
-  logic [3:0]  window_delayed;
   logic [15:0] pairs_i [12];
   logic [15:0] pairs_q [12];
-  logic [11:0] window_valid;
-  logic [11:0] window_clip;
-  logic        previous_epoch;
-  logic        next_epoch;
+  logic [19:0] window_valid;
+  logic [19:0] window_clip;
 
   // receive registers at the lane pins
   always_ff @(posedge clk) begin
@@ -65,26 +61,10 @@ module timc_reference (
       received_valid <= &corrected_valid;
   end
 
-  // alignment
+  // y of the group before, for the window, and on towards the error
   always_ff @(posedge clk) begin
-    aligned_i <= received_i;
-    aligned_q <= received_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      aligned_valid  <= 1'b0;
-      aligned_start  <= 1'b0;
-      aligned_clip   <= 4'd0;
-      previous_valid <= 1'b0;
-      previous_clip  <= 4'd0;
-    end else begin
-      aligned_valid  <= received_valid;
-      aligned_start  <= group_start;
-      aligned_clip   <= group_clip;
-      previous_valid <= aligned_valid;
-      previous_clip  <= aligned_clip;
-    end
+    previous_i <= received_i;
+    previous_q <= received_q;
   end
 
   // Zone weights, two cycles ahead of the rows. The first cycle forms the sums of every subset of
@@ -128,16 +108,18 @@ module timc_reference (
     for (int carry_set = 0; carry_set < 8; carry_set++) begin
       weight_offset_high[26*carry_set +: 26] <= weight_offsets[carry_set][34:9];
     end
-    aligned_conjugate  <= subset_conjugate;
   end
+
+  // the conjugate bit of group p is ready as group p leaves the receive register
+  assign group_conjugate = subset_conjugate;
 
   // The pair sums of group p are registered as group p+1 arrives on the lane pins, a cycle
   // before the window is complete in the receive registers, so samples 4p-4 .. 4p+7 are taken
-  // from the pins, the receive and the alignment registers.
+  // from the pins, the receive and the previous registers.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      pairs_i[lane]     = aligned_i[16*lane +: 16];
-      pairs_q[lane]     = aligned_q[16*lane +: 16];
+      pairs_i[lane]     = previous_i[16*lane +: 16];
+      pairs_q[lane]     = previous_q[16*lane +: 16];
       pairs_i[4 + lane] = received_i[16*lane +: 16];
       pairs_q[4 + lane] = received_q[16*lane +: 16];
       pairs_i[8 + lane] = corrected_i[16*lane +: 16];
@@ -145,12 +127,35 @@ module timc_reference (
     end
   end
 
-  // window of group p, a cycle later
+  // group tags of p-2 .. p+1, while p+2 is in the receive register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_valid <= 4'd0;
+      older_start <= 3'd0;
+    end else begin
+      older_valid <= {received_valid, older_valid[3:1]};
+      older_start <= {group_start, older_start[3:2]};
+    end
+  end
+
+  // clip tags go without reset, as in the capture
+  always_ff @(posedge clk) begin
+    older_clip[3] <= group_clip;
+    for (int stage = 0; stage < 3; stage++) begin
+      older_clip[stage] <= older_clip[stage + 1];
+    end
+  end
+
+  // Window of sample m = 4p + k, raw samples m-6 .. m+6 in groups p-2 .. p+2, indexed
+  // 4 (group - p + 2) + lane.
   always_comb begin
-    window_valid = {{4{received_valid}}, {4{aligned_valid}}, {4{previous_valid}}};
-    window_clip  = {group_clip, aligned_clip, previous_clip};
-    previous_epoch = ~aligned_start;
-    next_epoch     = ~group_start;
+    window_valid = {{4{received_valid}}, {4{older_valid[3]}}, {4{older_valid[2]}}, {4{older_valid[1]}}, {4{older_valid[0]}}};
+    window_clip  = {group_clip, older_clip[3], older_clip[2], older_clip[1], older_clip[0]};
+    same_epoch[0] = ~older_start[1] & ~older_start[2];
+    same_epoch[1] = ~older_start[2];
+    same_epoch[2] = 1'b1;
+    same_epoch[3] = ~older_start[3];
+    same_epoch[4] = ~older_start[3] & ~group_start;
   end
 
   // window good, except the saturation checks of r and e
@@ -158,33 +163,26 @@ module timc_reference (
     for (int lane = 0; lane < 4; lane++) begin
       logic good;
       good = 1'b1;
-      for (int offset = -3; offset <= 3; offset++) begin
-        good = good & window_valid[4 + lane + offset] & ~window_clip[4 + lane + offset];
+      for (int offset = -6; offset <= 6; offset++) begin
+        good = good & window_valid[8 + lane + offset] & ~window_clip[8 + lane + offset] & same_epoch[(8 + lane + offset) / 4];
       end
-      if (lane < 3)
-        good = good & previous_epoch;
-      if (lane > 0)
-        good = good & next_epoch;
-      good = good & (aligned_i[16*lane +: 16] != 16'h8000) & (aligned_i[16*lane +: 16] != 16'h7FFF);
-      good = good & (aligned_q[16*lane +: 16] != 16'h8000) & (aligned_q[16*lane +: 16] != 16'h7FFF);
+      good = good & (delayed_i[16*lane +: 16] != 16'h8000) & (delayed_i[16*lane +: 16] != 16'h7FFF);
+      good = good & (delayed_q[16*lane +: 16] != 16'h8000) & (delayed_q[16*lane +: 16] != 16'h7FFF);
       window_flags[lane] = good;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_delayed <= 4'd0;
-      window_ok      <= 4'd0;
-    end else begin
-      window_delayed <= window_flags;
-      window_ok      <= window_delayed;
-    end
+    if (!rst_n)
+      window_ok <= 4'd0;
+    else
+      window_ok <= window_flags;
   end
 
   // y of group p, delayed to meet its reference
   always_ff @(posedge clk) begin
-    delayed_i <= aligned_i;
-    delayed_q <= aligned_q;
+    delayed_i <= previous_i;
+    delayed_q <= previous_q;
     sample_i  <= delayed_i;
     sample_q  <= delayed_q;
   end

@@ -605,9 +605,15 @@ sources.VSS = [
 # Port budgets, one set for all four placements: a crossing between the levels takes one
 # cycle from a top register to a lane register or back, of which the lane keeps about 2 ns.
 
-# samples, switch and error bits from the top's registers
+# samples, their quadrature and slope estimates, switch and error bits from the top's registers
 [[timing.port]]
 name = "smp_*"
+modes = ["func"]
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "qdr_*"
 modes = ["func"]
 input_ns = [0.1, 5.0]
 driver = "sg13g2_buf_4"

@@ -5,9 +5,15 @@ module timc_model #(
 );
 
   localparam int K_SWITCH = 24;
-  localparam int LOOP_DELAY = 13;
+  localparam int LOOP_DELAY = 14;
   localparam int LATENCY = 12;
   localparam int RING = 64;
+  localparam int SKEW_WORD = 3;
+
+  // v and w take the fourth state word, so a third tap has no room
+  initial
+    if (CONJ_TAPS < 1 || CONJ_TAPS > 2)
+      $fatal(1, "CONJ_TAPS is %0d, the state layout allows 1 or 2", CONJ_TAPS);
 
   // predicted ports after the latest edge
   bit          out_valid;
@@ -25,7 +31,7 @@ module timc_model #(
   bit          nco_written [4][256];
   bit          profile_written [128];
 
-  // state SRAM and the active bank, index 4 * profile + coefficient
+  // state SRAM and the active bank, index 4 * profile + word; word 3 holds v (I) and w (Q)
   longint state_i [4][256];
   longint state_q [4][256];
   longint bank_i [4][4];
@@ -72,12 +78,21 @@ module timc_model #(
   // group history, indexed by group modulo RING
   longint      edge_count;
   bit          group_valid [RING];
+  bit          group_active [RING];
   int          group_epoch [RING];
   int          group_zone [RING];
   int          group_step [RING];
+  longint      group_start [RING];
+  logic [31:0] group_increment [RING];
   longint      raw [4][RING];
+  longint      quadrature_estimate [4][RING];
+  longint      slope_estimate [4][RING];
   longint      z_i [4][RING];
   longint      z_q [4][RING];
+  longint      qz_i [4][RING];
+  longint      qz_q [4][RING];
+  longint      pz_i [4][RING];
+  longint      pz_q [4][RING];
   longint      y_i [4][RING];
   longint      y_q [4][RING];
   bit          hist_valid [RING];
@@ -93,6 +108,9 @@ module timc_model #(
   // counters for the bench
   longint      update_count [4];
   longint      good_count [4];
+
+  // windows held back only by raw samples beyond m-3..m+3, whose error would have updated
+  longint      outer_count [4];
 
   function automatic longint rnd(longint value, int shift);
     if (shift == 0)
@@ -135,14 +153,23 @@ module timc_model #(
   task automatic clear_pipeline();
     for (int s = 0; s < RING; s++) begin
       group_valid[s] = 0;
+      group_active[s] = 0;
       group_epoch[s] = -1;
       group_zone[s] = 0;
       group_step[s] = 0;
+      group_start[s] = 0;
+      group_increment[s] = 0;
       hist_valid[s] = 0;
       for (int k = 0; k < 4; k++) begin
         raw[k][s] = 0;
+        quadrature_estimate[k][s] = 0;
+        slope_estimate[k][s] = 0;
         z_i[k][s] = 0;
         z_q[k][s] = 0;
+        qz_i[k][s] = 0;
+        qz_q[k][s] = 0;
+        pz_i[k][s] = 0;
+        pz_q[k][s] = 0;
         y_i[k][s] = 0;
         y_q[k][s] = 0;
         hist_i[k][s] = 0;
@@ -204,6 +231,7 @@ module timc_model #(
     for (int k = 0; k < 4; k++) begin
       update_count[k] = 0;
       good_count[k] = 0;
+      outer_count[k] = 0;
     end
     reset_assert();
   end
@@ -211,6 +239,13 @@ module timc_model #(
   // sample of lane k in group p, from position index
   function automatic longint raw_at(longint position);
     return raw[int'(position & 3)][slot(position >>> 2)];
+  endfunction
+
+  // the sample as the lane uses it: 0 in an invalid group
+  function automatic longint x_at(longint position);
+    if (!group_valid[slot(position >>> 2)])
+      return 0;
+    return raw_at(position);
   endfunction
 
   function automatic longint yi_at(longint position);
@@ -251,9 +286,40 @@ module timc_model #(
     switch_pending = 0;
   endtask
 
-  // mixer and corrector of one group
-  task automatic correct_group(longint group, logic [47:0] word, bit valid);
+  // capture register: raw words and validity of the group taken at this edge
+  task automatic capture_group(longint group);
     int s;
+    bit live;
+    live = active;
+    if (switch_pending && switch_group == group)
+      live = !switch_stop;
+    s = slot(group);
+    group_valid[s] = phy_valid && live;
+    hist_valid[s] = group_valid[s];
+    for (int k = 0; k < 4; k++)
+      raw[k][s] = sext(longint'(phy_word[12 * k +: 12]), 12);
+  endtask
+
+  // epoch of the group, once a switch on it has applied
+  task automatic mark_epoch(longint group);
+    int s;
+    s = slot(group);
+    group_active[s] = active;
+    group_epoch[s] = epoch;
+    group_zone[s] = zone;
+    group_step[s] = step;
+    group_start[s] = epoch_start;
+    group_increment[s] = increment;
+  endtask
+
+  function automatic bit coefficient_used(int c);
+    return c <= CONJ_TAPS || c == SKEW_WORD;
+  endfunction
+
+  // mixer and corrector of one group, which needs the raw words of the next group
+  task automatic correct_group(longint group);
+    int s;
+    longint position;
     longint phase;
     logic [31:0] phase_word;
     logic [31:0] entry;
@@ -270,20 +336,15 @@ module timc_model #(
     logic [15:0] o_q;
 
     s = slot(group);
-    group_valid[s] = valid;
-    group_epoch[s] = epoch;
-    group_zone[s] = zone;
-    group_step[s] = step;
-    hist_valid[s] = valid;
-
     for (int k = 0; k < 4; k++) begin
-      raw[k][s] = sext(longint'(word[12 * k +: 12]), 12);
-      x = valid ? raw[k][s] : 0;
+      position = 4 * group + k;
+      x = x_at(position);
 
-      z_i[k][s] = 0;
-      z_q[k][s] = 0;
-      if (valid) begin
-        phase = (4 * (group - epoch_start) + k) * longint'(increment);
+      // nco pair of this sample
+      cos_value = 0;
+      sin_value = 0;
+      if (group_active[s]) begin
+        phase = (4 * (group - group_start[s]) + k) * longint'(group_increment[s]);
         phase_word = phase[31:0];
         entry = nco_table[k][phase_word[29:22]];
         table_c = sext(longint'(entry[31:16]), 16);
@@ -294,11 +355,23 @@ module timc_model #(
           2'd2: begin cos_value = -table_c; sin_value = -table_s; end
           default: begin cos_value = table_s; sin_value = -table_c; end
         endcase
-        z_i[k][s] = sat(rnd(x * cos_value, 11), 16);
-        z_q[k][s] = sat(rnd(-(x * sin_value), 11), 16);
       end
 
-      if (active) begin
+      // quadrature and slope estimates
+      quadrature_estimate[k][s] = rnd(9 * (x_at(position - 1) - x_at(position + 1))
+                             + (x_at(position - 3) - x_at(position + 3)), 2);
+      slope_estimate[k][s] = x_at(position - 2) - x_at(position + 2);
+
+      // mixer
+      z_i[k][s] = sat(rnd(x * cos_value, 11), 16);
+      z_q[k][s] = sat(rnd(-(x * sin_value), 11), 16);
+      qz_i[k][s] = sat(rnd(quadrature_estimate[k][s] * cos_value, 13), 16);
+      qz_q[k][s] = sat(rnd(-(quadrature_estimate[k][s] * sin_value), 13), 16);
+      pz_i[k][s] = sat(rnd(slope_estimate[k][s] * cos_value, 12), 16);
+      pz_q[k][s] = sat(rnd(-(slope_estimate[k][s] * sin_value), 12), 16);
+
+      // corrector
+      if (group_active[s]) begin
         acc_i = bank_i[k][0] * z_i[k][s] - bank_q[k][0] * z_q[k][s];
         acc_q = bank_i[k][0] * z_q[k][s] + bank_q[k][0] * z_i[k][s];
         for (int t = 0; t < CONJ_TAPS; t++) begin
@@ -307,6 +380,8 @@ module timc_model #(
           acc_i = acc_i + bank_i[k][1 + t] * zt_i + bank_q[k][1 + t] * zt_q;
           acc_q = acc_q + bank_q[k][1 + t] * zt_i - bank_i[k][1 + t] * zt_q;
         end
+        acc_i = acc_i + bank_i[k][SKEW_WORD] * qz_i[k][s] + bank_q[k][SKEW_WORD] * pz_i[k][s];
+        acc_q = acc_q + bank_i[k][SKEW_WORD] * qz_q[k][s] + bank_q[k][SKEW_WORD] * pz_q[k][s];
         y_i[k][s] = sat(rnd(acc_i, 22), 16);
         y_q[k][s] = sat(rnd(acc_q, 22), 16);
       end else begin
@@ -314,25 +389,39 @@ module timc_model #(
         y_q[k][s] = 0;
       end
 
+      // output stage
       o_i = 0;
       o_q = 0;
-      if (valid) begin
+      if (group_valid[s]) begin
         o_i = y_i[k][s][15:0];
-        o_q = zone_conj[zone] ? 16'(sat(-y_q[k][s], 16)) : y_q[k][s][15:0];
+        o_q = zone_conj[group_zone[s]] ? 16'(sat(-y_q[k][s], 16)) : y_q[k][s][15:0];
       end
       hist_i[k][s] = o_i;
       hist_q[k][s] = o_q;
     end
   endtask
 
+  // samples position-reach to position+reach valid, of one epoch and off the code limits
+  function automatic bit window_clean(longint position, int reach, int window_epoch);
+    for (longint g = (position - reach) >>> 2; g <= (position + reach) >>> 2; g++)
+      if (!group_valid[slot(g)] || group_epoch[slot(g)] != window_epoch)
+        return 0;
+    for (longint j = position - reach; j <= position + reach; j++)
+      if (raw_at(j) == -2048 || raw_at(j) == 2047)
+        return 0;
+    return 1;
+  endfunction
+
   // reference, error, monitor and update term of one group
   task automatic error_group(longint group);
     int s;
     int z;
     longint position;
-    longint first_group;
-    longint last_group;
+    bit inner;
+    bit outer;
+    bit unsaturated;
     bit good;
+    bit wanted;
     longint ref_i;
     longint ref_q;
     longint r_i;
@@ -352,18 +441,10 @@ module timc_model #(
     for (int k = 0; k < 4; k++) begin
       update_valid[k][s] = 0;
       position = 4 * group + k;
-      first_group = (position - 3) >>> 2;
-      last_group = (position + 3) >>> 2;
 
-      good = 1;
-      for (longint g = first_group; g <= last_group; g++)
-        if (!group_valid[slot(g)] || group_epoch[slot(g)] != group_epoch[s])
-          good = 0;
-      for (longint j = position - 3; j <= position + 3; j++)
-        if (raw_at(j) == -2048 || raw_at(j) == 2047)
-          good = 0;
-      if (y_i[k][s] == -32768 || y_i[k][s] == 32767 || y_q[k][s] == -32768 || y_q[k][s] == 32767)
-        good = 0;
+      // y window m-3..m+3, and the raw samples m-6..m+6 that its q and p reach
+      inner = window_clean(position, 3, group_epoch[s]);
+      outer = window_clean(position, 6, group_epoch[s]);
 
       ref_i = 0;
       ref_q = 0;
@@ -373,12 +454,21 @@ module timc_model #(
       end
       r_i = sat(rnd(ref_i, 14), 16);
       r_q = sat(rnd(ref_q, 14), 16);
-      if (r_i != rnd(ref_i, 14) || r_q != rnd(ref_q, 14))
-        good = 0;
       e_i = y_i[k][s] - r_i;
       e_q = y_q[k][s] - r_q;
+
+      unsaturated = 1;
+      if (y_i[k][s] == -32768 || y_i[k][s] == 32767 || y_q[k][s] == -32768 || y_q[k][s] == 32767)
+        unsaturated = 0;
+      if (r_i != rnd(ref_i, 14) || r_q != rnd(ref_q, 14))
+        unsaturated = 0;
       if (e_i != sat(e_i, 16) || e_q != sat(e_q, 16))
-        good = 0;
+        unsaturated = 0;
+      good = outer && unsaturated;
+      wanted = adapt && k != int'(ref_lane)
+               && (magnitude(e_i) > longint'(dead_zone) || magnitude(e_q) > longint'(dead_zone));
+      if (inner && !outer && unsaturated && wanted)
+        outer_count[k]++;
 
       if (good) begin
         good_count[k]++;
@@ -388,17 +478,20 @@ module timc_model #(
           monitor[k] = 64'hFFFF_FFFF;
       end
 
-      if (good && adapt && k != int'(ref_lane)
-          && (magnitude(e_i) > longint'(dead_zone) || magnitude(e_q) > longint'(dead_zone))) begin
+      if (good && wanted) begin
         a = e_i < 0 ? -1 : 1;
         b = e_q < 0 ? -1 : 1;
         update_valid[k][s] = 1;
         update_epoch[k][s] = group_epoch[s];
+
+        // gain
         term_i = a * z_i[k][s] + b * z_q[k][s];
         term_q = b * z_i[k][s] - a * z_q[k][s];
         update_i[k][s][0] = shift_magnitude(term_i, group_step[s]);
         update_q[k][s][0] = shift_magnitude(term_q, group_step[s]);
-        for (int t = 0; t < 3; t++) begin
+
+        // conjugate taps
+        for (int t = 0; t < 2; t++) begin
           zt_i = z_i[k][slot(group - t)];
           zt_q = z_q[k][slot(group - t)];
           term_i = a * zt_i - b * zt_q;
@@ -406,21 +499,28 @@ module timc_model #(
           update_i[k][s][1 + t] = (t < CONJ_TAPS) ? shift_magnitude(term_i, group_step[s]) : 0;
           update_q[k][s][1 + t] = (t < CONJ_TAPS) ? shift_magnitude(term_q, group_step[s]) : 0;
         end
+
+        // skew weights v and w
+        term_i = a * qz_i[k][s] + b * qz_q[k][s];
+        term_q = a * pz_i[k][s] + b * pz_q[k][s];
+        update_i[k][s][SKEW_WORD] = shift_magnitude(term_i, group_step[s]);
+        update_q[k][s][SKEW_WORD] = shift_magnitude(term_q, group_step[s]);
       end
     end
   endtask
 
-  // updates of group - LOOP_DELAY reach the corrector of this group
+  // updates of one group, first used by the corrector of that group plus LOOP_DELAY
   task automatic apply_updates(longint group);
     int s;
-    s = slot(group - LOOP_DELAY);
+    s = slot(group);
     for (int k = 0; k < 4; k++) begin
       if (update_valid[k][s] && update_epoch[k][s] == epoch) begin
         update_count[k]++;
-        for (int c = 0; c <= CONJ_TAPS; c++) begin
-          bank_i[k][c] = sat(bank_i[k][c] - update_i[k][s][c], 24);
-          bank_q[k][c] = sat(bank_q[k][c] - update_q[k][s][c], 24);
-        end
+        for (int c = 0; c < 4; c++)
+          if (coefficient_used(c)) begin
+            bank_i[k][c] = sat(bank_i[k][c] - update_i[k][s][c], 24);
+            bank_q[k][c] = sat(bank_q[k][c] - update_q[k][s][c], 24);
+          end
       end
       update_valid[k][s] = 0;
     end
@@ -642,12 +742,16 @@ module timc_model #(
       return;
     end
 
-    apply_updates(group);
+    // The corrector of a group waits for the next group's words, which q and p need. It runs
+    // before the updates and the switch of this edge, so that it sees the updates of groups
+    // up to its own minus LOOP_DELAY and the old epoch's bank.
+    capture_group(group);
+    correct_group(group - 1);
+    apply_updates(group - LOOP_DELAY);
     if (switch_pending && switch_group == group)
       apply_switch();
-
-    correct_group(group, phy_word, phy_valid && active);
-    error_group(group - 1);
+    mark_epoch(group);
+    error_group(group - 2);
 
     s = slot(group - LATENCY);
     out_valid = hist_valid[s];

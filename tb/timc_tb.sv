@@ -103,6 +103,8 @@ module timc_tb;
   real    lane_skew [4];
   int     noise_peak;
   int     clip_percent;
+  bit     force_sample [4];
+  int     force_code [4];
   bit     drop;
   int     drop_percent;
   longint sample_index;
@@ -162,6 +164,8 @@ module timc_tb;
       code = code + longint'($urandom_range(2 * noise_peak)) - noise_peak;
     if (clip_percent > 0 && $urandom_range(99) < clip_percent)
       code = ($urandom_range(1) == 1) ? 2047 : -2048;
+    if (force_sample[lane])
+      code = force_code[lane];
     if (code > 2047)
       code = 2047;
     if (code < -2048)
@@ -579,36 +583,48 @@ module timc_tb;
   endtask
 
   // Matched lanes with a noiseless tone at the zone centre see errors within the
-  // dead zone, so the bound is four of the largest updates that the tone can give
-  // (|z_i| + |z_q| is below 32 times the amplitude, shifted by the step).
+  // dead zone, so the bound is four of the largest updates that the tone can give.
+  // For a tone |z_i| + |z_q| is below 32 times the amplitude, shifted by the step, and
+  // so are the same sums of qz and pz, which hold v and w to the bound as well.
   function automatic longint step_bound(real amplitude, int step);
     return 4 * (longint'(32.0 * amplitude) >>> step);
   endfunction
 
-  // every coefficient within bound of unity gain and zero taps
+  // names of the eight state addresses of a profile
+  function automatic string coefficient_name(int index);
+    string names [8] = '{"g_i", "g_q", "c0_i", "c0_q", "c1_i", "c1_q", "v", "w"};
+    return names[index];
+  endfunction
+
+  // every coefficient within bound of unity gain, zero taps and zero skew weights
   task automatic check_near_start(int profile, longint bound);
     longint value [4][8];
     longint start;
-    longint worst;
+    longint worst [8];
     longint delta;
+    string  line;
     for (int k = 1; k < 4; k++)
       if (model.good_count[k] == 0)
         fail($sformatf("good windows lane %0d", k), "some", "none");
     read_coefficients(profile, value);
-    worst = 0;
+    for (int j = 0; j < 8; j++)
+      worst[j] = 0;
     for (int k = 0; k < 4; k++)
       for (int j = 0; j < 8; j++) begin
         start = (j == 0) ? (longint'(1) <<< 22) : 0;
         delta = value[k][j] - start;
         if (delta < 0)
           delta = -delta;
-        if (delta > worst)
-          worst = delta;
+        if (delta > worst[j])
+          worst[j] = delta;
         if (delta > bound)
-          fail($sformatf("coefficient lane %0d word %0d", k, j), $sformatf("within %0d of %0d", bound, start),
+          fail($sformatf("lane %0d %s", k, coefficient_name(j)), $sformatf("within %0d of %0d", bound, start),
                $sformatf("%0d", value[k][j]));
       end
-    $display("largest coefficient change %0d LSB, bound %0d LSB, updates %0d %0d %0d", worst, bound,
+    line = "";
+    for (int j = 0; j < 8; j++)
+      line = {line, $sformatf(" %s %0d", coefficient_name(j), worst[j])};
+    $display("largest coefficient change in LSB:%s; bound %0d LSB, updates %0d %0d %0d", line, bound,
              model.update_count[1], model.update_count[2], model.update_count[3]);
   endtask
 
@@ -786,17 +802,24 @@ module timc_tb;
     push(32'h0000_1000);
     push(32'h0000_2000);
     push(32'hFFFF_E000);
-    push(header(1, 2, 10'h100 + 8 * 4 + 4, 0, 2));
-    push(32'h0012_3456);
-    push(32'h00ED_CBA9);
 
-    // an unused coefficient of each profile, which switches must carry along
+    // skew weights v and w in every lane, then lane 2's own
     push(header(1, 4, 10'h100 + 8 * 4 + 6, 0, 2));
     push(32'h0004_5678);
     push(32'h00FB_A987);
-    push(header(1, 4, 10'h100 + 8 * 5 + 6, 0, 2));
+    push(header(1, 2, 10'h100 + 8 * 4 + 6, 0, 2));
+    push(32'h0012_3456);
+    push(32'h00ED_CBA9);
+
+    // the second tap word of each profile, unused with one tap, which switches must carry along
+    push(header(1, 4, 10'h100 + 8 * 4 + 4, 0, 2));
     push(32'h0001_1111);
     push(32'h00FE_EEEE);
+    push(header(1, 4, 10'h100 + 8 * 5 + 4, 0, 4));
+    push(32'h0002_4680);
+    push(32'h00FD_B97F);
+    push(32'h0000_8000);
+    push(32'h00FF_8000);
 
     // a gain near 2 that saturates lane 3
     push(header(1, 3, 10'h100 + 8 * 4, 0, 1));
@@ -1077,6 +1100,156 @@ module timc_tb;
     read_monitors();
   endtask
 
+  // codes placed in the next group, released after it
+  task automatic place_code(int lane, int code);
+    force_sample[lane] = 1;
+    force_code[lane] = code;
+  endtask
+
+  task automatic place_group();
+    cycle();
+    for (int k = 0; k < 4; k++)
+      force_sample[k] = 0;
+  endtask
+
+  function automatic longint held_windows();
+    return model.outer_count[1] + model.outer_count[2] + model.outer_count[3];
+  endfunction
+
+  // Lane 2 is skewed by 0.1 rad at a zone-centre tone, with g and v preset so that its error
+  // is exactly 0 and no clean window leaves the dead zone. p is 0 on this tone, so w acts only
+  // where a gap or a clipped code reaches p.
+  task automatic test_skewgaps();
+    longint table_c;
+    longint x [4];
+    longint target;
+    longint z_lane;
+    longint qz_lane;
+    longint g_preset;
+    longint v_preset;
+    longint w_preset;
+    longint value [4][8];
+    longint expected;
+    longint updates_before [4];
+    longint held_start;
+    longint held_gaps;
+    longint held_codes;
+
+    set_zone(1, 137.5, 0);
+    set_profile(11, 32'h4000_0000, 1, 8);
+    drain_config();
+    matched_tone(137.5, 1000.0);
+    tone_phase = 0.3;
+    noise_peak = 0;
+    lane_skew[2] = 0.1 / (2.0 * PI * 0.25);
+
+    // Every lane sees one constant code. Lane 2's NCO pair is (-C(0), 0) and its q is
+    // 2 (x1 - x3), so g follows from v for y2 = y0.
+    table_c = 32767;
+    for (int k = 0; k < 4; k++)
+      x[k] = longint'($signed(make_sample(k)));
+    target = (x[0] * table_c + 1024) >>> 11;
+    z_lane = (x[2] * -table_c + 1024) >>> 11;
+    qz_lane = (2 * (x[1] - x[3]) * -table_c + 4096) >>> 13;
+    // v = 0.1 and w = 0.05
+    v_preset = 419430;
+    w_preset = 209715;
+    g_preset = longint'($floor((real'(target) * 4194304.0 - real'(v_preset * qz_lane)) / real'(z_lane) + 0.5));
+    $display("lane codes %0d %0d %0d %0d, lane 2 preset g %0d v %0d w %0d", x[0], x[1], x[2], x[3],
+             g_preset, v_preset, w_preset);
+    push(header(1, 2, 10'h100 + 8 * 11, 0, 8));
+    push(32'(g_preset));
+    for (int j = 1; j < 6; j++)
+      push(32'h0000_0000);
+    push(32'(v_preset));
+    push(32'(w_preset));
+    drain_config();
+
+    for (int k = 0; k < 4; k++)
+      updates_before[k] = model.update_count[k];
+    send_switch(11);
+    settle_switch();
+    run(60);
+
+    // single gaps, each reaching windows up to six samples away through q and p
+    held_start = held_windows();
+    for (int i = 0; i < 3; i++) begin
+      drop = 1;
+      cycle();
+      drop = 0;
+      run(25 + i);
+    end
+    held_gaps = held_windows() - held_start;
+
+    // codes at the limits in lane 2's neighbours and in lane 2, then opposite limits on both
+    // sides of lane 2, which saturate its qz
+    held_start = held_windows();
+    place_code(1, 2047);
+    place_group();
+    run(25);
+    place_code(3, -2048);
+    place_group();
+    run(26);
+    place_code(0, 2047);
+    place_group();
+    run(27);
+    place_code(2, -2048);
+    place_group();
+    run(25);
+    place_code(1, 2047);
+    place_code(3, -2048);
+    place_group();
+    run(25);
+    held_codes = held_windows() - held_start;
+    $display("windows held back beyond m-3..m+3: %0d at gaps, %0d at codes on a limit", held_gaps, held_codes);
+    if (held_gaps == 0)
+      fail("gap windows", "some that reach a gap only through q or p", "none");
+    if (held_codes == 0)
+      fail("clipped windows", "some that reach a clipped code only through q or p", "none");
+
+    // no update at all, so the stored coefficients are still the preset ones
+    send_stop();
+    settle_switch();
+    for (int k = 0; k < 4; k++)
+      if (model.update_count[k] != updates_before[k])
+        fail($sformatf("lane %0d updates", k), "none", $sformatf("%0d", model.update_count[k] - updates_before[k]));
+    read_coefficients(11, value);
+    for (int k = 0; k < 4; k++)
+      for (int j = 0; j < 8; j++) begin
+        expected = (j == 0) ? (longint'(1) <<< 22) : 0;
+        if (k == 2 && j == 0)
+          expected = g_preset;
+        if (k == 2 && j == 6)
+          expected = v_preset;
+        if (k == 2 && j == 7)
+          expected = w_preset;
+        if (value[k][j] != expected)
+          fail($sformatf("lane %0d %s", k, coefficient_name(j)), $sformatf("%0d, no step", expected),
+               $sformatf("%0d", value[k][j]));
+      end
+    read_monitors();
+
+    // adapting off the tone with noise, random gaps and clipped codes
+    tone_frequency = 139.0 / 550.0;
+    noise_peak = 2;
+    lane_gain[1] = 1.01;
+    lane_skew[3] = -0.03;
+    send_switch(11);
+    settle_switch();
+    drop_percent = 4;
+    clip_percent = 1;
+    run(1500);
+    drop_percent = 0;
+    clip_percent = 0;
+    send_stop();
+    settle_switch();
+    $display("updates %0d %0d %0d, windows held back beyond m-3..m+3 %0d %0d %0d",
+             model.update_count[1], model.update_count[2], model.update_count[3],
+             model.outer_count[1], model.outer_count[2], model.outer_count[3]);
+    read_coefficients(11, value);
+    read_monitors();
+  endtask
+
   task automatic test_reset();
     // every state word written and read back, so that initialization must restore them all
     write_state_pattern();
@@ -1184,6 +1357,10 @@ module timc_tb;
     drop = 0;
     drop_percent = 0;
     sample_index = 0;
+    for (int k = 0; k < 4; k++) begin
+      force_sample[k] = 0;
+      force_code[k] = 0;
+    end
     seen_valid = 0;
     valid_outputs = 0;
     for (int k = 0; k < 4; k++) begin
@@ -1218,6 +1395,7 @@ module timc_tb;
       "backpressure": test_backpressure();
       "gaps": test_gaps();
       "reset": test_reset();
+      "skewgaps": test_skewgaps();
       default: fail("test", "a known name", test_name);
     endcase
     run(20);

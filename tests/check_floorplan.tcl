@@ -393,7 +393,7 @@ if {$design eq "timc_lane"} {
   }
 
   # groups from the outer end to the centre line, and the corrected sample bit by bit
-  set groups {{ctl_*} {err_* prf_apply} {smp_*} {cor_*}}
+  set groups {{ctl_*} {err_* prf_apply} {smp_*} {qdr_*} {cor_*}}
   set previous -1
   set previous_group ""
   foreach group $groups {

@@ -10,7 +10,7 @@ set outside [at_mean_arrival clk]
 
 # sample, switch and error inputs from the top's registers, and the lane's number, which the
 # top ties off
-set data_in [get_ports {smp_data[*] smp_valid prf_apply err_sign_i err_sign_q err_update lane_index[*]}]
+set data_in [get_ports {smp_data[*] smp_valid qdr_q[*] qdr_p[*] prf_apply err_sign_i err_sign_q err_update lane_index[*]}]
 set_input_delay {*}$outside -max $input_max $data_in
 set_input_delay {*}$outside -min $input_min $data_in
 

@@ -39,8 +39,8 @@ foreach {sram x} [list $state_sram $core_west $nco_sram [expr {$core_east - $nco
 
 # Pins along the whole south edge, grouped by function from the west end to the clock at the
 # east end, which lies next to the block's centre line and the top's hub. The corrected sample
-# feeds the top's pair adders and the sample comes from the PHY's capture registers, so those
-# two groups stand nearest the hub. The scan chains fill the west and the east half of the lane,
+# feeds the top's pair adders, and the sample and its quadrature and slope estimates come from
+# the registers beside the PHY, so those groups stand nearest the hub. The scan chains fill the west and the east half of the lane,
 # so each chain's ports stand at its own end of the edge. The east column is mirrored. The north
 # lanes' wires cross the south lanes on TopMetal1 alone, so spreading the pins over the edge
 # spreads those wires over all of its free tracks (runs/top-route.rst).
@@ -49,7 +49,7 @@ set pins [concat \
   ctl_req ctl_write [bus_bits ctl_addr] [bus_bits ctl_wdata] \
   [bus_bits ctl_rdata] ctl_ack ctl_init_done \
   err_sign_i err_sign_q err_update prf_apply \
-  smp_valid [bus_bits smp_data] \
+  smp_valid [bus_bits smp_data] [bus_bits qdr_q] [bus_bits qdr_p] \
   [interleave [bus_bits cor_i] [bus_bits cor_q]] cor_valid \
   {scan_in[1]} {scan_out[1]} clk]
 set pins_west [snap_up 10 0.48]

@@ -92,7 +92,7 @@ module algorithm_tb;
     logic [31:0] cfg_word;
     longint group;
 
-    // the model captures this word at the next edge and mixes it one edge later
+    // the PHY registers this word at the next edge and the top captures it one edge later
     group = model.edge_count + 2;
     for (int k = 0; k < 4; k++)
       word[12 * k +: 12] = sample(k, group);
@@ -343,9 +343,10 @@ module algorithm_tb;
              mhz, amplitude, noise_peak, step, groups,
              model.update_count[1], model.update_count[2], model.update_count[3]);
     for (int k = 0; k < 4; k++)
-      $display("lane %0d gain %0d %0d tap %0d %0d", k,
+      $display("lane %0d gain %0d %0d tap %0d %0d v %0d w %0d", k,
                model.active_coefficient(k, 0, 0), model.active_coefficient(k, 0, 1),
-               model.active_coefficient(k, 1, 0), model.active_coefficient(k, 1, 1));
+               model.active_coefficient(k, 1, 0), model.active_coefficient(k, 1, 1),
+               model.active_coefficient(k, 3, 0), model.active_coefficient(k, 3, 1));
     check("largest coefficient excursion (LSB)", real'(worst_excursion), real'(bound));
   endtask
 

@@ -67,8 +67,18 @@ GDS with the four lanes, the top's whole sign-off run and flat timing across bot
 with misses), the scan shift simulation through every chain (tests/scan) and the four-state reset
 check (tests/xcheck).
 
-The RTL is frozen at 91d0afa. A later change of the RTL needs a reason from a report, a design
-review finding or a failing test.
+The RTL was frozen at 91d0afa, and every layout and sign-off figure in the table above is of
+that RTL. The freeze is reopened for the revised adaptation, for three reasons on record: the
+failing long-run cases of tests/algorithm, design review finding DR-15, and the top's worst setup
+path (timc:slack), which the new error pipeline register takes off the strip. The RTL now carries
+the revised structure (the quadrature and slope estimates ``q`` and ``p`` formed in the top, the
+skew weights ``v`` and ``w`` in the lane, the error pipeline register at edge 15 and the update
+enable over the raw samples ``m-6`` to ``m+6``), bit-exact with the model on all nine bench runs.
+Its walk mechanism and the fix of the reference's accuracy (DR-18) follow from the adaptation
+study (runs/algorithm-study.rst), and the freeze is declared again after them. At
+``CONJ_TAPS = 1`` the lane now synthesizes to 43,728 cells (ABC's buffers aside, 3,898 flops,
+568,141 um2), against 20,996 before, and the flow derives a lane outline of
+1,776.96 x 899.64 um from it (``make ci`` on this commit).
 
 Open, each listed in signoff/pending with its figure:
 
