@@ -231,25 +231,39 @@ The lane is sized from its measured synthesized area so that the routed lane end
 utilization, measured as standard-cell area (fill and decap excluded) over the core area less
 the SRAMs and their keep-outs.
 
-.. list-table:: Lane size from the first synthesis (CONJ_TAPS = 1)
+.. list-table:: Lane size from synthesis (CONJ_TAPS = 1)
    :header-rows: 1
 
    * - quantity
-     - value
+     - first synthesis
+     - with the skew weights
    * - logic area, ABC's buffers aside
      - 271,732 um2 (20,956 cells)
-   * - scan flops replacing 1,952 flops
-     - 28,334 um2
-   * - clock tree and repair, 18%
-     - 354,077 um2 in all
+     - 568,156 um2 (43,728 cells)
+   * - scan flops replacing the flops
+     - 28,334 um2 (1,952 flops)
+     - 56,580 um2 (3,898 flops)
+   * - with clock tree and repair, 18%
+     - 354,077 um2
+     - 737,189 um2
    * - free core area at 52%
      - 680,918 um2
+     - 1,417,670 um2
    * - SRAMs with a 20 um keep-out on three sides
+     - 151,703 um2
      - 151,703 um2
    * - core area
      - 835,486 um2, 1,356.00 x 616.14 um
+     - 1,569,946 um2, 1,767.36 x 888.30 um
    * - lane outline
      - 1,365.60 x 627.48 um
+     - 1,776.96 x 899.64 um
+
+The skew weights double the lane. Their estimates are mixed by the lane's NCO pair in four more
+multipliers, ``v qz`` and ``w pz`` take four 24 x 16 multiplies, and ``qz`` and ``pz`` wait eight
+cycles for their errors, which makes 1,946 more flops. The figures of the second column come from
+the lane's floorplan stage (``outline.txt``) of ``make ci`` at commit 378f5e6, whose placed lane
+reads 48.3% (687,353 um2 of cells in 1,423,727 um2 of free rows) before its tree and routing.
 
 The lane's shape follows from the block's. With lane width ``w`` and height ``h`` the block is
 ``2w + 40 + 2 * 10`` um wide and ``2h + 40 + S + 10`` um tall, where ``S`` is the top strip, and
@@ -269,31 +283,53 @@ NCO table (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) the north-ea
 above the pins. Each has a hard placement blockage of 20 um on its three sides that face the
 core, which leaves the 303 um between them to logic.
 
-All 138 signal pins are on the south edge, on Metal4, spread over the whole edge at a pitch of
-9.6 um. From the west end to the east end they are grouped as follows: ``rst_n``,
+All 166 signal pins are on the south edge, on Metal4, spread over the whole edge at a pitch of
+10.56 um. From the west end to the east end they are grouped as follows: ``rst_n``,
 ``lane_index``, ``scan_en``, ``test_mode`` and the first scan chain's ports, the control
 request (``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``), the control answer
 (``ctl_rdata``, ``ctl_ack``, ``ctl_init_done``), the error bits and ``prf_apply``, the sample
-(``smp_valid``, ``smp_data``), ``cor_i`` and ``cor_q`` taken bit by bit (I0, Q0, I1 and so on)
+(``smp_valid``, ``smp_data``), its estimates (``qdr_q``, ``qdr_p``), ``cor_i`` and ``cor_q`` taken bit by bit (I0, Q0, I1 and so on)
 with ``cor_valid``, the second scan chain's ports, and ``clk`` at the east end. The corrected
-sample feeds the top's pair adders ahead of their registers and the sample comes from the PHY's
-capture registers, so these groups stand nearest the block's centre line and the hub. The first
+sample feeds the top's pair adders ahead of their registers, and the sample and its estimates
+come from the registers at the PHY, so these groups stand nearest the block's centre line and the
+hub. The first
 scan chain fills the west half of the lane and the second the east half, and each ends at the
 flop nearest its ``scan_out`` pin. The east column of lanes is mirrored, which puts every lane's
 clock and sample pins next to the centre line.
 
 The pins take the whole edge because the north lanes' wires cross the south lanes on TopMetal1
-alone. Spread over the edge, each north lane's 138 wires have about 300 free TopMetal1 tracks
-beneath them (runs/top-route.rst).
+alone. Spread over the edge, each north lane's 166 wires have about 400 free TopMetal1 tracks
+beneath them (see `TopMetal1 track budget`_).
 
 Signals route on Metal2 to Metal5 only.
 
 Top outline
 -----------
 
-The top is 2,791.20 x 1,863.54 um (aspect 1.498). The lanes stand in two rows of two against the
-core's west, east and north edges, with channels of 39.84 um (83 sites) between the columns and
-40 um between the rows. The top strip along the south edge is 557.24 um tall.
+The top's outline follows from the lane's (``flow/timc/outline.tcl``). Its width is two lanes, a
+channel of 39.84 um (83 sites) and 10.08 um at each side. Its height is that width over the
+aspect ratio of 1.5, rounded up to a whole row, and the top strip along the south edge is what the
+two rows of lanes and the 40 um channel between them leave of the core.
+
+.. list-table:: Block outline from the lane outline
+   :header-rows: 1
+
+   * - quantity
+     - first synthesis
+     - with the skew weights
+   * - lane outline
+     - 1,365.60 x 627.48 um
+     - 1,776.96 x 899.64 um
+   * - block outline
+     - 2,791.20 x 1,863.54 um (aspect 1.498)
+     - 3,613.92 x 2,411.64 um (aspect 1.499)
+   * - top strip
+     - 557.24 um
+     - 561.02 um
+
+The second column is derived by the same arithmetic and has not yet been built. The strip
+height ``S`` of 560 um in the lane's derivation is kept, so the top's cells fill less of the
+wider strip than the 52% below.
 
 .. list-table:: Top area at the first synthesis
    :header-rows: 1
@@ -361,19 +397,21 @@ lane has metal, so the top router sees those tracks.
 
    * - quantity
      - value
-   * - tracks across the lane (1,365.6 um at the wire's own pitch of 3.28 um)
-     - 416
+   * - tracks across the lane (1,776.96 um at the wire's own pitch of 3.28 um)
+     - 541
    * - supply straps (3.0 um, VDD and VSS each every 75.6 um)
-     - 36
+     - 48
    * - tracks that a strap with its spacing blocks
      - 3
    * - free tracks
-     - 308
+     - 397
    * - signal pins of the north lane above
-     - 138, or 45% of the free tracks
+     - 166, or 42% of the free tracks
 
-The straps cover 8% of the lane's area on TopMetal1. The budget holds only if the wires spread
-over the whole lane. With the north lane's 138 pins on 662 um of its south edge, where the
+The figures are those of the lane outline with the skew weights, and those of the first
+outline were 416, 36, 308 and 138 pins (45%). The straps cover 8% of the lane's area on
+TopMetal1. The budget holds only if the wires spread over the whole lane. With the north lane's
+138 pins of the first design on 662 um of its south edge, where the
 straps leave about 150 tracks, the top's first global route overflowed over the south lanes
 (runs/top-route.rst), so the pins now take the whole edge. The centre channel adds about 170
 vertical tracks on Metal2, Metal4 and TopMetal1.
