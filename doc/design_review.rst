@@ -113,7 +113,7 @@ bit-exact reference model, which the bench shows equal to the RTL.
    * - DR-18
      - Matched lanes, a zone-centre profile (NCO at 137.5 MHz) and a chirp passing 34.4 MHz above the NCO. The interpolator's response at that profile is ``R(v) = 0.5 cos v + cos 2v - 0.5 cos 3v``, 0.978 on the wanted line and 0.436 on the image, so the error holds about 56% of the image. The error is the same on every free lane, well above the dead zone, and steps each free lane's gain down against the held lane in every cycle of the sweep.
      - critical
-     - The reference must be accurate to the spur floor wherever the adaptation updates. The choice among weights solved over a band on both lines, a longer window within the loop, an update gate counted from the switch and a common gain on the reference adapted in the top is made by the adaptation study (runs/algorithm-study.rst, Revised adaptation), and the specification states the band over which the adaptation holds.
+     - The adaptation study (runs/algorithm-study.rst, Revised adaptation) showed that symmetric weights solved over a band on both lines cannot serve at these profiles, since a reference accurate on both lines hides pattern 2 at the zone centre along the whole chirp. The reference now interpolates the real signal on taps 1, 2 and 5 with a form per weight that turns it into the lane's frame, solved over a band on one side of the NCO, with an update gate counted from the switch and a common gain adapted in the top from all four lanes' errors. The window grows by one group and the loop takes 10 of its 11 cycles. The specification states the bands (155 to 190 MHz at the zone centre, 90 to 120 MHz at 68.75 MHz) and a spur floor of -101.1 dBc, which the study's best figures (-84.8 and -94.0 dBc with matched lanes) do not reach.
      - tests/algorithm chirp cases with matched lanes (every coefficient within its walk bound) and with injected mismatch (residual against the injected values and the spur floor) inside the stated band. Not yet run on the RTL model.
    * - DR-19
      - Fifth zone with 12.9 ps of skew, which is 0.0944, 0.100 and 0.1056 rad at aliases of 68.75, 137.5 and 206.25 MHz. A quadrature estimate on taps 1 and 3 has 0.884 of its centre gain at both ends and no slope at the centre, so one skew weight leaves about 0.009 rad at the edges (-53 dBc).
@@ -123,7 +123,7 @@ bit-exact reference model, which the bench shows equal to the RTL.
    * - DR-20
      - A tone at 137.5 MHz and lane 2 skewed by 0.1 rad. Each sub-ADC samples the tone at one phase, so only ``Re(g) x + v q`` is seen and the split between gain and skew weight is free. At tone phase 0 the estimate ``q`` of lane 2 is zero, ``v`` stays at 0 and the gain settles at 1.005, which is spur-free for the tone but leaves the skew for the chirp that follows. The same holds at 0, 68.75, 206.25 and 275 MHz.
      - high
-     - The specification lists the patterns and splits that each degenerate tone leaves unseen. A walk mechanism, chosen by the study, holds every coefficient there, ``v`` and ``w`` included. Skew convergence is judged on tones a few MHz away from these frequencies, and tones on them are judged on spurs and the walk bound only.
+     - The specification lists the patterns and splits that each degenerate tone leaves unseen. A leak toward unity gain and zero taps and weights (``CONTROL.leak``, 21) holds every coefficient there, ``v`` and ``w`` included, within ``2^(L+1)`` LSB of its target and puts no bias on corrections smaller than ``2^L``. Skew convergence is judged on tones a few MHz away from these frequencies, and tones on them are judged on spurs and the walk bound only.
      - tests/algorithm skew cases off the degenerate tones, and on-tone cases at 68.75 and 137.5 MHz at two tone phases. Not yet run on the RTL model.
    * - DR-21
      - The quadrature estimate formed between the capture register and the lanes' pins. The crossing leaves about 3.6 ns for logic after its 1.3 mm route, the ``cor_`` crossing's 9-bit carry already takes 3.3 ns as placed, and the smallest estimate needs three adder levels and a 17-bit carry. Formed in the lane instead, it would be registered at edge 3 and two delays of the own sample would put ``out_`` at edge 13.

@@ -145,39 +145,43 @@ samples every cycle.
    * - ``p+11``
      - top
      - zone conjugation
-     - group ``p+1`` received, the window complete
+     - group ``p+1`` received
    * - ``p+12``
      - top
      - ``out_*`` register
-     - interpolation, first stage
+     - group ``p+2`` received, the window complete
    * - ``p+13``
      - top
      -
-     - interpolation, second stage
+     - interpolation, first stage
    * - ``p+14``
      - top
      -
-     - error register
+     - interpolation, second stage
    * - ``p+15``
      - top
      -
-     - error pipeline register, drives ``err_*``
+     - error register
    * - ``p+16``
-     - lane
+     - top
      -
-     - error input register
+     - error pipeline register, drives ``err_*``
    * - ``p+17``
      - lane
      -
-     - update term
+     - error input register
    * - ``p+18``
+     - lane
+     -
+     - update term
+   * - ``p+19``
      - lane
      -
      - coefficient accumulate
 
-The loop from ``cor_*`` to the accumulate takes 9 of its 11 cycles. The update
-from the error of group ``n`` is first used by the corrector for group
-``n + 14``. The lane's delays of the samples that feed the update are built
+The loop from ``cor_*`` to the accumulate takes 10 of its 11 cycles. The
+update from the error of group ``n`` is first used by the corrector for group
+``n + 15``. The lane's delays of the samples that feed the update are built
 for exactly this loop, so any change to the top's part of the loop changes the
 lane too.
 
@@ -228,7 +232,7 @@ increment ``F``:
 * Quadrature and slope estimates, formed in the top from the raw samples of
   the lanes' own ``x`` (global sample ``m = 4p + k``):
 
-  ``q[m] = rnd(9 (x[m-1] - x[m+1]) + (x[m-3] - x[m+3]), 2)`` (15-bit, 2
+  ``q[m] = rnd(15 (x[m-1] - x[m+1]) + 3 (x[m-3] - x[m+3]), 3)`` (15-bit, 2
   fractional bits)
 
   ``p[m] = x[m-2] - x[m+2]`` (13-bit)
@@ -247,12 +251,13 @@ increment ``F``:
 
   ``y_i = sat16(rnd(A_i, 22))`` and ``y_q = sat16(rnd(A_q, 22))``.
 
-``q`` is a Hilbert transform on taps 1 and 3, maximally flat at a quarter of
-the block's sample rate. For a real tone at alias frequency ``f`` it has a
-phase of exactly -90 degrees and the gain
-``A(f) = (9 sin(theta) + sin(3 theta)) / 8`` with ``theta = 2 pi f / 550 MHz``:
-1.000 at 137.5 MHz, 0.884 at 68.75 and 206.25 MHz, and 0.546 at 34.4 and
-240.6 MHz. ``p`` has the phase -90 degrees and the gain
+``q`` is a Hilbert transform on taps 1 and 3 with the weights 15/32 and 3/32.
+For a real tone at alias frequency ``f`` it has a phase of exactly -90 degrees
+and the gain ``A(f) = (15 sin(theta) + 3 sin(3 theta)) / 16`` with
+``theta = 2 pi f / 550 MHz``: 0.750 at 137.5 MHz, 0.795 at 68.75 and
+206.25 MHz, and at most 0.8165 (at 83.6 and 191.4 MHz). The gain rises away
+from the zone centre, which follows the even part of a skew's phase across the
+band better than a maximally flat pair, since ``w`` supplies only the slope. ``p`` has the phase -90 degrees and the gain
 ``2 sin(2 theta)``, which is 0 at 137.5 MHz, 2 at 68.75 MHz and -2 at
 206.25 MHz. With real
 ``v`` the term ``v q`` turns a tone's wanted line by ``-v A(f)`` and its image
@@ -270,53 +275,120 @@ valid, and its value reaches no port. Groups with no active profile give
 Reference, error and update enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For sample ``m`` (lane ``k``, group ``p``) the top forms, from the corrected
-samples of the other lanes and the weights ``h1``, ``h2``, ``h3`` of the zone
-of sample ``m``'s epoch (16-bit, 14 fractional bits):
+For sample ``m`` (lane ``k``, group ``p``) the top interpolates the real
+signal from the corrected samples of the other lanes on the taps ``d_j`` = 1,
+2 and 5 (``j`` = 0, 1, 2) and turns it into lane ``k``'s frame. With
+``S_j = y[m-d_j] + y[m+d_j]`` and ``D_j = y[m+d_j] - y[m-d_j]`` (17-bit, per
+component), the zone of sample ``m``'s epoch gives each tap a weight ``W_j``
+(16-bit, 14 fractional bits) and a form ``F_j`` (2-bit), which selects the
+term ``T_j``:
 
-``R = h1 (y[m-1] + y[m+1]) + h2 (y[m-2] + y[m+2]) + h3 (y[m-3] + y[m+3])``
+.. list-table::
+   :header-rows: 1
 
-``r = sat16(rnd(R, 14))``, and ``e = y[m] - r`` at 17 bits, per component.
+   * - ``F_j``
+     - ``T_j`` (I, Q)
+     - as a complex term
+   * - 0
+     - ``(S_i, S_q)``
+     - ``S``
+   * - 1
+     - ``(-D_q, D_i)``
+     - ``j D``
+   * - 2
+     - ``(S_i - D_q, S_q + D_i)``
+     - ``S + j D``
+   * - 3
+     - ``(S_i + D_q, S_q - D_i)``
+     - ``S - j D``
+
+``R = W'_0 T_0 + W'_1 T_1 + W'_2 T_2``, ``r = sat16(rnd(R, 14))`` and
+``e = y[m] - r`` at 17 bits, per component. ``W'_j`` is ``W_j`` scaled by the
+common gain ``g_r`` (see below).
 
 The error is sent to the lane as its two sign bits, ``err_sign_i = e_i < 0``
-and ``err_sign_q = e_q < 0``, with the update enable ``err_update``. Since ``y[m-3]`` to ``y[m+3]`` carry
-``q`` and ``p``, the error of ``m`` depends on the raw samples ``m - 6`` to
-``m + 6``, and the window of ``m`` is those samples. They lie in groups
-``p - 2`` to ``p + 1`` for lanes 0 and 1 and in groups ``p - 1`` to ``p + 2``
-for lanes 2 and 3. The window is *good* when all of the following hold:
+and ``err_sign_q = e_q < 0``, with the update enable ``err_update``. Since
+``y[m-5]`` to ``y[m+5]`` carry ``q`` and ``p``, the error of ``m`` depends on
+the raw samples ``m - 8`` to ``m + 8``, and the window of ``m`` is those
+samples. They lie in groups ``p - 2`` to ``p + 2`` for every lane. The window
+is *good* when all of the following hold:
 
-* every group that holds a sample of the window is valid and belongs to the
-  epoch of ``m``;
-* no raw sample ``m - 6`` to ``m + 6`` sits at a code limit (``-2048`` or
+* every group ``p - 2`` to ``p + 2`` is valid and belongs to the epoch of
+  ``m``;
+* no raw sample ``m - 8`` to ``m + 8`` sits at a code limit (``-2048`` or
   ``2047``);
 * neither component of ``y[m]`` is ``-32768`` or ``32767``;
 * neither component of ``r`` and neither component of ``e`` is saturated
   (``e`` is saturated when it lies outside the 16-bit range).
 
-``err_update`` is 1 when the window is good, ``CONTROL.adapt`` is 1, lane
-``k`` is not the reference lane ``CONTROL.ref_lane``, and ``|e_i|`` or
-``|e_q|`` exceeds the dead zone ``CONTROL.dead_zone``. The reference lane keeps
-its coefficients.
+The *update gate* of sample ``m`` in an epoch that starts at group ``p0`` is
+open when the epoch's profile has ``gate_close = 0``, or when
+``16 gate_open <= p - p0 < 16 gate_close``. The count ``p - p0`` runs over every
+group of the epoch, valid or not, and a gate with ``gate_open >= gate_close``
+and ``gate_close`` not 0 never opens. A switch to the active profile restarts
+the count at its own ``p0``. ``err_update`` is 1 when the window
+is good, the gate is open, ``CONTROL.adapt`` is 1, lane ``k`` is not the
+reference lane ``CONTROL.ref_lane``, and ``|e_i|`` or ``|e_q|`` exceeds the
+dead zone ``CONTROL.dead_zone``. The reference lane keeps its coefficients.
+The gate keeps the updates to the part of a chirp over which the reference is
+accurate, and the dead zone keeps matched, noiseless lanes still.
 
-The dead zone keeps matched lanes still. With the NCO at 137.5 MHz the
-reference of lanes 1 and 3 comes almost wholly from each other, so nothing
-ties their common gain to lane 0. Their errors are then a few LSB of rounding
-or exactly 0, whose sign would move both gains the same way in every cycle. An
-error within the dead zone gives no update.
+The common gain ``g_r`` (``REF_GAIN``, 24-bit with 22 fractional bits)
+takes up the part of the reference's error that is common to all lanes. In
+every group ``n`` the top forms ``U = sum_k (a_k y_ik + b_k y_qk)`` over the
+lanes ``k``, the reference lane included, whose sample of group ``n`` has a
+good window, an open gate and an error outside the dead zone, while
+``CONTROL.adapt`` is 1, with ``a_k = -1`` if that sample's ``e_i`` is negative
+and ``+1`` otherwise (``b_k`` likewise with ``e_q``). Then
+``g_r = sat24(g_r + sign(U) (|U| >> s_g))`` with the step ``s_g`` of
+``CONTROL``. An error of 0 counts as positive, the dead zone is judged on
+the 17-bit ``e``, and ``U = 0`` or ``|U| >> s_g = 0`` leaves ``g_r`` as it is.
+``g_r`` is kept through switches and stops, and no update of it is discarded.
+The weights are scaled one at a time:
+``W'_j = sat16(rnd(G W_j, 22))``, and the reference of group ``p`` uses the
+``W'_j`` formed for the latest group ``p'`` of the same epoch with
+``p' <= p`` and ``(p' - p0) mod 3 = j``, where ``G`` is ``g_r`` with the
+updates of the groups ``n <= p' - 8``. For the first groups of an epoch, where
+no such ``p'`` exists, the window is never good and ``r`` is not specified. A
+configuration write of ``REF_GAIN`` wins over an update in the same cycle.
 
-The zone weights are programmed by the host. For unit response at DC and at
-the zone's mixing image, with ``w0`` the NCO frequency and
-``theta = 4 pi w0 / 550 MHz`` the image's angle at the block's sample rate,
-the host solves
+The zone weights are programmed by the host for a band on one side of the
+NCO frequency ``w0``. It solves real weights ``w_d`` for
+``2 (w_1 cos(w) + w_2 cos(2 w) + w_5 cos(5 w)) = 1`` over the band, with ``w``
+the input's angle at 550 MS/s, for the least largest error, and sets ``W_j``
+and ``F_j`` from ``w_d exp(j w0 d)`` rounded to 14 fractional bits. For NCO
+frequencies that are multiples of 68.75 MHz each rotation is 1, ``j`` or
+``(1 + j) / sqrt(2)`` up to sign, so one of the four forms fits it.
 
-``2 (h1 + h2 + h3) = 1``
+.. list-table:: Zone weights of the two studied profiles
+   :header-rows: 1
 
-``2 (h1 cos theta + h2 cos 2theta + h3 cos 3theta) = 1``
+   * - NCO
+     - band
+     - ``(W_0, F_0)``, ``(W_1, F_1)``, ``(W_2, F_2)``
+     - gate (``gate_open``, ``gate_close``)
+   * - 137.5 MHz
+     - 155 to 190 MHz
+     - (-9699, 1), (7950, 0), (1245, 1)
+     - 37, 122 for a chirp from 140 to 210 MHz in 20 us
+   * - 68.75 MHz
+     - 90 to 120 MHz
+     - (6845, 2), (-7887, 1), (836, 2)
+     - 50, 122 for a chirp from 70 to 140 MHz in 20 us
 
-``h1 + 4 h2 + 9 h3 = 0`` (flat response at DC)
+The adaptation holds over these bands, 17.5 to 52.5 MHz above the NCO at the
+zone centre and 21.25 to 51.25 MHz above it at 68.75 MHz. A chirp below the
+NCO needs a profile with the mirrored band. Near the NCO the mirror band meets
+the band, and a reference that is accurate on both lines cannot see pattern 2
+at the zone centre (pattern 1 at 68.75 MHz, see `Observability of the
+mismatch`_), which is why each band starts away from the NCO. Other NCO
+frequencies were not studied.
 
-and rounds each weight to 14 fractional bits. For the NCO at 137.5 MHz this
-gives ``(0.25, 0.5, -0.25)``, and at 68.75 MHz ``(0.875, -0.5, 0.125)``.
+Mismatch spurs are judged against a floor of -101.1 dBc: the quantization
+noise of an ideal 12-bit converter with a full-scale tone, 74.0 dB below the
+carrier over the band, in one bin of a 1024-point range FFT
+(``74.0 + 10 log10(512)``). A spur below it is not seen as a target. The
+adaptation does not reach this floor (runs/algorithm-study.rst).
 
 LMS update
 ~~~~~~~~~~
@@ -333,16 +405,35 @@ those of group ``n``). Each component is scaled by the profile's step ``s``:
 
 ``D = sign(U) * (|U| >> s)``
 
-so that a term smaller than ``2^s`` gives no change in either direction. Each
-coefficient component becomes ``sat24(old - D)``. Updates of one group are
-applied together, groups in order.
+so that a term smaller than ``2^s`` gives no change in either direction. The
+leak then draws each used component ``c`` (``g_i``, ``g_q``, ``c_t`` for
+``t < T``, ``v`` and ``w``) toward its target ``t_c``, which is ``2^22`` for
+``g_i`` and 0 for every other component:
+
+``K = sign(c - t_c) * (|c - t_c| >> L)`` for ``L > 0``, and ``K = 0`` for
+``L = 0``
+
+with ``c`` the value before this group's update and ``c - t_c`` formed at 25
+bits. Each component becomes ``sat24(c - D - K)``, formed at full width with
+one saturation. ``L`` is the epoch's leak shift: the value of ``CONTROL.leak``
+when the switch header is accepted, which the switch sequence passes to the
+lanes (a ``CONTROL`` write accepted less than 8 cycles before the header may
+or may not reach that switch). The leak acts only in an enabled update.
+Updates of one group are applied together, groups in order.
+
+The leak is zero while a component lies within ``2^L`` LSB of its target, so
+it puts no bias on a correction smaller than that, and it pulls a larger one by
+one LSB per update for each ``2^L`` LSB of distance. At ``L = 21`` every
+correction of the specification's range (``v`` up to 0.30, 1.26 M LSB) stands
+inside that band, and the walk along an unseen pattern or split is held within
+``2^(L+1)`` LSB of the target (runs/algorithm-study.rst, Walk mechanism).
 
 With ``G(E)`` the coefficients that epoch ``E`` starts with, the corrector of
 group ``p`` in epoch ``E`` uses ``G(E)`` plus the updates of the groups ``n``
-of the same epoch with ``n <= p - 14``, for every coefficient (``g``, ``c_t``,
+of the same epoch with ``n <= p - 15``, for every coefficient (``g``, ``c_t``,
 ``v`` and ``w`` alike). When epoch ``E`` ends at the next
 switch (first group ``p1`` of the next epoch), its coefficients with the
-updates of its groups ``n <= p1 - 14`` are the ones that are stored back (or
+updates of its groups ``n <= p1 - 15`` are the ones that are stored back (or
 kept, when the next epoch has the same profile). Updates of epoch ``E`` that
 would arrive later are discarded. A switch to the same profile therefore
 continues from those coefficients.
@@ -377,7 +468,11 @@ is 0, ``v`` stays at 0, and a skew of 0.1 rad on lane 2 is absorbed into
 skew uncorrected for the signal that follows.
 
 At such a tone the updates of an unseen pattern or split carry only noise and
-rounding, whose signs walk the coefficients along it.
+rounding, whose signs walk the coefficients along it. The leak of the LMS
+update bounds that walk. A reference that interpolates the real signal with
+the rotations of the zone weights passes a line's mirror frequency with
+another response than the line, which makes patterns 1 and 2 visible along a
+chirp inside the band.
 
 Output
 ~~~~~~
@@ -487,8 +582,8 @@ Top registers (target 8)
    * - 0x000
      - ``CONTROL``
      - read, write
-     - 0 ``adapt``, 2:1 ``ref_lane``, 11:8 ``dead_zone``
-     - ``adapt`` 1, ``ref_lane`` 0, ``dead_zone`` 3
+     - 0 ``adapt``, 2:1 ``ref_lane``, 11:8 ``dead_zone``, 20:16 ``gain_step`` (``s_g``), 28:24 ``leak`` (``L``, 0 off)
+     - ``adapt`` 1, ``ref_lane`` 0, ``dead_zone`` 3, ``gain_step`` 8, ``leak`` 21
    * - 0x001
      - ``STATUS``
      - read
@@ -509,6 +604,11 @@ Top registers (target 8)
      - write
      - any write clears all four error monitors; reads answer 0
      - none
+   * - 0x005
+     - ``REF_GAIN``
+     - read, write
+     - 23:0 common gain ``g_r`` of the reference, 22 fractional bits (reads sign-extend)
+     - ``2^22``
    * - 0x008 + ``k``
      - ``ERRMON_k``
      - read
@@ -517,7 +617,7 @@ Top registers (target 8)
    * - 0x040 + 4z + j
      - ``ZONE``
      - read, write
-     - ``j`` = 0, 1, 2: 15:0 weight ``h1``, ``h2``, ``h3`` of zone ``z`` (reads sign-extend); ``j`` = 3: 0 conjugate output
+     - ``j`` = 0, 1, 2: 15:0 weight ``W_j``, 17:16 form ``F_j`` of zone ``z`` (other bits read 0); ``j`` = 3: 0 conjugate output
      - 0
    * - 0x100 + 2p
      - ``PROFILE_p`` low
@@ -527,13 +627,14 @@ Top registers (target 8)
    * - 0x101 + 2p
      - ``PROFILE_p`` high
      - read, write
-     - 3:0 zone, 12:8 step; other bits stored and returned
+     - 3:0 zone, 12:8 step, 22:14 ``gate_open``, 31:23 ``gate_close`` (units of 16 groups); other bits stored and returned
      - not reset
 
 Every other top address is unmapped. Writes to read-only registers are
-ignored and set no flag. The active profile field of ``STATUS`` reads 0 while
+ignored and set no flag. Bits of ``CONTROL`` outside its fields are not stored
+and read 0. The active profile field of ``STATUS`` reads 0 while
 no profile is active. ``STATUS`` bits 1 and 2 and the active
-profile change when a switch applies. A write of ``CONTROL``, ``ZONE`` or
+profile change when a switch applies. A write of ``CONTROL``, ``ZONE``, ``REF_GAIN`` or
 ``PHY_CONTROL`` applies from a group no more than 4 cycles after the write's
 word is accepted; the exact group is not specified, so a bit-exact check
 changes them while no valid samples flow or no profile that uses them is
@@ -600,6 +701,9 @@ Requests that meet
    * - profile table
      - switch look-up, configuration access
      - never meet, since the decoder handles one packet at a time
+   * - common gain ``REF_GAIN``
+     - update, fold into the weights, configuration access
+     - a write wins over an update in the same cycle; a read returns the value at the time of the access, whose exact cycle is not specified, so a bit-exact check reads while adaptation is off
    * - zone weights
      - interpolator, configuration write
      - the write applies from a group up to 4 cycles after its word is accepted
@@ -706,7 +810,7 @@ registered inside the lane next to its pin, except ``clk``, ``rst_n``,
 Timing at the lane pins, for group ``p`` (edges counted as in the pipeline
 table): ``smp_*`` change after edge ``p``, ``qdr_*`` after edge ``p + 2``,
 ``cor_*`` after edge ``p + 9``, and ``err_*`` for group ``p``'s samples after
-edge ``p + 15``.
+edge ``p + 16``.
 ``cor_valid`` is ``V(p)`` as the lane sees it: ``smp_valid`` of group ``p``
 while a profile is active for group ``p``.
 
@@ -732,7 +836,7 @@ registers that configuration cannot reach:
      - 31:0 increment ``F`` of the next epoch
    * - 0x301
      - ``NEXT_CONTROL``
-     - 5:0 profile, 12:8 step, 16 stop
+     - 5:0 profile, 12:8 step, 16 stop, 24:20 leak shift ``L``
 
 A write of ``NEXT_CONTROL`` prepares the next epoch. When it selects a profile
 other than the active one, the lane reads that profile's coefficients from the

@@ -37,6 +37,8 @@ module timc (
   logic [59:0]  quadrature;
   logic [51:0]  slope;
   logic         group_start;
+  logic         fold_start;
+  logic         group_gate;
   logic [3:0]   group_zone;
   logic [3:0]   group_clip;
 
@@ -58,8 +60,8 @@ module timc (
   logic [63:0]  received_q;
   logic         received_valid;
   logic         group_conjugate;
-  logic [79:0]  reference_i;
-  logic [79:0]  reference_q;
+  logic [83:0]  reference_i;
+  logic [83:0]  reference_q;
   logic [3:0]   reference_carry_i;
   logic [3:0]   reference_carry_q;
   logic [63:0]  sample_i;
@@ -72,11 +74,15 @@ module timc (
   logic [63:0]  out_q;
 
   logic [47:0]  zone_weights;
+  logic [5:0]   zone_forms;
   logic         zone_conjugate;
-  logic         zone_hold;
   logic         adapt;
   logic [1:0]   reference_lane;
   logic [3:0]   dead_zone;
+  logic [4:0]   gain_step;
+  logic [4:0]   leak_shift;
+  logic         gain_write;
+  logic [23:0]  gain;
   logic         monitor_clear;
   logic [127:0] monitor;
 
@@ -85,6 +91,8 @@ module timc (
   logic         epoch_start;
   logic [3:0]   epoch_zone;
   logic [5:0]   epoch_profile;
+  logic [8:0]   epoch_gate_open;
+  logic [8:0]   epoch_gate_close;
   logic         switch_start;
   logic         switch_stop;
   logic [5:0]   switch_profile;
@@ -106,7 +114,7 @@ module timc (
   logic [9:0]   register_address;
   logic         register_write;
   logic         register_read;
-  logic [15:0]  register_data;
+  logic [31:0]  register_data;
   logic [31:0]  register_read_data;
   logic         register_mapped;
   logic [5:0]   error_set;
@@ -141,19 +149,23 @@ module timc (
 
   // sample path
   timc_capture u_capture (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .sample_data    (sample_data),
-    .sample_valid   (sample_valid),
-    .epoch_start    (epoch_start),
-    .epoch_active   (epoch_active),
-    .epoch_zone     (epoch_zone),
-    .capture_data   (capture_data),
-    .capture_valid  (capture_valid),
-    .capture_active (capture_active),
-    .group_start    (group_start),
-    .group_zone     (group_zone),
-    .group_clip     (group_clip)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .sample_data      (sample_data),
+    .sample_valid     (sample_valid),
+    .epoch_start      (epoch_start),
+    .epoch_active     (epoch_active),
+    .epoch_zone       (epoch_zone),
+    .epoch_gate_open  (epoch_gate_open),
+    .epoch_gate_close (epoch_gate_close),
+    .capture_data     (capture_data),
+    .capture_valid    (capture_valid),
+    .capture_active   (capture_active),
+    .group_start      (group_start),
+    .fold_start       (fold_start),
+    .group_gate       (group_gate),
+    .group_zone       (group_zone),
+    .group_clip       (group_clip)
   );
 
   timc_estimate u_estimate (
@@ -284,11 +296,12 @@ module timc (
     .corrected_q         (corrected_q),
     .corrected_valid     (corrected_valid),
     .group_start         (group_start),
+    .fold_start          (fold_start),
     .group_clip          (group_clip),
     .zone_weights        (zone_weights),
+    .zone_forms          (zone_forms),
     .zone_conjugate      (zone_conjugate),
-    .zone_hold           (zone_hold),
-    .test_mode           (test_mode),
+    .gain                (gain),
     .received_i          (received_i),
     .received_q          (received_q),
     .received_valid      (received_valid),
@@ -312,10 +325,15 @@ module timc (
     .sample_i            (sample_i),
     .sample_q            (sample_q),
     .window_ok           (window_ok),
+    .gate_open           (group_gate),
     .adapt               (adapt),
     .reference_lane      (reference_lane),
     .dead_zone           (dead_zone),
     .monitor_clear       (monitor_clear),
+    .gain_step           (gain_step),
+    .gain_write          (gain_write),
+    .gain_data           (register_data[23:0]),
+    .gain                (gain),
     .error_sign_i        (error_sign_i),
     .error_sign_q        (error_sign_q),
     .error_update        (error_update),
@@ -439,24 +457,29 @@ module timc (
   );
 
   timc_switch u_switch (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .start         (switch_start),
-    .stop          (switch_stop),
-    .profile       (switch_profile),
-    .table_increment (table_data[31:0]),
-    .table_zone      (table_data[35:32]),
-    .table_step      (table_data[44:40]),
-    .bus_done      (bus_done),
-    .bus_start     (switch_bus_start),
-    .bus_address   (switch_bus_address),
-    .bus_data      (switch_bus_data),
-    .busy          (switch_busy),
-    .prf_apply     (prf_apply),
-    .epoch_active  (epoch_active),
-    .epoch_start   (epoch_start),
-    .epoch_zone    (epoch_zone),
-    .epoch_profile (epoch_profile)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .start            (switch_start),
+    .stop             (switch_stop),
+    .profile          (switch_profile),
+    .table_increment  (table_data[31:0]),
+    .table_zone       (table_data[35:32]),
+    .table_step       (table_data[44:40]),
+    .table_gate_open  (table_data[54:46]),
+    .table_gate_close (table_data[63:55]),
+    .leak_shift       (leak_shift),
+    .bus_done         (bus_done),
+    .bus_start        (switch_bus_start),
+    .bus_address      (switch_bus_address),
+    .bus_data         (switch_bus_data),
+    .busy             (switch_busy),
+    .prf_apply        (prf_apply),
+    .epoch_active     (epoch_active),
+    .epoch_start      (epoch_start),
+    .epoch_zone       (epoch_zone),
+    .epoch_profile    (epoch_profile),
+    .epoch_gate_open  (epoch_gate_open),
+    .epoch_gate_close (epoch_gate_close)
   );
 
   timc_control_bus u_control_bus (
@@ -498,13 +521,17 @@ module timc (
     .epoch_active      (epoch_active),
     .epoch_profile     (epoch_profile),
     .monitor           (monitor),
+    .gain              (gain),
     .zone_select       (group_zone),
     .zone_weights      (zone_weights),
+    .zone_forms        (zone_forms),
     .zone_conjugate    (zone_conjugate),
-    .zone_hold         (zone_hold),
     .adapt             (adapt),
     .reference_lane    (reference_lane),
     .dead_zone         (dead_zone),
+    .gain_step         (gain_step),
+    .leak_shift        (leak_shift),
+    .gain_write        (gain_write),
     .phy_control       (phy_control),
     .monitor_clear     (monitor_clear)
   );

@@ -6,10 +6,14 @@ module timc_capture (
   input  logic        epoch_start,
   input  logic        epoch_active,
   input  logic [3:0]  epoch_zone,
+  input  logic [8:0]  epoch_gate_open,
+  input  logic [8:0]  epoch_gate_close,
   output logic [47:0] capture_data,
   output logic        capture_valid,
   output logic        capture_active,
   output logic        group_start,
+  output logic        fold_start,
+  output logic        group_gate,
   output logic [3:0]  group_zone,
   output logic [3:0]  group_clip
 );
@@ -77,7 +81,42 @@ module timc_capture (
   end
 
   assign group_start = start_pipe[STAGES-1];
+  assign fold_start  = start_pipe[STAGES-2];
   assign group_zone  = zone_pipe[ZONE_STAGES-1];
   assign group_clip  = clip_pipe[STAGES-1];
+
+  // Update gate, counted in groups from the epoch's first group and held at the largest
+  // count that a limit can reach. The limits are taken with the first group, since the
+  // switch registers change ahead of it.
+  logic [12:0] since_start;
+  logic [8:0]  gate_from;
+  logic [8:0]  gate_until;
+  logic        gate_now;
+  logic [2:0]  gate_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= 13'd0;
+      gate_from   <= 9'd0;
+      gate_until  <= 9'd0;
+    end else if (group_start) begin
+      since_start <= 13'd0;
+      gate_from   <= epoch_gate_open;
+      gate_until  <= epoch_gate_close;
+    end else if (since_start != 13'h1FFF) begin
+      since_start <= since_start + 13'd1;
+    end
+  end
+
+  assign gate_now = gate_until == 9'd0 || (since_start[12:4] >= gate_from && since_start[12:4] < gate_until);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gate_pipe <= 3'd0;
+    else
+      gate_pipe <= {gate_pipe[1:0], gate_now};
+  end
+
+  assign group_gate = gate_pipe[2];
 
 endmodule

@@ -21,7 +21,7 @@ module timc_decoder (
   output logic [9:0]  register_address,
   output logic        register_write,
   output logic        register_read,
-  output logic [15:0] register_data,
+  output logic [31:0] register_data,
   input  logic [31:0] register_read_data,
   input  logic        register_mapped,
   output logic        table_enable,
@@ -130,7 +130,7 @@ module timc_decoder (
 
   assign pending          = lane_wait || table_wait != 2'd0 || register_wait != 2'd0;
   assign register_address = address;
-  assign register_data    = word[15:0];
+  assign register_data    = word;
   assign bus_address      = address;
   assign bus_data         = word;
   assign bus_write        = word_is_write;

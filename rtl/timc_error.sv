@@ -1,27 +1,32 @@
 module timc_error (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [79:0]  reference_i,
-  input  logic [79:0]  reference_q,
+  input  logic [83:0]  reference_i,
+  input  logic [83:0]  reference_q,
   input  logic [3:0]   reference_carry_i,
   input  logic [3:0]   reference_carry_q,
   input  logic [63:0]  sample_i,
   input  logic [63:0]  sample_q,
   input  logic [3:0]   window_ok,
+  input  logic         gate_open,
   input  logic         adapt,
   input  logic [1:0]   reference_lane,
   input  logic [3:0]   dead_zone,
   input  logic         monitor_clear,
+  input  logic [4:0]   gain_step,
+  input  logic         gain_write,
+  input  logic [23:0]  gain_data,
+  output logic [23:0]  gain,
   output logic [3:0]   error_sign_i,
   output logic [3:0]   error_sign_q,
   output logic [3:0]   error_update,
   output logic [127:0] monitor
 );
 
-  logic [19:0]        rounded_i [4];
-  logic [19:0]        rounded_q [4];
-  logic [4:0]         top_i [4];
-  logic [4:0]         top_q [4];
+  logic [20:0]        rounded_i [4];
+  logic [20:0]        rounded_q [4];
+  logic [5:0]         top_i [4];
+  logic [5:0]         top_q [4];
   logic [3:0]         high_i;
   logic [3:0]         high_q;
   logic [3:0]         low_i;
@@ -41,6 +46,15 @@ module timc_error (
   logic [17:0]        low_sum [4];
   logic [14:0]        high_next [4];
   logic [3:0]         high_full;
+  logic [3:0]         counted;
+  logic [16:0]        term [4];
+  logic [16:0]        gain_term [4];
+  logic [1:0]         gain_fix [4];
+  logic [19:0]        gain_total;
+  logic               gain_negative;
+  logic [18:0]        gain_magnitude;
+  logic [18:0]        gain_shifted;
+  logic [24:0]        gain_next;
 
   // |e| > dead zone, from the ones' complement of e so that no second carry chain follows the subtraction
   function automatic logic outside_dead_zone(input logic [16:0] error, input logic [3:0] limit);
@@ -52,14 +66,14 @@ module timc_error (
   // r out of range, above or below, with the carry that the interpolator left beside it
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      rounded_i[lane] = reference_i[20*lane +: 20];
-      rounded_q[lane] = reference_q[20*lane +: 20];
-      top_i[lane] = rounded_i[lane][19:15] + 5'(reference_carry_i[lane] && rounded_i[lane][14:0] == 15'h7FFF);
-      top_q[lane] = rounded_q[lane][19:15] + 5'(reference_carry_q[lane] && rounded_q[lane][14:0] == 15'h7FFF);
-      high_i[lane] = top_i[lane] != 5'b00000 && !top_i[lane][4];
-      high_q[lane] = top_q[lane] != 5'b00000 && !top_q[lane][4];
-      low_i[lane]  = top_i[lane] != 5'b11111 && top_i[lane][4];
-      low_q[lane]  = top_q[lane] != 5'b11111 && top_q[lane][4];
+      rounded_i[lane] = reference_i[21*lane +: 21];
+      rounded_q[lane] = reference_q[21*lane +: 21];
+      top_i[lane] = rounded_i[lane][20:15] + 6'(reference_carry_i[lane] && rounded_i[lane][14:0] == 15'h7FFF);
+      top_q[lane] = rounded_q[lane][20:15] + 6'(reference_carry_q[lane] && rounded_q[lane][14:0] == 15'h7FFF);
+      high_i[lane] = top_i[lane] != 6'b000000 && !top_i[lane][5];
+      high_q[lane] = top_q[lane] != 6'b000000 && !top_q[lane][5];
+      low_i[lane]  = top_i[lane] != 6'b111111 && top_i[lane][5];
+      low_q[lane]  = top_q[lane] != 6'b111111 && top_q[lane][5];
     end
   end
 
@@ -84,6 +98,15 @@ module timc_error (
     end
   end
 
+  // Common gain terms a y_i + b y_q, the reference lane included. A negated sample is taken
+  // as its ones' complement here, and the ones that complete it join the sum of the lanes.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      counted[lane] = good[lane] & outside[lane] & adapt & gate_open;
+      term[lane] = 17'($signed(sample_i[16*lane +: 16] ^ {16{sign_i[lane]}})) + 17'($signed(sample_q[16*lane +: 16] ^ {16{sign_q[lane]}}));
+    end
+  end
+
   // error register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,10 +118,52 @@ module timc_error (
       for (int lane = 0; lane < 4; lane++) begin
         error_sign_i[lane] <= sign_i[lane];
         error_sign_q[lane] <= sign_q[lane];
-        error_update[lane] <= good[lane] & outside[lane] & adapt & (reference_lane != 2'(lane));
+        error_update[lane] <= counted[lane] & (reference_lane != 2'(lane));
       end
       held_good <= good;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        gain_term[lane] <= 17'd0;
+        gain_fix[lane]  <= 2'd0;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        gain_term[lane] <= counted[lane] ? term[lane] : 17'd0;
+        gain_fix[lane]  <= counted[lane] ? {sign_i[lane] & sign_q[lane], sign_i[lane] ^ sign_q[lane]} : 2'd0;
+      end
+    end
+  end
+
+  // sum of the four terms as sign and magnitude
+  assign gain_total = 20'($signed(gain_term[0])) + 20'($signed(gain_term[1])) + 20'($signed(gain_term[2])) + 20'($signed(gain_term[3])) + 20'(gain_fix[0]) + 20'(gain_fix[1]) + 20'(gain_fix[2]) + 20'(gain_fix[3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_negative  <= 1'b0;
+      gain_magnitude <= 19'd0;
+    end else begin
+      gain_negative  <= gain_total[19];
+      gain_magnitude <= gain_total[19] ? 19'(-gain_total) : gain_total[18:0];
+    end
+  end
+
+  // common gain, a configuration write winning over the update
+  assign gain_shifted = gain_magnitude >> gain_step;
+  assign gain_next = gain_negative ? 25'($signed(gain)) - 25'(gain_shifted) : 25'($signed(gain)) + 25'(gain_shifted);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gain <= 24'h40_0000;
+    else if (gain_write)
+      gain <= gain_data;
+    else if (gain_next[24] != gain_next[23])
+      gain <= {gain_next[24], {23{gain_next[23]}}};
+    else
+      gain <= gain_next[23:0];
   end
 
   // sign and ones' complement of e

@@ -33,18 +33,18 @@ module timc_estimate (
       window[8 + lane] = current[12*lane +: 12];
   end
 
-  // q = rnd(9 d1 + d3, 2) and p = x[n-2] - x[n+2] of sample n = 4p + k
+  // q = rnd(15 d1 + 3 d3, 3) and p = x[n-2] - x[n+2] of sample n = 4p + k
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic signed [16:0] near;
-    logic signed [16:0] far;
-    logic signed [16:0] total;
+    logic signed [18:0] near;
+    logic signed [18:0] far;
+    logic signed [18:0] total;
 
-    assign near = 17'(window[3 + lane]) - 17'(window[5 + lane]);
-    assign far = 17'(window[1 + lane]) - 17'(window[7 + lane]);
-    assign total = (near <<< 3) + near + far + 17'sd2;
+    assign near = 19'(window[3 + lane]) - 19'(window[5 + lane]);
+    assign far = 19'(window[1 + lane]) - 19'(window[7 + lane]);
+    assign total = (near <<< 4) - near + (far <<< 1) + far + 19'sd4;
 
     always_ff @(posedge clk) begin
-      quadrature[15*lane +: 15] <= 15'(total >>> 2);
+      quadrature[15*lane +: 15] <= 15'(total >>> 3);
       slope[13*lane +: 13] <= 13'(17'(window[2 + lane]) - 17'(window[6 + lane]));
     end
   end

@@ -97,6 +97,7 @@ module timc_lane #(
   logic                     swap;
   logic                     update_allowed;
   logic [4:0]               step;
+  logic [4:0]               leak_shift;
 
   timc_lane_control #(
     .CONJ_TAPS (CONJ_TAPS)
@@ -127,7 +128,8 @@ module timc_lane #(
     .bank_word         (bank_word),
     .swap              (swap),
     .update_allowed    (update_allowed),
-    .step              (step)
+    .step              (step),
+    .leak_shift        (leak_shift)
   );
 
   // NCO and table
@@ -320,6 +322,7 @@ module timc_lane #(
     .negative_i            (negative_i),
     .negative_q            (negative_q),
     .update_enable         (term_valid & update_allowed),
+    .leak_shift            (leak_shift),
     .config_write          (bank_write),
     .config_coefficient    (request_address[2:1]),
     .config_part           (request_address[0]),

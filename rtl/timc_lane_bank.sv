@@ -8,6 +8,7 @@ module timc_lane_bank #(
   input  logic [CONJ_TAPS+1:0]       negative_i,
   input  logic [CONJ_TAPS+1:0]       negative_q,
   input  logic                       update_enable,
+  input  logic [4:0]                 leak_shift,
   input  logic                       config_write,
   input  logic [1:0]                 config_coefficient,
   input  logic                       config_part,
@@ -34,22 +35,42 @@ module timc_lane_bank #(
   logic [SKEW:0][23:0] standby_i;
   logic [SKEW:0][23:0] standby_q;
 
-  // accumulate with saturation to 24 bits
+  // Accumulate with the leak toward unity gain and zero taps, saturated to 24 bits. The leak
+  // is taken as the arithmetic shift of c - t, plus one where a negative c - t has bits below
+  // the shift, so that c - D - K needs one carry-save level and one carry chain.
+  logic [24:0] leak_mask;
+
+  assign leak_mask = ~(25'h1FF_FFFF << leak_shift);
+
+  function automatic logic [23:0] accumulate(input logic [23:0] value, input logic unity, input logic [16:0] magnitude, input logic negative, input logic [4:0] shift, input logic [24:0] mask);
+    logic signed [24:0] offset;
+    logic signed [24:0] shifted;
+    logic               round_up;
+    logic [25:0]        current;
+    logic [25:0]        term;
+    logic [25:0]        leak;
+    logic [24:0]        majority;
+    logic [25:0]        total;
+    offset   = unity ? 25'($signed(value)) - 25'sh40_0000 : 25'($signed(value));
+    shifted  = shift == 5'd0 ? 25'sd0 : offset >>> shift;
+    round_up = shift != 5'd0 && offset[24] && (offset & mask) != 25'd0;
+    current  = 26'($signed(value));
+    term     = negative ? 26'(magnitude) : ~26'(magnitude);
+    leak     = ~26'(shifted);
+    majority = (current[24:0] & term[24:0]) | (current[24:0] & leak[24:0]) | (term[24:0] & leak[24:0]);
+    total    = (current ^ term ^ leak) + {majority, !negative} + 26'(!round_up);
+    if (total[25:23] == 3'b000 || total[25:23] == 3'b111)
+      return total[23:0];
+    else
+      return {total[25], {23{!total[25]}}};
+  endfunction
+
   logic [SKEW:0][23:0] adapted_i;
   logic [SKEW:0][23:0] adapted_q;
 
   for (genvar index = 0; index <= SKEW; index++) begin : g_accumulate
-    logic signed [24:0] sum_i;
-    logic signed [24:0] sum_q;
-    logic [23:0]        saturated_i;
-    logic [23:0]        saturated_q;
-
-    assign sum_i = negative_i[index] ? 25'($signed(active_i[index])) + 25'(magnitude_i[index]) : 25'($signed(active_i[index])) - 25'(magnitude_i[index]);
-    assign sum_q = negative_q[index] ? 25'($signed(active_q[index])) + 25'(magnitude_q[index]) : 25'($signed(active_q[index])) - 25'(magnitude_q[index]);
-    assign saturated_i = sum_i[24] == sum_i[23] ? sum_i[23:0] : {sum_i[24], {23{sum_i[23]}}};
-    assign saturated_q = sum_q[24] == sum_q[23] ? sum_q[23:0] : {sum_q[24], {23{sum_q[23]}}};
-    assign adapted_i[index] = update_enable ? saturated_i : active_i[index];
-    assign adapted_q[index] = update_enable ? saturated_q : active_q[index];
+    assign adapted_i[index] = update_enable ? accumulate(active_i[index], index == 0, magnitude_i[index], negative_i[index], leak_shift, leak_mask) : active_i[index];
+    assign adapted_q[index] = update_enable ? accumulate(active_q[index], 1'b0, magnitude_q[index], negative_q[index], leak_shift, leak_mask) : active_q[index];
   end
 
   // Active bank. Its clock stops while nothing changes it, which is always the case in the

@@ -29,7 +29,8 @@ module timc_lane_control #(
   input  logic [23:0] bank_word,
   output logic        swap,
   output logic        update_allowed,
-  output logic [4:0]  step
+  output logic [4:0]  step,
+  output logic [4:0]  leak_shift
 );
 
   localparam logic [9:0] NEXT_INCREMENT = 10'h300;
@@ -121,6 +122,7 @@ module timc_lane_control #(
   logic       control_clock;
   logic [5:0] next_profile;
   logic [4:0] next_step;
+  logic [4:0] next_leak;
 
   timc_clock_gate u_control_gate (
     .clk         (clk),
@@ -133,11 +135,13 @@ module timc_lane_control #(
     if (!rst_n) begin
       next_profile <= 6'd0;
       next_step <= 5'd0;
+      next_leak <= 5'd0;
       next_stop <= 1'b1;
     end
     else begin
       next_profile <= request_data[5:0];
       next_step <= request_data[12:8];
+      next_leak <= request_data[24:20];
       next_stop <= request_data[16];
     end
 
@@ -171,14 +175,16 @@ module timc_lane_control #(
       profile_active <= 1'b0;
       active_profile <= 6'd0;
       step <= 5'd0;
+      leak_shift <= 5'd0;
     end
     else if (switch_now) begin
       profile_active <= !next_stop;
       active_profile <= next_stop ? 6'd0 : next_profile;
       step <= next_step;
+      leak_shift <= next_leak;
     end
 
-  // Updates of the old epoch that are still in flight land in the 13 cycles after the swap,
+  // Updates of the old epoch that are still in flight land in the 14 cycles after the swap,
   // so they are dropped.
   logic [3:0] discard_count;
 
@@ -186,7 +192,7 @@ module timc_lane_control #(
     if (!rst_n)
       discard_count <= 4'd0;
     else if (switch_now)
-      discard_count <= 4'd13;
+      discard_count <= 4'd14;
     else if (discard_count != 4'd0)
       discard_count <= discard_count - 4'd1;
 

@@ -24,7 +24,7 @@ module timc_lane_corrector #(
 );
 
   // z history, long enough to meet the error of the same group, with the mixer output as its first entry
-  localparam int HISTORY = 10;
+  localparam int HISTORY = 11;
 
   logic [HISTORY:2][15:0] older_i;
   logic [HISTORY:2][15:0] older_q;

@@ -5,17 +5,18 @@ module timc_reference (
   input  logic [63:0] corrected_q,
   input  logic [3:0]  corrected_valid,
   input  logic        group_start,
+  input  logic        fold_start,
   input  logic [3:0]  group_clip,
   input  logic [47:0] zone_weights,
+  input  logic [5:0]  zone_forms,
   input  logic        zone_conjugate,
-  input  logic        zone_hold,
-  input  logic        test_mode,
+  input  logic [23:0] gain,
   output logic [63:0] received_i,
   output logic [63:0] received_q,
   output logic        received_valid,
   output logic        group_conjugate,
-  output logic [79:0] reference_i,
-  output logic [79:0] reference_q,
+  output logic [83:0] reference_i,
+  output logic [83:0] reference_q,
   output logic [3:0]  reference_carry_i,
   output logic [3:0]  reference_carry_q,
   output logic [63:0] sample_i,
@@ -25,27 +26,47 @@ module timc_reference (
 
   logic [63:0] previous_i;
   logic [63:0] previous_q;
-  logic [63:0] delayed_i;
-  logic [63:0] delayed_q;
+  logic [63:0] older_i;
+  logic [63:0] older_q;
+  logic [63:0] oldest_i;
+  logic [63:0] oldest_q;
+  logic [1:0]  fold_index;
+  logic [1:0]  next_index;
+  logic [1:0]  product_index;
+  logic [15:0] fold_weight;
+  logic signed [39:0] product;
+  logic signed [17:0] product_rounded;
+  logic [15:0] folded [3];
+  logic [17:0] folded_1;
+  logic [17:0] folded_2;
+  logic [17:0] folded_3;
+  logic [17:0] folded_total;
   logic [71:0] weight_sums;
-  logic [8:0]  weight_offset_low;
-  logic [207:0] weight_offset_high;
-  logic [34:0] weight_offsets [8];
-  logic [17:0] subset_sums [1:7];
-  logic        subset_conjugate;
-  logic [17:0] weight_1;
-  logic [17:0] weight_2;
-  logic [17:0] weight_3;
-  logic        weight_clock;
+  logic [35:0] weight_offset;
+  logic [5:0]  forms_delayed;
+  logic [5:0]  forms;
+  logic        delayed_conjugate;
   logic [3:0]  older_valid;
   logic [3:0]  older_clip [4];
   logic [3:1]  older_start;
-  logic [4:0]  same_epoch;
+  logic        same_epoch;
   logic [3:0]  window_flags;
-  logic [15:0] pairs_i [12];
-  logic [15:0] pairs_q [12];
-  logic [19:0] window_valid;
+  logic [3:0]  window_held;
+  logic [15:0] window_i [3:16];
+  logic [15:0] window_q [3:16];
   logic [19:0] window_clip;
+  logic [67:0] received_u;
+  logic [67:0] received_v;
+  logic [67:0] previous_u;
+  logic [67:0] previous_v;
+  logic [67:0] older_u;
+  logic [67:0] older_v;
+  logic [16:0] oldest_u;
+  logic [16:0] oldest_v;
+  logic [16:0] window_u [3:15];
+  logic [16:0] window_v [3:15];
+  logic [17:0] operands_i [4][3];
+  logic [17:0] operands_q [4][3];
 
   // receive registers at the lane pins
   always_ff @(posedge clk) begin
@@ -61,69 +82,200 @@ module timc_reference (
       received_valid <= &corrected_valid;
   end
 
-  // y of the group before, for the window, and on towards the error
+  // y of the three groups before, for the window, and on towards the error
   always_ff @(posedge clk) begin
     previous_i <= received_i;
     previous_q <= received_q;
+    older_i    <= previous_i;
+    older_q    <= previous_q;
+    oldest_i   <= older_i;
+    oldest_q   <= older_q;
+    sample_i   <= oldest_i;
+    sample_q   <= oldest_q;
   end
 
-  // Zone weights, two cycles ahead of the rows. The first cycle forms the sums of every subset of
-  // the three weights, the second the four signed sums the rows select from and the constant rows.
-  assign weight_1 = {{2{zone_weights[15]}}, zone_weights[15:0]};
-  assign weight_2 = {{2{zone_weights[31]}}, zone_weights[31:16]};
-  assign weight_3 = {{2{zone_weights[47]}}, zone_weights[47:32]};
+  // Common gain folded into one zone weight per group, in turn from the epoch's first group.
+  // The product takes a cycle of its own, since the one multiplier serves all three weights.
+  assign next_index = (fold_start || fold_index == 2'd2) ? 2'd0 : fold_index + 2'd1;
+  assign fold_weight = zone_weights[16*next_index +: 16];
 
-  timc_clock_gate u_weight_gate (
-    .clk         (clk),
-    .enable      (~zone_hold),
-    .test_enable (test_mode),
-    .gated_clk   (weight_clock)
-  );
-
-  always_ff @(posedge weight_clock) begin
-    subset_sums[1]   <= weight_1;
-    subset_sums[2]   <= weight_2;
-    subset_sums[3]   <= weight_1 + weight_2;
-    subset_sums[4]   <= weight_3;
-    subset_sums[5]   <= weight_1 + weight_3;
-    subset_sums[6]   <= weight_2 + weight_3;
-    subset_sums[7]   <= weight_1 + weight_2 + weight_3;
-    subset_conjugate <= zone_conjugate;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fold_index <= 2'd0;
+    else
+      fold_index <= next_index;
   end
 
-  // constant row for each set of byte carries, plus 512 (c1 h1 + c2 h2 + c3 h3)
+  always_ff @(posedge clk) begin
+    product_index <= next_index;
+    product       <= $signed(gain) * $signed(fold_weight);
+  end
+
+  assign product_rounded = 18'((product + 40'sd2097152) >>> 22);
+
+  always_ff @(posedge clk) begin
+    if (product_rounded > 18'sd32767)
+      folded[product_index] <= 16'h7FFF;
+    else if (product_rounded < -18'sd32768)
+      folded[product_index] <= 16'h8000;
+    else
+      folded[product_index] <= 16'(product_rounded);
+  end
+
+  // Signed sums the rows select from, and the constant row. The constant holds 2^14 for the
+  // rounding of r and 2^17 - 2^35 against the offset binary form of the 18 rows.
+  assign folded_1 = {{2{folded[0][15]}}, folded[0]};
+  assign folded_2 = {{2{folded[1][15]}}, folded[1]};
+  assign folded_3 = {{2{folded[2][15]}}, folded[2]};
+  assign folded_total = folded_1 + folded_2 + folded_3;
+
+  always_ff @(posedge clk) begin
+    weight_sums[17:0]  <= folded_1 - folded_2 - folded_3;
+    weight_sums[35:18] <= folded_1 + folded_2 - folded_3;
+    weight_sums[53:36] <= folded_1 - folded_2 + folded_3;
+    weight_sums[71:54] <= folded_total;
+    weight_offset      <= 36'h8_0002_4000 - {{18{folded_total[17]}}, folded_total};
+  end
+
+  // forms follow the weights to the operand stage, the conjugate bit to the output stage
+  always_ff @(posedge clk) begin
+    forms_delayed     <= zone_forms;
+    forms             <= forms_delayed;
+    delayed_conjugate <= zone_conjugate;
+  end
+
+  assign group_conjugate = delayed_conjugate;
+
+  // Window of group p, samples 4p-5 .. 4p+8, indexed 4 (group - p + 2) + lane. Only 4p+8 is
+  // taken from the lane pins, for tap 5 of lane 3.
   always_comb begin
-    weight_offsets[0] = 35'd16384 - 35'h3_FFFE_0000 - {{17{subset_sums[7][17]}}, subset_sums[7]};
-    for (int carry_set = 1; carry_set < 8; carry_set++) begin
-      weight_offsets[carry_set] = weight_offsets[0] + ({{17{subset_sums[carry_set][17]}}, subset_sums[carry_set]} << 9);
+    window_i[3] = oldest_i[63:48];
+    window_q[3] = oldest_q[63:48];
+    for (int lane = 0; lane < 4; lane++) begin
+      window_i[4 + lane]  = older_i[16*lane +: 16];
+      window_q[4 + lane]  = older_q[16*lane +: 16];
+      window_i[8 + lane]  = previous_i[16*lane +: 16];
+      window_q[8 + lane]  = previous_q[16*lane +: 16];
+      window_i[12 + lane] = received_i[16*lane +: 16];
+      window_q[12 + lane] = received_q[16*lane +: 16];
+    end
+    window_i[16] = corrected_i[15:0];
+    window_q[16] = corrected_q[15:0];
+  end
+
+  // Sums u = y_i + y_q and differences v = y_i - y_q, formed once per sample and carried with
+  // it through the window, so that every form takes one selection and one adder per operand.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      received_u[17*lane +: 17] = 17'($signed(received_i[16*lane +: 16])) + 17'($signed(received_q[16*lane +: 16]));
+      received_v[17*lane +: 17] = 17'($signed(received_i[16*lane +: 16])) - 17'($signed(received_q[16*lane +: 16]));
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_sums[17:0]  <= {subset_sums[1][16:0], 1'b0} - subset_sums[7];
-    weight_sums[35:18] <= subset_sums[7] - {subset_sums[4][16:0], 1'b0};
-    weight_sums[53:36] <= subset_sums[7] - {subset_sums[2][16:0], 1'b0};
-    weight_sums[71:54] <= subset_sums[7];
-    weight_offset_low  <= weight_offsets[0][8:0];
-    for (int carry_set = 0; carry_set < 8; carry_set++) begin
-      weight_offset_high[26*carry_set +: 26] <= weight_offsets[carry_set][34:9];
+    previous_u <= received_u;
+    previous_v <= received_v;
+    older_u    <= previous_u;
+    older_v    <= previous_v;
+    oldest_u   <= older_u[67:51];
+    oldest_v   <= older_v[67:51];
+  end
+
+  always_comb begin
+    window_u[3] = oldest_u;
+    window_v[3] = oldest_v;
+    for (int lane = 0; lane < 4; lane++) begin
+      window_u[4 + lane]  = older_u[17*lane +: 17];
+      window_v[4 + lane]  = older_v[17*lane +: 17];
+      window_u[8 + lane]  = previous_u[17*lane +: 17];
+      window_v[8 + lane]  = previous_v[17*lane +: 17];
+      window_u[12 + lane] = received_u[17*lane +: 17];
+      window_v[12 + lane] = received_v[17*lane +: 17];
     end
   end
 
-  // the conjugate bit of group p is ready as group p leaves the receive register
-  assign group_conjugate = subset_conjugate;
+  // Pair terms by form: S, j D, S + j D or S - j D, with S = y[m-d] + y[m+d] and
+  // D = y[m+d] - y[m-d]. With b = y[m-d] and a = y[m+d], S + j D has the parts u_b + v_a and
+  // u_a - v_b, and S - j D the parts v_b + u_a and u_b - v_a.
+  function automatic logic [17:0] add_pair(input logic [16:0] first, input logic [16:0] second, input logic subtract);
+    return 18'($signed(first)) + (18'($signed(second)) ^ {18{subtract}}) + 18'(subtract);
+  endfunction
 
-  // The pair sums of group p are registered as group p+1 arrives on the lane pins, a cycle
-  // before the window is complete in the receive registers, so samples 4p-4 .. 4p+7 are taken
-  // from the pins, the receive and the previous registers.
+  function automatic logic [35:0] form_operands(input logic [1:0] form, input logic [15:0] before_i, input logic [15:0] before_q, input logic [16:0] before_u, input logic [16:0] before_v, input logic [15:0] after_i, input logic [15:0] after_q, input logic [16:0] after_u, input logic [16:0] after_v);
+    logic [16:0] first_i;
+    logic [16:0] second_i;
+    logic [16:0] first_q;
+    logic [16:0] second_q;
+    case (form)
+      2'd0: begin
+        first_i  = 17'($signed(before_i));
+        second_i = 17'($signed(after_i));
+        first_q  = 17'($signed(before_q));
+        second_q = 17'($signed(after_q));
+      end
+      2'd1: begin
+        first_i  = 17'($signed(before_q));
+        second_i = 17'($signed(after_q));
+        first_q  = 17'($signed(after_i));
+        second_q = 17'($signed(before_i));
+      end
+      2'd2: begin
+        first_i  = before_u;
+        second_i = after_v;
+        first_q  = after_u;
+        second_q = before_v;
+      end
+      default: begin
+        first_i  = before_v;
+        second_i = after_u;
+        first_q  = before_u;
+        second_q = after_v;
+      end
+    endcase
+    return {add_pair(first_q, second_q, form != 2'd0), add_pair(first_i, second_i, form == 2'd1)};
+  endfunction
+
+  // The sample 4p+8 of tap 5 in lane 3 comes from the lane pins, so that operand adds its four
+  // samples in carry-save form, and a pin passes two adder cells and one carry chain.
+  function automatic logic [17:0] add_four(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c, input logic [17:0] d, input logic one);
+    logic [17:0] first_sum;
+    logic [17:0] first_carry;
+    logic [17:0] second_sum;
+    logic [17:0] second_carry;
+    first_sum    = a ^ b ^ c;
+    first_carry  = {((a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0])), one};
+    second_sum   = first_sum ^ first_carry ^ d;
+    second_carry = {((first_sum[16:0] & first_carry[16:0]) | (first_sum[16:0] & d[16:0]) | (first_carry[16:0] & d[16:0])), 1'b0};
+    return second_sum + second_carry;
+  endfunction
+
+  function automatic logic [17:0] signed_term(input logic [15:0] sample, input logic used, input logic invert);
+    return used ? (18'($signed(sample)) ^ {18{invert}}) : 18'd0;
+  endfunction
+
+  // I = S_i - D_q and Q = S_q + D_i, each part used by the form, with D turned back for F = 3
+  function automatic logic [35:0] late_operands(input logic [1:0] form, input logic [15:0] before_i, input logic [15:0] before_q, input logic [15:0] after_i, input logic [15:0] after_q);
+    logic sum_used;
+    logic difference_used;
+    logic turned;
+    sum_used        = form != 2'd1;
+    difference_used = form != 2'd0;
+    turned          = form == 2'd3;
+    return {add_four(signed_term(before_q, sum_used, 1'b0), signed_term(after_q, sum_used, 1'b0), signed_term(after_i, difference_used, turned), signed_term(before_i, difference_used, !turned), difference_used),
+            add_four(signed_term(before_i, sum_used, 1'b0), signed_term(after_i, sum_used, 1'b0), signed_term(before_q, difference_used, turned), signed_term(after_q, difference_used, !turned), difference_used)};
+  endfunction
+
+  localparam int DISTANCE [3] = '{1, 2, 5};
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      pairs_i[lane]     = previous_i[16*lane +: 16];
-      pairs_q[lane]     = previous_q[16*lane +: 16];
-      pairs_i[4 + lane] = received_i[16*lane +: 16];
-      pairs_q[4 + lane] = received_q[16*lane +: 16];
-      pairs_i[8 + lane] = corrected_i[16*lane +: 16];
-      pairs_q[8 + lane] = corrected_q[16*lane +: 16];
+      for (int tap = 0; tap < 3; tap++) begin
+        if (lane == 3 && tap == 2) begin
+          {operands_q[lane][tap], operands_i[lane][tap]} = late_operands(forms[2*tap +: 2], window_i[6], window_q[6], window_i[16], window_q[16]);
+        end else begin
+          {operands_q[lane][tap], operands_i[lane][tap]} = form_operands(forms[2*tap +: 2], window_i[8 + lane - DISTANCE[tap]], window_q[8 + lane - DISTANCE[tap]], window_u[8 + lane - DISTANCE[tap]], window_v[8 + lane - DISTANCE[tap]], window_i[8 + lane + DISTANCE[tap]], window_q[8 + lane + DISTANCE[tap]], window_u[8 + lane + DISTANCE[tap]], window_v[8 + lane + DISTANCE[tap]]);
+        end
+      end
     end
   end
 
@@ -146,76 +298,55 @@ module timc_reference (
     end
   end
 
-  // Window of sample m = 4p + k, raw samples m-6 .. m+6 in groups p-2 .. p+2, indexed
-  // 4 (group - p + 2) + lane.
+  // Window of sample m = 4p + k: groups p-2 .. p+2 valid and of one epoch, raw samples
+  // m-8 .. m+8 off the code limits, indexed 4 (group - p + 2) + lane, and y[m] off the limits.
   always_comb begin
-    window_valid = {{4{received_valid}}, {4{older_valid[3]}}, {4{older_valid[2]}}, {4{older_valid[1]}}, {4{older_valid[0]}}};
-    window_clip  = {group_clip, older_clip[3], older_clip[2], older_clip[1], older_clip[0]};
-    same_epoch[0] = ~older_start[1] & ~older_start[2];
-    same_epoch[1] = ~older_start[2];
-    same_epoch[2] = 1'b1;
-    same_epoch[3] = ~older_start[3];
-    same_epoch[4] = ~older_start[3] & ~group_start;
-  end
-
-  // window good, except the saturation checks of r and e
-  always_comb begin
+    window_clip = {group_clip, older_clip[3], older_clip[2], older_clip[1], older_clip[0]};
+    same_epoch  = ~group_start & ~older_start[3] & ~older_start[2] & ~older_start[1];
     for (int lane = 0; lane < 4; lane++) begin
       logic good;
-      good = 1'b1;
-      for (int offset = -6; offset <= 6; offset++) begin
-        good = good & window_valid[8 + lane + offset] & ~window_clip[8 + lane + offset] & same_epoch[(8 + lane + offset) / 4];
+      good = received_valid & (&older_valid) & same_epoch;
+      for (int offset = -8; offset <= 8; offset++) begin
+        good = good & ~window_clip[8 + lane + offset];
       end
-      good = good & (delayed_i[16*lane +: 16] != 16'h8000) & (delayed_i[16*lane +: 16] != 16'h7FFF);
-      good = good & (delayed_q[16*lane +: 16] != 16'h8000) & (delayed_q[16*lane +: 16] != 16'h7FFF);
+      good = good & (older_i[16*lane +: 16] != 16'h8000) & (older_i[16*lane +: 16] != 16'h7FFF);
+      good = good & (older_q[16*lane +: 16] != 16'h8000) & (older_q[16*lane +: 16] != 16'h7FFF);
       window_flags[lane] = good;
     end
   end
 
+  // held a cycle more to meet the result of the interpolation
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      window_ok <= 4'd0;
-    else
-      window_ok <= window_flags;
-  end
-
-  // y of group p, delayed to meet its reference
-  always_ff @(posedge clk) begin
-    delayed_i <= previous_i;
-    delayed_q <= previous_q;
-    sample_i  <= delayed_i;
-    sample_q  <= delayed_q;
+    if (!rst_n) begin
+      window_held <= 4'd0;
+      window_ok   <= 4'd0;
+    end else begin
+      window_held <= window_flags;
+      window_ok   <= window_held;
+    end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     timc_interpolator u_interpolator_i (
-      .clk                (clk),
-      .before_1           (pairs_i[3 + lane]),
-      .after_1            (pairs_i[5 + lane]),
-      .before_2           (pairs_i[2 + lane]),
-      .after_2            (pairs_i[6 + lane]),
-      .before_3           (pairs_i[1 + lane]),
-      .after_3            (pairs_i[7 + lane]),
-      .weight_sums        (weight_sums),
-      .weight_offset_low  (weight_offset_low),
-      .weight_offset_high (weight_offset_high),
-      .result             (reference_i[20*lane +: 20]),
-      .result_carry       (reference_carry_i[lane])
+      .clk           (clk),
+      .operand_1     (operands_i[lane][0]),
+      .operand_2     (operands_i[lane][1]),
+      .operand_3     (operands_i[lane][2]),
+      .weight_sums   (weight_sums),
+      .weight_offset (weight_offset),
+      .result        (reference_i[21*lane +: 21]),
+      .result_carry  (reference_carry_i[lane])
     );
 
     timc_interpolator u_interpolator_q (
-      .clk                (clk),
-      .before_1           (pairs_q[3 + lane]),
-      .after_1            (pairs_q[5 + lane]),
-      .before_2           (pairs_q[2 + lane]),
-      .after_2            (pairs_q[6 + lane]),
-      .before_3           (pairs_q[1 + lane]),
-      .after_3            (pairs_q[7 + lane]),
-      .weight_sums        (weight_sums),
-      .weight_offset_low  (weight_offset_low),
-      .weight_offset_high (weight_offset_high),
-      .result             (reference_q[20*lane +: 20]),
-      .result_carry       (reference_carry_q[lane])
+      .clk           (clk),
+      .operand_1     (operands_q[lane][0]),
+      .operand_2     (operands_q[lane][1]),
+      .operand_3     (operands_q[lane][2]),
+      .weight_sums   (weight_sums),
+      .weight_offset (weight_offset),
+      .result        (reference_q[21*lane +: 21]),
+      .result_carry  (reference_carry_q[lane])
     );
   end
 

@@ -5,10 +5,14 @@ module timc_model #(
 );
 
   localparam int K_SWITCH = 24;
-  localparam int LOOP_DELAY = 14;
+  localparam int LOOP_DELAY = 15;
+  localparam int FOLD_LAG = 8;
   localparam int LATENCY = 12;
   localparam int RING = 64;
   localparam int SKEW_WORD = 3;
+  localparam int GATE_UNIT = 16;
+  localparam longint UNITY = 64'd4194304;
+  localparam real PI = 3.14159265358979;
 
   // v and w take the fourth state word, so a third tap has no room
   initial
@@ -41,9 +45,13 @@ module timc_model #(
   bit          adapt;
   logic [1:0]  ref_lane;
   logic [3:0]  dead_zone;
+  int          gain_step;
+  int          leak_shift;
+  longint      ref_gain;
   logic [5:0]  error_flags;
   logic [7:0]  phy_control;
   longint      zone_weight [16][3];
+  int          zone_form [16][3];
   bit          zone_conj [16];
   longint      monitor [4];
 
@@ -53,6 +61,9 @@ module timc_model #(
   logic [31:0] increment;
   int          zone;
   int          step;
+  int          leak;
+  int          gate_open;
+  int          gate_close;
   int          epoch;
   longint      epoch_start;
 
@@ -63,6 +74,9 @@ module timc_model #(
   logic [31:0] switch_increment;
   int          switch_zone;
   int          switch_step;
+  int          switch_leak;
+  int          switch_gate_open;
+  int          switch_gate_close;
 
   // packet decoder
   int          payload_left;
@@ -82,6 +96,8 @@ module timc_model #(
   int          group_epoch [RING];
   int          group_zone [RING];
   int          group_step [RING];
+  int          group_gate_open [RING];
+  int          group_gate_close [RING];
   longint      group_start [RING];
   logic [31:0] group_increment [RING];
   longint      raw [4][RING];
@@ -99,6 +115,9 @@ module timc_model #(
   logic [15:0] hist_i [4][RING];
   logic [15:0] hist_q [4][RING];
 
+  // common gain after the updates of each group
+  longint      gain_history [RING];
+
   // updates waiting for their group plus LOOP_DELAY
   bit          update_valid [4][RING];
   int          update_epoch [4][RING];
@@ -109,8 +128,17 @@ module timc_model #(
   longint      update_count [4];
   longint      good_count [4];
 
-  // windows held back only by raw samples beyond m-3..m+3, whose error would have updated
+  // windows held back only by raw samples beyond m-5..m+5, whose error would have updated
   longint      outer_count [4];
+
+  // good windows outside the dead zone that the update gate kept out
+  longint      gated_count [4];
+
+  // enabled updates in which the leak moved some component
+  longint      leak_count [4];
+
+  // groups whose updates moved the common gain
+  longint      gain_update_count;
 
   function automatic longint rnd(longint value, int shift);
     if (shift == 0)
@@ -157,9 +185,12 @@ module timc_model #(
       group_epoch[s] = -1;
       group_zone[s] = 0;
       group_step[s] = 0;
+      group_gate_open[s] = 0;
+      group_gate_close[s] = 0;
       group_start[s] = 0;
       group_increment[s] = 0;
       hist_valid[s] = 0;
+      gain_history[s] = UNITY;
       for (int k = 0; k < 4; k++) begin
         raw[k][s] = 0;
         quadrature_estimate[k][s] = 0;
@@ -200,18 +231,26 @@ module timc_model #(
     adapt = 1;
     ref_lane = 0;
     dead_zone = 3;
+    gain_step = 8;
+    leak_shift = 21;
+    ref_gain = UNITY;
     error_flags = 0;
     phy_control = 0;
     for (int z = 0; z < 16; z++) begin
       zone_conj[z] = 0;
-      for (int j = 0; j < 3; j++)
+      for (int j = 0; j < 3; j++) begin
         zone_weight[z][j] = 0;
+        zone_form[z][j] = 0;
+      end
     end
     active = 0;
     profile = 0;
     increment = 0;
     zone = 0;
     step = 0;
+    leak = 0;
+    gate_open = 0;
+    gate_close = 0;
     epoch = epoch + 1;
     switch_pending = 0;
     payload_left = 0;
@@ -232,7 +271,10 @@ module timc_model #(
       update_count[k] = 0;
       good_count[k] = 0;
       outer_count[k] = 0;
+      gated_count[k] = 0;
+      leak_count[k] = 0;
     end
+    gain_update_count = 0;
     reset_assert();
   end
 
@@ -282,6 +324,9 @@ module timc_model #(
       increment = switch_increment;
       zone = switch_zone;
       step = switch_step;
+      leak = switch_leak;
+      gate_open = switch_gate_open;
+      gate_close = switch_gate_close;
     end
     switch_pending = 0;
   endtask
@@ -308,6 +353,8 @@ module timc_model #(
     group_epoch[s] = epoch;
     group_zone[s] = zone;
     group_step[s] = step;
+    group_gate_open[s] = gate_open;
+    group_gate_close[s] = gate_close;
     group_start[s] = epoch_start;
     group_increment[s] = increment;
   endtask
@@ -358,8 +405,8 @@ module timc_model #(
       end
 
       // quadrature and slope estimates
-      quadrature_estimate[k][s] = rnd(9 * (x_at(position - 1) - x_at(position + 1))
-                             + (x_at(position - 3) - x_at(position + 3)), 2);
+      quadrature_estimate[k][s] = rnd(15 * (x_at(position - 1) - x_at(position + 1))
+                             + 3 * (x_at(position - 3) - x_at(position + 3)), 3);
       slope_estimate[k][s] = x_at(position - 2) - x_at(position + 2);
 
       // mixer
@@ -412,16 +459,49 @@ module timc_model #(
     return 1;
   endfunction
 
-  // reference, error, monitor and update term of one group
+  // Weight j of group p is refreshed in the groups p' of its epoch with (p' - p0) mod 3 = j,
+  // each time from the common gain that holds the updates up to p' - FOLD_LAG.
+  function automatic longint folded_weight(longint group, int j);
+    int s;
+    longint start;
+    longint refresh;
+    s = slot(group);
+    start = group_start[s];
+    refresh = group - (((group - start - j) % 3 + 3) % 3);
+    if (refresh < start)
+      return 0;
+    return sat(rnd(gain_history[slot(refresh - FOLD_LAG)] * zone_weight[group_zone[s]][j], 22), 16);
+  endfunction
+
+  function automatic bit gate_is_open(longint group);
+    int s;
+    longint since;
+    s = slot(group);
+    since = group - group_start[s];
+    if (group_gate_close[s] == 0)
+      return 1;
+    return since >= GATE_UNIT * group_gate_open[s] && since < GATE_UNIT * group_gate_close[s];
+  endfunction
+
+  // reference, error, monitor, update terms and common gain of one group
   task automatic error_group(longint group);
     int s;
     int z;
+    int form;
+    int distance;
     longint position;
     bit inner;
     bit outer;
     bit unsaturated;
     bit good;
+    bit outside;
+    bit open;
     bit wanted;
+    longint weight [3];
+    longint sum_i;
+    longint sum_q;
+    longint diff_i;
+    longint diff_q;
     longint ref_i;
     longint ref_q;
     longint r_i;
@@ -435,22 +515,40 @@ module timc_model #(
     longint zt_i;
     longint zt_q;
     longint mag;
+    longint gain_term;
 
     s = slot(group);
     z = group_zone[s];
+    open = gate_is_open(group);
+    for (int j = 0; j < 3; j++)
+      weight[j] = folded_weight(group, j);
+    gain_term = 0;
     for (int k = 0; k < 4; k++) begin
       update_valid[k][s] = 0;
       position = 4 * group + k;
 
-      // y window m-3..m+3, and the raw samples m-6..m+6 that its q and p reach
-      inner = window_clean(position, 3, group_epoch[s]);
-      outer = window_clean(position, 6, group_epoch[s]);
+      // y window m-5..m+5, and the raw samples m-8..m+8 that its q and p reach
+      inner = window_clean(position, 5, group_epoch[s]);
+      outer = window_clean(position, 8, group_epoch[s]);
 
+      // taps 1, 2 and 5, each as a pair sum, j times a difference, or both
       ref_i = 0;
       ref_q = 0;
-      for (int d = 1; d <= 3; d++) begin
-        ref_i = ref_i + zone_weight[z][d - 1] * (yi_at(position - d) + yi_at(position + d));
-        ref_q = ref_q + zone_weight[z][d - 1] * (yq_at(position - d) + yq_at(position + d));
+      for (int j = 0; j < 3; j++) begin
+        distance = (j == 2) ? 5 : j + 1;
+        form = zone_form[z][j];
+        sum_i = yi_at(position - distance) + yi_at(position + distance);
+        sum_q = yq_at(position - distance) + yq_at(position + distance);
+        diff_i = yi_at(position + distance) - yi_at(position - distance);
+        diff_q = yq_at(position + distance) - yq_at(position - distance);
+        case (form)
+          0: begin term_i = sum_i; term_q = sum_q; end
+          1: begin term_i = -diff_q; term_q = diff_i; end
+          2: begin term_i = sum_i - diff_q; term_q = sum_q + diff_i; end
+          default: begin term_i = sum_i + diff_q; term_q = sum_q - diff_i; end
+        endcase
+        ref_i = ref_i + weight[j] * term_i;
+        ref_q = ref_q + weight[j] * term_q;
       end
       r_i = sat(rnd(ref_i, 14), 16);
       r_q = sat(rnd(ref_q, 14), 16);
@@ -465,10 +563,12 @@ module timc_model #(
       if (e_i != sat(e_i, 16) || e_q != sat(e_q, 16))
         unsaturated = 0;
       good = outer && unsaturated;
-      wanted = adapt && k != int'(ref_lane)
-               && (magnitude(e_i) > longint'(dead_zone) || magnitude(e_q) > longint'(dead_zone));
-      if (inner && !outer && unsaturated && wanted)
+      outside = magnitude(e_i) > longint'(dead_zone) || magnitude(e_q) > longint'(dead_zone);
+      wanted = adapt && k != int'(ref_lane) && outside;
+      if (inner && !outer && unsaturated && wanted && open)
         outer_count[k]++;
+      if (good && wanted && !open)
+        gated_count[k]++;
 
       if (good) begin
         good_count[k]++;
@@ -478,9 +578,14 @@ module timc_model #(
           monitor[k] = 64'hFFFF_FFFF;
       end
 
-      if (good && wanted) begin
-        a = e_i < 0 ? -1 : 1;
-        b = e_q < 0 ? -1 : 1;
+      a = e_i < 0 ? -1 : 1;
+      b = e_q < 0 ? -1 : 1;
+
+      // the reference lane adds to the common gain, though its own coefficients stay
+      if (good && open && adapt && outside)
+        gain_term = gain_term + a * y_i[k][s] + b * y_q[k][s];
+
+      if (good && open && wanted) begin
         update_valid[k][s] = 1;
         update_epoch[k][s] = group_epoch[s];
 
@@ -507,20 +612,43 @@ module timc_model #(
         update_q[k][s][SKEW_WORD] = shift_magnitude(term_q, group_step[s]);
       end
     end
+
+    // common gain
+    if (shift_magnitude(gain_term, gain_step) != 0)
+      gain_update_count++;
+    ref_gain = sat(ref_gain + shift_magnitude(gain_term, gain_step), 24);
+    gain_history[s] = ref_gain;
   endtask
+
+  // pull toward unity gain and zero taps and weights, from the value before this update
+  function automatic longint leak_term(longint value, longint target);
+    if (leak == 0)
+      return 0;
+    return shift_magnitude(value - target, leak);
+  endfunction
 
   // updates of one group, first used by the corrector of that group plus LOOP_DELAY
   task automatic apply_updates(longint group);
     int s;
+    longint pull_i;
+    longint pull_q;
+    bit pulled;
     s = slot(group);
     for (int k = 0; k < 4; k++) begin
       if (update_valid[k][s] && update_epoch[k][s] == epoch) begin
         update_count[k]++;
+        pulled = 0;
         for (int c = 0; c < 4; c++)
           if (coefficient_used(c)) begin
-            bank_i[k][c] = sat(bank_i[k][c] - update_i[k][s][c], 24);
-            bank_q[k][c] = sat(bank_q[k][c] - update_q[k][s][c], 24);
+            pull_i = leak_term(bank_i[k][c], c == 0 ? UNITY : 0);
+            pull_q = leak_term(bank_q[k][c], 0);
+            if (pull_i != 0 || pull_q != 0)
+              pulled = 1;
+            bank_i[k][c] = sat(bank_i[k][c] - update_i[k][s][c] - pull_i, 24);
+            bank_q[k][c] = sat(bank_q[k][c] - update_q[k][s][c] - pull_q, 24);
           end
+        if (pulled)
+          leak_count[k]++;
       end
       update_valid[k][s] = 0;
     end
@@ -539,7 +667,7 @@ module timc_model #(
     mask = 32'hFFFF_FFFF;
     if (target == 8) begin
       if (address == 10'h000) begin
-        value = {20'b0, dead_zone, 5'b0, ref_lane, adapt};
+        value = {3'b0, 5'(leak_shift), 3'b0, 5'(gain_step), 4'b0, dead_zone, 5'b0, ref_lane, adapt};
       end else if (address == 10'h001) begin
         value = {23'b0, active ? profile : 6'd0, active, active, 1'b1};
       end else if (address == 10'h002) begin
@@ -548,13 +676,16 @@ module timc_model #(
         value = {24'b0, phy_control};
       end else if (address == 10'h004) begin
         value = 0;
+      end else if (address == 10'h005) begin
+        value = 32'(ref_gain);
       end else if (address >= 10'h008 && address < 10'h00C) begin
         value = monitor[address - 10'h008][31:0];
       end else if (address >= 10'h040 && address < 10'h080) begin
         if (address[1:0] == 2'd3)
           value = {31'b0, zone_conj[(address - 10'h040) >> 2]};
         else
-          value = 32'(sext(zone_weight[(address - 10'h040) >> 2][address[1:0]], 16));
+          value = {14'b0, 2'(zone_form[(address - 10'h040) >> 2][address[1:0]]),
+                   16'(zone_weight[(address - 10'h040) >> 2][address[1:0]])};
       end else if (address >= 10'h100 && address < 10'h180) begin
         value = address[0] ? profile_high[(address - 10'h100) >> 1] : profile_low[(address - 10'h100) >> 1];
         if (!profile_written[address - 10'h100])
@@ -619,6 +750,8 @@ module timc_model #(
         adapt = data[0];
         ref_lane = data[2:1];
         dead_zone = data[11:8];
+        gain_step = int'(data[20:16]);
+        leak_shift = int'(data[28:24]);
       end else if (address == 10'h001 || (address >= 10'h008 && address < 10'h00C)) begin
         // read-only registers: a write has no effect
       end else if (address == 10'h002) begin
@@ -628,11 +761,15 @@ module timc_model #(
       end else if (address == 10'h004) begin
         for (int k = 0; k < 4; k++)
           monitor[k] = 0;
+      end else if (address == 10'h005) begin
+        ref_gain = sext(longint'(data[23:0]), 24);
       end else if (address >= 10'h040 && address < 10'h080) begin
         if (address[1:0] == 2'd3)
           zone_conj[(address - 10'h040) >> 2] = data[0];
-        else
+        else begin
           zone_weight[(address - 10'h040) >> 2][address[1:0]] = sext(longint'(data[15:0]), 16);
+          zone_form[(address - 10'h040) >> 2][address[1:0]] = int'(data[17:16]);
+        end
       end else if (address >= 10'h100 && address < 10'h180) begin
         if (address[0])
           profile_high[(address - 10'h100) >> 1] = data;
@@ -704,6 +841,9 @@ module timc_model #(
       switch_increment = profile_low[address[5:0]];
       switch_zone = int'(profile_high[address[5:0]][3:0]);
       switch_step = int'(profile_high[address[5:0]][12:8]);
+      switch_gate_open = int'(profile_high[address[5:0]][22:14]);
+      switch_gate_close = int'(profile_high[address[5:0]][31:23]);
+      switch_leak = leak_shift;
     end else if (target > 4'd4 && target != 4'd8) begin
       error_flags[3] = 1;
       packet_drop = 1;
@@ -744,14 +884,15 @@ module timc_model #(
 
     // The corrector of a group waits for the next group's words, which q and p need. It runs
     // before the updates and the switch of this edge, so that it sees the updates of groups
-    // up to its own minus LOOP_DELAY and the old epoch's bank.
+    // up to its own minus LOOP_DELAY and the old epoch's bank. The error of a group waits for
+    // y of the group after next, which the window m-5..m+5 reaches.
     capture_group(group);
     correct_group(group - 1);
     apply_updates(group - LOOP_DELAY);
     if (switch_pending && switch_group == group)
       apply_switch();
     mark_epoch(group);
-    error_group(group - 2);
+    error_group(group - 3);
 
     s = slot(group - LATENCY);
     out_valid = hist_valid[s];
@@ -779,6 +920,183 @@ module timc_model #(
 
   function automatic longint active_coefficient(int lane, int c, bit quadrature);
     return quadrature ? bank_q[lane][c] : bank_i[lane][c];
+  endfunction
+
+  function automatic real absolute(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // host side: configuration packets for the registers of the adaptation
+  function automatic logic [31:0] header_word(int opcode, int target, int address, int length, int count);
+    return {4'(opcode), 4'(target), 10'(address), 6'(length), 8'(count)};
+  endfunction
+
+  task automatic control_packet(bit adapt_on, int lane, int zone_dead, int common_step, int leak_bits,
+                                output logic [31:0] words [$]);
+    words.delete();
+    words.push_back(header_word(1, 8, 10'h000, 0, 1));
+    words.push_back({3'b0, 5'(leak_bits), 3'b0, 5'(common_step), 4'b0, 4'(zone_dead), 5'b0, 2'(lane), adapt_on});
+  endtask
+
+  task automatic ref_gain_packet(longint gain, output logic [31:0] words [$]);
+    words.delete();
+    words.push_back(header_word(1, 8, 10'h005, 0, 1));
+    words.push_back(32'(gain));
+  endtask
+
+  task automatic zone_packet(int zone_index, longint weight [3], int form [3], bit conjugate,
+                             output logic [31:0] words [$]);
+    words.delete();
+    words.push_back(header_word(1, 8, 10'h040 + 4 * zone_index, 0, 4));
+    for (int j = 0; j < 3; j++)
+      words.push_back({14'b0, 2'(form[j]), 16'(weight[j])});
+    words.push_back({31'b0, conjugate});
+  endtask
+
+  task automatic profile_packet(int index, logic [31:0] nco_increment, int zone_index, int lms_step,
+                                int open_units, int close_units, output logic [31:0] words [$]);
+    words.delete();
+    words.push_back(header_word(1, 8, 10'h100 + 2 * index, 0, 2));
+    words.push_back(nco_increment);
+    words.push_back({9'(close_units), 9'(open_units), 1'b0, 5'(lms_step), 4'b0, 4'(zone_index)});
+  endtask
+
+  // The host solves real w_d for 2 sum w_d cos(d w) = 1 over the band, for the smallest largest
+  // error (least squares reweighted by Lawson's rule), and turns each w_d by exp(j w0 d). The
+  // forms are exact where w0 d is a multiple of 45 degrees; elsewhere the turn is rounded to one.
+  function automatic void solve_zone(real nco_mhz, real band_low_mhz, real band_high_mhz,
+                                     output longint weight [3], output int form [3]);
+    localparam int POINTS = 401;
+    real basis [POINTS][3];
+    real share [POINTS];
+    real normal [3][4];
+    real solution [3];
+    real total;
+    real residual;
+    real factor;
+    real omega;
+    real angle;
+    real turn;
+    int pivot;
+    int eighth;
+    int distance;
+
+    for (int i = 0; i < POINTS; i++) begin
+      omega = 2.0 * PI * (band_low_mhz + (band_high_mhz - band_low_mhz) * real'(i) / real'(POINTS - 1)) / 550.0;
+      for (int j = 0; j < 3; j++) begin
+        distance = (j == 2) ? 5 : j + 1;
+        basis[i][j] = 2.0 * $cos(real'(distance) * omega);
+      end
+      share[i] = 1.0 / real'(POINTS);
+    end
+    for (int iteration = 0; iteration < 60; iteration++) begin
+      for (int r = 0; r < 3; r++)
+        for (int c = 0; c < 4; c++)
+          normal[r][c] = 0.0;
+      for (int i = 0; i < POINTS; i++)
+        for (int r = 0; r < 3; r++) begin
+          normal[r][3] += share[i] * basis[i][r];
+          for (int c = 0; c < 3; c++)
+            normal[r][c] += share[i] * basis[i][r] * basis[i][c];
+        end
+      for (int c = 0; c < 3; c++) begin
+        pivot = c;
+        for (int r = c + 1; r < 3; r++)
+          if (absolute(normal[r][c]) > absolute(normal[pivot][c]))
+            pivot = r;
+        for (int j = 0; j < 4; j++) begin
+          factor = normal[c][j];
+          normal[c][j] = normal[pivot][j];
+          normal[pivot][j] = factor;
+        end
+        for (int r = 0; r < 3; r++)
+          if (r != c) begin
+            factor = normal[r][c] / normal[c][c];
+            for (int j = 0; j < 4; j++)
+              normal[r][j] -= factor * normal[c][j];
+          end
+      end
+      for (int j = 0; j < 3; j++)
+        solution[j] = normal[j][3] / normal[j][j];
+      total = 0.0;
+      for (int i = 0; i < POINTS; i++) begin
+        residual = -1.0;
+        for (int j = 0; j < 3; j++)
+          residual += basis[i][j] * solution[j];
+        share[i] = share[i] * (absolute(residual) + 1.0e-15);
+        total += share[i];
+      end
+      for (int i = 0; i < POINTS; i++)
+        share[i] = share[i] / total;
+    end
+
+    // forms: 0 for a real turn, 1 for +-j, 2 and 3 for odd multiples of 45 degrees
+    for (int j = 0; j < 3; j++) begin
+      distance = (j == 2) ? 5 : j + 1;
+      angle = 2.0 * PI * nco_mhz / 550.0 * real'(distance);
+      eighth = int'($floor(angle / (PI / 4.0) + 0.5)) % 8;
+      angle = PI / 4.0 * real'(eighth);
+      turn = (eighth % 4 == 2) ? $sin(angle) : $cos(angle);
+      case (eighth % 4)
+        0: form[j] = 0;
+        2: form[j] = 1;
+        1: form[j] = 2;
+        default: form[j] = 3;
+      endcase
+      weight[j] = longint'($floor(solution[j] * turn * 16384.0 + 0.5));
+      if (weight[j] > 32767)
+        weight[j] = 32767;
+      if (weight[j] < -32768)
+        weight[j] = -32768;
+    end
+  endfunction
+
+  // reference response to one line at baseband angle nu (radians per sample), weights folded with gain
+  function automatic real line_response(longint weight [3], int form [3], longint gain, real nu);
+    real response;
+    real folded;
+    real even;
+    real odd;
+    int distance;
+    response = 0.0;
+    for (int j = 0; j < 3; j++) begin
+      distance = (j == 2) ? 5 : j + 1;
+      folded = real'(sat(rnd(gain * weight[j], 22), 16)) / 16384.0;
+      even = 2.0 * $cos(nu * real'(distance));
+      odd = 2.0 * $sin(nu * real'(distance));
+      case (form[j])
+        0: response += folded * even;
+        1: response += -folded * odd;
+        2: response += folded * (even - odd);
+        default: response += folded * (even + odd);
+      endcase
+    end
+    return response;
+  endfunction
+
+  // common gain that puts the folded reference closest to unity on a tone's line and image
+  function automatic longint gain_for_tone(longint weight [3], int form [3], real nco_mhz, real tone_mhz);
+    real wanted;
+    real image;
+    real error;
+    real best_error;
+    longint centre;
+    longint best;
+    wanted = 2.0 * PI * (tone_mhz - nco_mhz) / 550.0;
+    image = -2.0 * PI * (tone_mhz + nco_mhz) / 550.0;
+    centre = longint'($floor(4194304.0 / line_response(weight, form, UNITY, wanted) + 0.5));
+    best = centre;
+    best_error = 1.0e9;
+    for (longint gain = centre - 2048; gain <= centre + 2048; gain++) begin
+      error = absolute(line_response(weight, form, gain, wanted) - 1.0);
+      if (absolute(line_response(weight, form, gain, image) - 1.0) > error)
+        error = absolute(line_response(weight, form, gain, image) - 1.0);
+      if (error < best_error) begin
+        best_error = error;
+        best = gain;
+      end
+    end
+    return best;
   endfunction
 
 endmodule

@@ -429,39 +429,40 @@ module timc_tb;
     return 32'(longint'($floor(mhz / 550.0 * 4294967296.0 + 0.5)));
   endfunction
 
-  task automatic set_profile(int profile, logic [31:0] increment, int zone, int step);
-    push(header(1, 8, 10'h100 + 2 * profile, 0, 2));
-    push(increment);
-    push({19'b0, 5'(step), 4'b0, 4'(zone)});
+  task automatic push_words(logic [31:0] words [$]);
+    foreach (words[i])
+      push(words[i]);
   endtask
 
-  // weights with unit response at DC and at the image, flat at DC
-  task automatic set_zone(int zone, real mhz, bit conjugate);
-    real theta;
-    real m [3][4];
-    real factor;
-    real h [3];
-    longint code;
-    theta = 4.0 * PI * mhz / 550.0;
-    m[0][0] = 2.0; m[0][1] = 2.0; m[0][2] = 2.0; m[0][3] = 1.0;
-    m[1][0] = 2.0 * $cos(theta); m[1][1] = 2.0 * $cos(2.0 * theta); m[1][2] = 2.0 * $cos(3.0 * theta); m[1][3] = 1.0;
-    m[2][0] = 1.0; m[2][1] = 4.0; m[2][2] = 9.0; m[2][3] = 0.0;
-    for (int col = 0; col < 3; col++)
-      for (int row = 0; row < 3; row++)
-        if (row != col) begin
-          factor = m[row][col] / m[col][col];
-          for (int j = 0; j < 4; j++)
-            m[row][j] = m[row][j] - factor * m[col][j];
-        end
-    push(header(1, 8, 10'h040 + 4 * zone, 0, 4));
-    for (int j = 0; j < 3; j++) begin
-      h[j] = m[j][3] / m[j][j];
-      code = longint'($floor(h[j] * 16384.0 + 0.5));
-      if (code < -32768 || code > 32767)
-        fail($sformatf("zone %0d weight h%0d", zone, j + 1), "within 16 bits", $sformatf("%.3f", h[j]));
-      push({16'b0, code[15:0]});
-    end
-    push({31'b0, conjugate});
+  task automatic set_profile(int profile, logic [31:0] increment, int zone, int step,
+                             int gate_open = 0, int gate_close = 0);
+    logic [31:0] words [$];
+    model.profile_packet(profile, increment, zone, step, gate_open, gate_close, words);
+    push_words(words);
+  endtask
+
+  // weights solved by the host for a band above the NCO
+  task automatic set_zone(int zone, real nco_mhz, real band_low_mhz, real band_high_mhz, bit conjugate);
+    longint weight [3];
+    int form [3];
+    logic [31:0] words [$];
+    model.solve_zone(nco_mhz, band_low_mhz, band_high_mhz, weight, form);
+    model.zone_packet(zone, weight, form, conjugate, words);
+    push_words(words);
+  endtask
+
+  // common gain that puts a zone's reference closest to unity on a tone's line and image
+  function automatic longint tone_gain(real nco_mhz, real band_low_mhz, real band_high_mhz, real tone_mhz);
+    longint weight [3];
+    int form [3];
+    model.solve_zone(nco_mhz, band_low_mhz, band_high_mhz, weight, form);
+    return model.gain_for_tone(weight, form, nco_mhz, tone_mhz);
+  endfunction
+
+  task automatic set_ref_gain(longint gain);
+    logic [31:0] words [$];
+    model.ref_gain_packet(gain, words);
+    push_words(words);
   endtask
 
   // PHY control moves within a few cycles, so samples are held invalid around it
@@ -477,12 +478,14 @@ module timc_tb;
     drop = saved;
   endtask
 
-  task automatic set_control(bit adapt, int ref_lane, int dead_zone = 3);
+  task automatic set_control(bit adapt, int ref_lane, int dead_zone = 3, int gain_step = 8, int leak = 21);
     bit saved;
+    logic [31:0] words [$];
     saved = drop;
     drop = 1;
     run(20);
-    send_write(8, 0, {20'b0, 4'(dead_zone), 5'b0, 2'(ref_lane), adapt});
+    model.control_packet(adapt, ref_lane, dead_zone, gain_step, leak, words);
+    push_words(words);
     drain_config();
     run(8);
     drop = saved;
@@ -499,7 +502,7 @@ module timc_tb;
 
   // every top register that reset defines, monitors and zone words included
   task automatic read_top_registers();
-    send_read(8, 10'h000, 5);
+    send_read(8, 10'h000, 6);
     send_read(8, 10'h008, 4);
     for (int i = 0; i < 4; i++)
       send_read(8, 10'h040 + 16 * i, 16);
@@ -628,17 +631,20 @@ module timc_tb;
              model.update_count[1], model.update_count[2], model.update_count[3]);
   endtask
 
-  // A table word of 2048 at phase 0 makes y_i the raw code and y_q its negative. Weights
-  // near one half then put the pair sums of low-level noise on or beside a rounding tie
-  // of the reference, and the monitors, exact at idle, show a tie rounded the wrong way.
+  // A table word of 2048 at phase 0 makes y_i the raw code and y_q its negative. A weight
+  // just below one half on tap 1 then puts the pair sums of low-level noise on or beside a
+  // rounding tie of the reference, and the monitors, exact at idle, show a tie rounded the
+  // wrong way. Taps 2 and 5 take the forms 3 and 2 at one half, which add whole LSB only.
+  // The common gain is put back to one, so that the folded weights are the written ones.
   task automatic check_reference_ties();
     set_control(0, 0);
+    set_ref_gain(64'd4194304);
     push(header(1, 4, 10'h000, 0, 1));
     push({16'd2048, 16'd2048});
     push(header(1, 8, 10'h040 + 4 * 9, 0, 4));
     push(32'h0000_1FFF);
-    push(32'h0000_2000);
-    push(32'h0000_E000);
+    push(32'h0003_2000);
+    push(32'h0002_E000);
     push(32'h0000_0000);
     set_profile(12, 32'h0000_0000, 9, 0);
     send_write(8, 10'h004, 32'h0000_0000);
@@ -660,6 +666,72 @@ module timc_tb;
     set_control(1, 0);
   endtask
 
+  // Constant codes at phase 0 give every lane the same y, so the sign of each error follows
+  // from the weights alone. Small weights leave e near y and drive the common gain to its
+  // upper limit, and a weight that folds to one on a pair sum drives it to its lower limit.
+  // A step of 31 keeps the lanes' own coefficients still. Then, with adaptation off and
+  // noise on the codes, weights that fold past both 16-bit limits are judged by the monitors.
+  task automatic check_gain_limits();
+    set_control(0, 0);
+    push(header(1, 4, 10'h000, 0, 1));
+    push({16'd2048, 16'd2048});
+    set_profile(13, 32'h0000_0000, 10, 31);
+    push(header(1, 8, 10'h040 + 4 * 10, 0, 4));
+    push(32'h0000_0100);
+    push(32'h0000_0100);
+    push(32'h0000_0100);
+    push(32'h0000_0000);
+    set_ref_gain(64'h007F_F000);
+    drain_config();
+    set_control(1, 0, 3, 0);
+    matched_tone(0.0, 500.0);
+    tone_phase = 0.0;
+    noise_peak = 0;
+    send_switch(13);
+    settle_switch();
+    run(100);
+    send_stop();
+    settle_switch();
+    expect_read("REF_GAIN", 8, 5, 32'h007F_FFFF);
+
+    set_control(0, 0);
+    push(header(1, 8, 10'h040 + 4 * 10, 0, 3));
+    push(32'h0000_0000);
+    push(32'h0000_E000);
+    push(32'h0000_0000);
+    set_ref_gain(64'h0080_1000);
+    drain_config();
+    set_control(1, 0, 3, 0);
+    send_switch(13);
+    settle_switch();
+    run(100);
+    send_stop();
+    settle_switch();
+    expect_read("REF_GAIN", 8, 5, 32'hFF80_0000);
+
+    set_control(0, 0);
+    push(header(1, 8, 10'h040 + 4 * 10, 0, 3));
+    push(32'h0000_7FFF);
+    push(32'h0001_8000);
+    push(32'h0002_4000);
+    set_ref_gain(64'h0060_0000);
+    send_write(8, 10'h004, 32'h0000_0000);
+    drain_config();
+    noise_peak = 3;
+    send_switch(13);
+    settle_switch();
+    run(300);
+    send_stop();
+    settle_switch();
+    read_monitors();
+
+    push(header(1, 4, 10'h000, 0, 1));
+    push(nco_word(0));
+    set_ref_gain(64'd4194304);
+    drain_config();
+    set_control(1, 0);
+  endtask
+
   // tests
   task automatic test_workload();
     longint window;
@@ -668,10 +740,10 @@ module timc_tb;
     longint low_edge;
     real per_cycle;
 
-    set_zone(5, 60.0, 0);
-    set_profile(3, increment_for(60.0), 5, 8);
+    set_zone(5, 137.5, 155.0, 190.0, 0);
+    set_profile(3, 32'h4000_0000, 5, 8);
     drain_config();
-    tone_frequency = 63.0 / 550.0;
+    tone_frequency = 163.0 / 550.0;
     tone_amplitude = 1400.0;
     tone_phase = 0.4;
     noise_peak = 2;
@@ -715,13 +787,25 @@ module timc_tb;
       send_read(k, 10'h100 + 8 * 3, 8);
     send_read(8, 10'h008, 4);
     send_read(8, 10'h001, 1);
+    send_read(8, 10'h005, 1);
     drain_readback();
+    $display("common gain %0d after %0d groups that moved it", model.ref_gain, model.gain_update_count);
+    if (model.gain_update_count == 0)
+      fail("REF_GAIN", "adapted", "never moved");
   endtask
 
+  // The zone's weights are solved for 155 to 190 MHz, where the reference's response at the
+  // zone centre is 0.97. The common gain is preset for the tone, read back with adaptation
+  // off, and the gate opens at group 32 and closes at group 960 of the epoch.
   task automatic test_nco137();
-    set_zone(1, 137.5, 0);
-    set_profile(1, 32'h4000_0000, 1, 8);
+    set_zone(1, 137.5, 155.0, 190.0, 0);
+    set_profile(1, 32'h4000_0000, 1, 8, 2, 60);
     drain_config();
+    set_control(0, 0);
+    set_ref_gain(tone_gain(137.5, 155.0, 190.0, 137.5));
+    send_read(8, 10'h005, 1);
+    drain_readback();
+    set_control(1, 0);
     matched_tone(137.5, 1000.0);
     tone_phase = 0.3;
     send_switch(1);
@@ -730,13 +814,22 @@ module timc_tb;
     send_stop();
     settle_switch();
     check_near_start(1, step_bound(1000.0, 8));
+    send_read(8, 10'h005, 1);
+    drain_readback();
     check_reference_ties();
+    check_gain_limits();
   endtask
 
+  // the leak off (L = 0) and the common gain preset for the tone
   task automatic test_nco68();
-    set_zone(2, 68.75, 0);
-    set_profile(2, 32'h2000_0000, 2, 14);
+    set_zone(2, 68.75, 90.0, 120.0, 0);
+    set_profile(2, 32'h2000_0000, 2, 14, 1, 80);
     drain_config();
+    set_control(0, 0, 3, 8, 0);
+    set_ref_gain(tone_gain(68.75, 90.0, 120.0, 68.75));
+    send_read(8, 10'h000, 6);
+    drain_readback();
+    set_control(1, 0, 3, 8, 0);
     matched_tone(68.75, 1000.0);
     tone_phase = 1.1;
     send_switch(2);
@@ -752,10 +845,10 @@ module timc_tb;
     logic [31:0] words [$];
 
     // tables survive reset, so a switch can be the first word after it
-    set_zone(3, 120.0, 0);
-    set_zone(4, 60.0, 1);
-    set_profile(4, increment_for(120.0), 3, 7);
-    set_profile(5, increment_for(60.0), 4, 9);
+    set_zone(3, 206.25, 227.5, 257.5, 0);
+    set_zone(4, 68.75, 90.0, 120.0, 1);
+    set_profile(4, 32'h6000_0000, 3, 7);
+    set_profile(5, 32'h2000_0000, 4, 9);
     drain_config();
 
     // The last table word is written a few cycles after it is accepted, so the
@@ -764,17 +857,21 @@ module timc_tb;
     reset_block(3);
     send_switch(4);
     settle_switch();
-    set_zone(3, 120.0, 0);
-    set_zone(4, 60.0, 1);
+    set_zone(3, 206.25, 227.5, 257.5, 0);
+    set_zone(4, 68.75, 90.0, 120.0, 1);
     send_read(8, 10'h04C, 8);
     drain_readback();
-    tone_frequency = 122.0 / 550.0;
+    tone_frequency = 232.0 / 550.0;
     tone_amplitude = 1200.0;
     lane_gain[1] = 1.02;
     lane_skew[2] = 0.01;
     noise_peak = 1;
     set_phy_control(8'h01);
     run(200);
+
+    // Every switch from here on passes a leak shift of 10 to the lanes, which pulls the preset
+    // gains below and the adapted ones visibly, and the common gain takes a step of 6.
+    set_control(1, 0, 3, 6, 10);
 
     // repeated switches to the active profile
     for (int i = 0; i < 3; i++) begin
@@ -783,14 +880,14 @@ module timc_tb;
       run(30 + 17 * i);
     end
 
-    // new table entry for the active profile, coefficients carry on
-    set_profile(4, increment_for(118.0), 3, 6);
+    // new table entry for the active profile, coefficients carry on, gate from group 16 to 320
+    set_profile(4, increment_for(204.0), 3, 6, 1, 20);
     send_switch(4);
     settle_switch();
     run(150);
 
     // active coefficients read with adaptation off, then written
-    set_control(0, 0);
+    set_control(0, 0, 3, 6, 10);
     run(60);
     for (int k = 0; k < 4; k++)
       send_read(k, 10'h100 + 8 * 4, 8);
@@ -831,7 +928,7 @@ module timc_tb;
     run(10);
     drop = 0;
     run(100);
-    set_control(1, 0);
+    set_control(1, 0, 3, 6, 10);
     run(100);
 
     // away and back, through the state SRAM
@@ -843,7 +940,7 @@ module timc_tb;
     run(150);
 
     // a third profile with taps of its own, loaded into the standby bank
-    set_profile(6, increment_for(60.0), 4, 9);
+    set_profile(6, increment_for(70.0), 4, 9);
     push(header(1, 4, 10'h100 + 8 * 6, 0, 8));
     push(32'h003C_0000);
     push(32'h0000_0800);
@@ -868,13 +965,19 @@ module timc_tb;
     for (int k = 0; k < 4; k++)
       send_read(k, 10'h100 + 8 * 6, 8);
     send_read(8, 10'h008, 4);
+    send_read(8, 10'h000, 6);
     drain_readback();
+    $display("updates %0d %0d %0d, of which the leak moved %0d %0d %0d", model.update_count[1],
+             model.update_count[2], model.update_count[3], model.leak_count[1], model.leak_count[2],
+             model.leak_count[3]);
+    if (model.leak_count[1] + model.leak_count[2] + model.leak_count[3] == 0)
+      fail("leak", "acting at L = 10", "never");
   endtask
 
   task automatic test_cfgerrors();
-    set_zone(6, 90.0, 0);
-    set_profile(6, increment_for(90.0), 6, 8);
-    set_profile(7, increment_for(90.0), 6, 10);
+    set_zone(6, 68.75, 90.0, 120.0, 0);
+    set_profile(6, 32'h2000_0000, 6, 8);
+    set_profile(7, 32'h2000_0000, 6, 10);
     drain_config();
     tone_frequency = 93.0 / 550.0;
     tone_amplitude = 900.0;
@@ -883,12 +986,12 @@ module timc_tb;
 
     // reads between writes and switches, while stopped
     send_read(8, 10'h001, 1);
-    send_write(8, 10'h07C, 32'h0000_1234);
+    send_write(8, 10'h07C, 32'hFFFE_1234);
     send_read(8, 10'h07C, 4);
     send_read(1, 10'h005, 3);
     send_switch(6);
     send_read(8, 10'h001, 1);
-    send_write(8, 10'h07D, 32'h0000_F00D);
+    send_write(8, 10'h07D, 32'h0003_F00D);
     send_read(8, 10'h07C, 2);
     drain_readback();
     run(100);
@@ -956,7 +1059,7 @@ module timc_tb;
     send_write(8, 2, 32'h0000_0008);
 
     // unmapped addresses
-    send_write(8, 10'h005, 32'h0000_0001);
+    send_write(8, 10'h006, 32'h0000_0001);
     send_write(8, 10'h300, 32'h0000_0001);
     send_write(1, 10'h300, 32'h0000_0001);
     send_read(0, 10'h3F1, 2);
@@ -1001,13 +1104,22 @@ module timc_tb;
     send_read(3, 10'h3F0, 1);
     drain_readback();
     expect_read("ERROR", 8, 2, 32'h0000_0000);
+
+    // common gain: 24 bits, reads sign-extend
+    set_ref_gain(64'h00C0_0001);
+    expect_read("REF_GAIN", 8, 5, 32'hFFC0_0001);
+    set_ref_gain(64'h5A3F_FFFF);
+    expect_read("REF_GAIN", 8, 5, 32'h003F_FFFF);
+    set_ref_gain(64'd4194304);
+    drain_config();
+    run(20);
     drop = 0;
 
     // dead zone field, then back to its reset value
-    set_control(1, 3, 10);
-    expect_read("CONTROL", 8, 0, 32'h0000_0A07);
+    set_control(1, 3, 10, 17, 5);
+    expect_read("CONTROL", 8, 0, 32'h0511_0A07);
     set_control(1, 0, 3);
-    expect_read("CONTROL", 8, 0, 32'h0000_0301);
+    expect_read("CONTROL", 8, 0, 32'h1508_0301);
     expect_read("MON_CLEAR", 8, 4, 32'h0000_0000);
 
     // control bits beyond the capture enable are stored and returned
@@ -1029,13 +1141,16 @@ module timc_tb;
   endtask
 
   task automatic test_backpressure();
-    set_zone(7, 80.0, 0);
-    set_profile(8, increment_for(80.0), 7, 9);
-    set_profile(9, 32'h1234_5678, 7, 3);
+    set_zone(7, 80.0, 101.25, 131.25, 0);
+    set_profile(8, increment_for(80.0), 7, 9, 1, 200);
+    set_profile(9, 32'h1234_5678, 7, 3, 9'h1AB, 9'h0CD);
 
     // profile 10 differs from 8 in one address bit, and both are read back below
-    set_profile(10, 32'h0FED_CBA9, 7, 5);
+    set_profile(10, 32'h0FED_CBA9, 7, 5, 9'h155, 9'h0AA);
     drain_config();
+
+    // the leak off, with lanes that adapt away from unity
+    set_control(1, 0, 3, 8, 0);
     tone_frequency = 83.0 / 550.0;
     tone_amplitude = 1300.0;
     lane_gain[2] = 1.04;
@@ -1074,10 +1189,13 @@ module timc_tb;
   endtask
 
   task automatic test_gaps();
-    set_zone(1, 137.5, 0);
+    set_zone(1, 137.5, 155.0, 190.0, 0);
     // profile 0 is the first switch after reset, so its increment must load
     set_profile(0, 32'h4000_0000, 1, 8);
     drain_config();
+    set_control(0, 0);
+    set_ref_gain(tone_gain(137.5, 155.0, 190.0, 137.5));
+    set_control(1, 0);
     matched_tone(137.5, 1000.0);
     tone_phase = 0.3;
     noise_peak = 0;
@@ -1117,8 +1235,9 @@ module timc_tb;
   endfunction
 
   // Lane 2 is skewed by 0.1 rad at a zone-centre tone, with g and v preset so that its error
-  // is exactly 0 and no clean window leaves the dead zone. p is 0 on this tone, so w acts only
-  // where a gap or a clipped code reaches p.
+  // is exactly 0 and no clean window leaves the dead zone, and the common gain preset so that
+  // the reference is exact there. p is 0 on this tone, so w acts only where a gap or a clipped
+  // code reaches p. The profile's gate opens at group 48 and closes at group 640.
   task automatic test_skewgaps();
     longint table_c;
     longint x [4];
@@ -1134,25 +1253,32 @@ module timc_tb;
     longint held_start;
     longint held_gaps;
     longint held_codes;
+    longint gain_preset;
+    longint gain_moves;
+    longint gated_before;
 
-    set_zone(1, 137.5, 0);
-    set_profile(11, 32'h4000_0000, 1, 8);
+    set_zone(1, 137.5, 155.0, 190.0, 0);
+    set_profile(11, 32'h4000_0000, 1, 8, 3, 40);
     drain_config();
+    set_control(0, 0);
+    gain_preset = tone_gain(137.5, 155.0, 190.0, 137.5);
+    set_ref_gain(gain_preset);
+    set_control(1, 0);
     matched_tone(137.5, 1000.0);
     tone_phase = 0.3;
     noise_peak = 0;
     lane_skew[2] = 0.1 / (2.0 * PI * 0.25);
 
     // Every lane sees one constant code. Lane 2's NCO pair is (-C(0), 0) and its q is
-    // 2 (x1 - x3), so g follows from v for y2 = y0.
+    // rnd(12 (x1 - x3), 3), so g follows from v for y2 = y0.
     table_c = 32767;
     for (int k = 0; k < 4; k++)
       x[k] = longint'($signed(make_sample(k)));
     target = (x[0] * table_c + 1024) >>> 11;
     z_lane = (x[2] * -table_c + 1024) >>> 11;
-    qz_lane = (2 * (x[1] - x[3]) * -table_c + 4096) >>> 13;
-    // v = 0.1 and w = 0.05
-    v_preset = 419430;
+    qz_lane = (((12 * (x[1] - x[3]) + 4) >>> 3) * -table_c + 4096) >>> 13;
+    // v = 0.1 / 0.75, the quadrature's gain at the zone centre, and w = 0.05
+    v_preset = 559241;
     w_preset = 209715;
     g_preset = longint'($floor((real'(target) * 4194304.0 - real'(v_preset * qz_lane)) / real'(z_lane) + 0.5));
     $display("lane codes %0d %0d %0d %0d, lane 2 preset g %0d v %0d w %0d", x[0], x[1], x[2], x[3],
@@ -1167,11 +1293,12 @@ module timc_tb;
 
     for (int k = 0; k < 4; k++)
       updates_before[k] = model.update_count[k];
+    gain_moves = model.gain_update_count;
     send_switch(11);
     settle_switch();
     run(60);
 
-    // single gaps, each reaching windows up to six samples away through q and p
+    // single gaps, each reaching windows up to eight samples away through q and p
     held_start = held_windows();
     for (int i = 0; i < 3; i++) begin
       drop = 1;
@@ -1181,8 +1308,8 @@ module timc_tb;
     end
     held_gaps = held_windows() - held_start;
 
-    // codes at the limits in lane 2's neighbours and in lane 2, then opposite limits on both
-    // sides of lane 2, which saturate its qz
+    // Codes at the limits in lane 2's neighbours and in lane 2, then opposite limits on both
+    // sides of lane 2 over three groups, which saturate its qz through both taps of q.
     held_start = held_windows();
     place_code(1, 2047);
     place_group();
@@ -1196,23 +1323,30 @@ module timc_tb;
     place_code(2, -2048);
     place_group();
     run(25);
+    place_code(3, 2047);
+    place_group();
     place_code(1, 2047);
     place_code(3, -2048);
     place_group();
+    place_code(1, -2048);
+    place_group();
     run(25);
     held_codes = held_windows() - held_start;
-    $display("windows held back beyond m-3..m+3: %0d at gaps, %0d at codes on a limit", held_gaps, held_codes);
+    $display("windows held back beyond m-5..m+5: %0d at gaps, %0d at codes on a limit", held_gaps, held_codes);
     if (held_gaps == 0)
       fail("gap windows", "some that reach a gap only through q or p", "none");
     if (held_codes == 0)
       fail("clipped windows", "some that reach a clipped code only through q or p", "none");
 
-    // no update at all, so the stored coefficients are still the preset ones
+    // no update at all, so the stored coefficients and the common gain are still the preset ones
     send_stop();
     settle_switch();
     for (int k = 0; k < 4; k++)
       if (model.update_count[k] != updates_before[k])
         fail($sformatf("lane %0d updates", k), "none", $sformatf("%0d", model.update_count[k] - updates_before[k]));
+    if (model.gain_update_count != gain_moves)
+      fail("common gain updates", "none", $sformatf("%0d", model.gain_update_count - gain_moves));
+    expect_read("REF_GAIN", 8, 5, 32'(gain_preset));
     read_coefficients(11, value);
     for (int k = 0; k < 4; k++)
       for (int j = 0; j < 8; j++) begin
@@ -1229,7 +1363,8 @@ module timc_tb;
       end
     read_monitors();
 
-    // adapting off the tone with noise, random gaps and clipped codes
+    // adapting off the tone with noise, random gaps and clipped codes, past the gate's close
+    gated_before = model.gated_count[1] + model.gated_count[2] + model.gated_count[3];
     tone_frequency = 139.0 / 550.0;
     noise_peak = 2;
     lane_gain[1] = 1.01;
@@ -1243,11 +1378,18 @@ module timc_tb;
     clip_percent = 0;
     send_stop();
     settle_switch();
-    $display("updates %0d %0d %0d, windows held back beyond m-3..m+3 %0d %0d %0d",
+    $display("updates %0d %0d %0d, windows held back beyond m-5..m+5 %0d %0d %0d, held by the gate %0d %0d %0d",
              model.update_count[1], model.update_count[2], model.update_count[3],
-             model.outer_count[1], model.outer_count[2], model.outer_count[3]);
+             model.outer_count[1], model.outer_count[2], model.outer_count[3],
+             model.gated_count[1], model.gated_count[2], model.gated_count[3]);
+    if (model.update_count[1] + model.update_count[2] + model.update_count[3] == 0)
+      fail("updates", "some while the gate is open", "none");
+    if (model.gated_count[1] + model.gated_count[2] + model.gated_count[3] == gated_before)
+      fail("gated windows", "some after the gate closes", "none");
     read_coefficients(11, value);
     read_monitors();
+    send_read(8, 10'h005, 1);
+    drain_readback();
   endtask
 
   task automatic test_reset();
@@ -1256,8 +1398,13 @@ module timc_tb;
     read_state(1);
     write_zone_pattern();
 
-    set_zone(8, 110.0, 0);
+    set_zone(8, 110.0, 131.25, 161.25, 0);
     set_profile(10, increment_for(110.0), 8, 7);
+    drain_config();
+
+    // registers away from their reset values, the leak shift small enough to act
+    set_control(1, 0, 3, 12, 4);
+    set_ref_gain(64'h0045_6789);
     drain_config();
     tone_frequency = 111.0 / 550.0;
     tone_amplitude = 1100.0;
@@ -1289,7 +1436,7 @@ module timc_tb;
     read_state(2);
 
     // the tables survived, so only registers are restored
-    set_zone(8, 110.0, 0);
+    set_zone(8, 110.0, 131.25, 161.25, 0);
     drain_config();
     set_phy_control(8'h01);
     send_switch(10);

@@ -71,14 +71,14 @@ The RTL was frozen at 91d0afa, and every layout and sign-off figure in the table
 that RTL. The freeze is reopened for the revised adaptation, for three reasons on record: the
 failing long-run cases of tests/algorithm, design review finding DR-15, and the top's worst setup
 path (timc:slack), which the new error pipeline register takes off the strip. The RTL now carries
-the revised structure (the quadrature and slope estimates ``q`` and ``p`` formed in the top, the
-skew weights ``v`` and ``w`` in the lane, the error pipeline register at edge 15 and the update
-enable over the raw samples ``m-6`` to ``m+6``), bit-exact with the model on all nine bench runs.
-Its walk mechanism and the fix of the reference's accuracy (DR-18) follow from the adaptation
-study (runs/algorithm-study.rst), and the freeze is declared again after them. At
-``CONJ_TAPS = 1`` the lane now synthesizes to 43,728 cells (ABC's buffers aside, 3,898 flops,
-568,141 um2), against 20,996 before, and the flow derives a lane outline of
-1,776.96 x 899.64 um from it (``make ci`` on this commit).
+the revised adaptation, bit-exact with the model on all nine bench runs: the quadrature and slope
+estimates ``q`` and ``p`` formed in the top, the skew weights ``v`` and ``w`` in the lane, a leak
+toward unity gain that bounds the walk, and a reference that interpolates the real signal on taps
+1, 2 and 5 with an update gate counted from the switch and a common gain adapted in the top
+(runs/algorithm-study.rst). At ``CONJ_TAPS = 1`` the lane synthesizes to about 44,000 cells
+(ABC's buffers aside, against 20,996 before), from which the flow derives a lane outline of about
+1,777 x 900 um, and the top to 44,888 cells, over its bar of 39,000; narrower arithmetic for the
+reference is being weighed against that bar before the freeze is declared again.
 
 Open, each listed in signoff/pending with its figure:
 
