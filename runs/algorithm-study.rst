@@ -708,3 +708,306 @@ and simulated only at NCO frequencies of 68.75 and 137.5 MHz, where its rotation
 multiplier. Profile switches to another profile, valid gaps, clipping and ``CONJ_TAPS = 2`` were
 not run. The costs are estimates from the record of the top's synthesis, not from a synthesis of
 the change.
+
+Narrower reference arithmetic
+-----------------------------
+
+The top as built exceeds its bar of 39,000 cells. Most of its area lies in the 24 interpolator
+multiplies (``W'_j``, 16-bit with 14 fractional bits, times the 18-bit form term ``T_j``), the
+forms in front of them, the shared 24 x 16 multiply that folds ``g_r`` into the weights and the
+sum ``U`` of the common gain's update. The options below narrow each of these in the study model,
+and every other setting stays that of the chosen adaptation.
+
+The model was first checked against the interface specification (section Reference, error and
+update enable). Taps, forms and weights agree, and the ``FORMS`` line of every run reproduces the
+zone weights (-9699, 1), (7950, 0), (1245, 1) and (6845, 2), (-7887, 1), (836, 2). So do ``r =
+sat16(rnd(R, 14))``, the window of the raw samples ``m - 8`` to ``m + 8`` and the update of
+``g_r``, with the held lane included, a zero error counted as positive and ``U = 0`` leaving
+``g_r`` unchanged. Two points differ:
+
+* The model refreshed all three folded weights in every group with the updates of ``g_r`` up to
+  ``n - 8``. The specification refreshes only weight ``j`` in group ``p'`` with ``(p' - p0) mod 3
+  = j``, so each weight is 8 to 10 groups old. ``foldrotate=1`` now models the specification.
+  It raises no spur by more than 0.2 dB (row ``rotate`` below), and the tones lower by up to
+  3.4 dB (``skew68l2``), which is within their spread over noise seeds, so the earlier figures
+  stand.
+* The model keeps the real and imaginary parts of ``w_d exp(j w0 d)`` and folds each of them,
+  whereas the specification folds one ``W_j`` and selects its form. The two agree for forms 0, 1
+  and 2, and ``forms=1`` gives logs identical to the default (``matched137``, ``all68a``). For
+  form 3 they can differ by one LSB at a rounding tie, because ``rnd(-x)`` is not ``-rnd(x)``
+  there. No studied profile uses form 3.
+
+.. list-table:: Options of timc_revised.cpp (defaults keep the earlier results)
+   :header-rows: 1
+
+   * - option
+     - arithmetic
+     - multiply
+   * - ``tround=t``
+     - ``T'_j = rnd(T_j, t)``, ``r = sat16(rnd(sum W'_j T'_j, fb - t))`` with ``fb`` = 14 unless ``wbits`` is set
+     - (18 - t) x 16 per tap
+   * - ``teven=1``
+     - as ``tround``, ties rounded to even
+     - (18 - t) x 16 per tap
+   * - ``wbits=fb``
+     - ``W`` and ``W'`` with ``fb`` fractional bits (``fb + 2`` bits signed), ``r = sat16(rnd(R, fb))``
+     - 18 x (fb + 2) per tap
+   * - ``gtop=1``
+     - ``G' = rnd(g_r, 8)`` (16 bits, 14 fractional), ``W'_j = sat(rnd(G' W_j, 14))``
+     - fold 16 x (fb + 2)
+   * - ``gupdate=1 gstep=0``
+     - ``U = sum_k (a_k rnd(y_ik, 8) + b_k rnd(y_qk, 8))``, ``g_r = sat24(g_r + U)``
+     - 9-bit terms in ``U``
+   * - ``gupdate=2 gscale=s``
+     - ``U = sum_k (a_k sgn(y_ik) + b_k sgn(y_qk))``, ``g_r = sat24(g_r + 2^s U)``
+     - 2-bit terms in ``U``
+   * - ``gupdate=3 gscale=s``
+     - as ``gupdate=2`` with ``sgn(0) = +1`` (the sign bit alone)
+     - 1-bit terms in ``U``
+   * - ``gamma=0``
+     - no common gain (``g_r`` fixed at 1)
+     - none
+
+Every configuration was run on the case set of the Cases section (matched lanes, one lane and
+all lanes mismatched at both profiles, the four skew tones and the eight on-tone cases) at the
+same lengths, with ``tests/algorithm/study/run_narrow.sh``. Without options the model gives
+logs byte-identical to those of ``run_revised.sh`` for all 28 cases. The script calls
+``run_revised.sh`` once per configuration with ``EXTRA`` set to the options and leaves its logs in
+build/algorithm/study/logs/narrow/LABEL/, and ``python3 tests/algorithm/study/narrow_table.py
+build/algorithm/study/logs/narrow LABEL... --cases`` prints the table below and each case's spur.
+All narrowed configurations include ``foldrotate=1``. The spur columns give the worst case of
+each group, and the chirp spurs are those of the judged bins. Residual gain and phase are the
+largest over the chirp cases, and the excursion is the largest coefficient excursion over the
+on-tone cases. The last column is the largest rise of any single case's spur against ``present``.
+
+.. list-table:: Worst spur per case group and largest loss, noise seed 1
+   :header-rows: 1
+
+   * - label
+     - options
+     - matched
+     - one lane
+     - all lanes
+     - skew tones
+     - on tone
+     - gain, phase
+     - excursion (LSB)
+     - largest loss
+   * - ``present``
+     - none
+     - -84.8
+     - -79.7
+     - -65.6
+     - -80.2
+     - -75.6
+     - 1.5e-3, 7.9e-4
+     - 3,462,682
+     - 0
+   * - ``rotate``
+     - ``foldrotate=1``
+     - -84.7
+     - -79.8
+     - -65.7
+     - -80.2
+     - -75.7
+     - 1.5e-3, 7.9e-4
+     - 3,490,779
+     - +0.2 (``skew137l2``)
+   * - ``t1``
+     - ``tround=1``
+     - -84.9
+     - -79.8
+     - -65.7
+     - -66.0
+     - -75.8
+     - 1.5e-3, 7.9e-4
+     - 3,453,980
+     - +17.9 (``skew137l2``)
+   * - ``t2``
+     - ``tround=2``
+     - -84.9
+     - -79.5
+     - -65.6
+     - -68.8
+     - -84.6
+     - 1.5e-3, 8.4e-4
+     - 3,437,684
+     - +15.1 (``skew137l2``)
+   * - ``t2even``
+     - ``tround=2 teven=1``
+     - -85.3
+     - -79.8
+     - -65.7
+     - -61.4
+     - -86.9
+     - 1.5e-3, 7.9e-4
+     - 3,499,536
+     - +22.5 (``skew137l2``)
+   * - ``t3``
+     - ``tround=3``
+     - -82.6
+     - -78.3
+     - -65.5
+     - -56.8
+     - -77.9
+     - 1.5e-3, 8.6e-4
+     - 801,518
+     - +28.0 (``skew68l1``)
+   * - ``w13``
+     - ``wbits=13``
+     - -85.0
+     - -79.7
+     - -65.7
+     - -88.3
+     - -75.3
+     - 1.6e-3, 7.9e-4
+     - 3,304,254
+     - +2.7 (``tone137p3``)
+   * - ``w12``
+     - ``wbits=12``
+     - -85.7
+     - -79.8
+     - -65.7
+     - -78.7
+     - -75.2
+     - 1.6e-3, 7.8e-4
+     - 2,788,731
+     - +9.1 (``skew68l2``)
+   * - ``g``
+     - ``gtop=1``
+     - -84.7
+     - -79.7
+     - -65.7
+     - -80.2
+     - -75.7
+     - 1.5e-3, 7.9e-4
+     - 3,421,454
+     - +0.1 (``tone137p3``)
+   * - ``gu``
+     - ``gtop=1 gupdate=1 gstep=0``
+     - -84.8
+     - -79.7
+     - -65.7
+     - -80.1
+     - -75.7
+     - 1.5e-3, 7.9e-4
+     - 3,427,790
+     - +0.8 (``skew137l2``)
+   * - ``w13gu``
+     - ``wbits=13`` and ``gu``
+     - -85.2
+     - -79.7
+     - -65.6
+     - -89.4
+     - -75.3
+     - 1.6e-3, 7.8e-4
+     - 3,374,747
+     - +2.7 (``tone137p3``)
+   * - ``w12gu``
+     - ``wbits=12`` and ``gu``
+     - -85.8
+     - -79.9
+     - -65.7
+     - -80.2
+     - -75.2
+     - 1.6e-3, 7.8e-4
+     - 2,792,768
+     - +8.8 (``skew68l2``)
+   * - ``t2w12``
+     - ``tround=2 wbits=12``
+     - -86.6
+     - -79.7
+     - -65.7
+     - -68.0
+     - -84.8
+     - 1.5e-3, 8.1e-4
+     - 2,891,631
+     - +15.9 (``skew137l2``)
+   * - ``t2w12g``
+     - ``t2w12`` and ``gtop=1``
+     - -86.5
+     - -79.8
+     - -65.6
+     - -68.1
+     - -84.8
+     - 1.5e-3, 8.4e-4
+     - 2,896,603
+     - +15.8 (``skew137l2``)
+   * - ``t2w12gu``
+     - ``t2w12g`` and ``gupdate=1 gstep=0``
+     - -86.5
+     - -79.1
+     - -65.6
+     - -68.1
+     - -84.8
+     - 1.6e-3, 8.4e-4
+     - 2,897,761
+     - +15.8 (``skew137l2``)
+   * - ``t2w12gs``
+     - ``t2w12g`` and ``gupdate=2 gscale=8``
+     - -85.1
+     - -74.2
+     - -65.3
+     - -45.9
+     - -69.0
+     - 1.7e-3, 7.8e-4
+     - 7,714,773
+     - +43.4 (``skew68l2``)
+   * - ``nogain``
+     - ``gamma=0``
+     - -69.0
+     - -68.0
+     - -64.8
+     - -5.6
+     - -29.8
+     - 1.6e-3, 8.0e-4
+     - 1,429,180
+     - +90.5 (``skew68l1``)
+
+The tone cases depend on the noise, so they were repeated with seeds 2 and 3 for ``rotate``,
+``t1``, ``t2``, ``w13``, ``w12``, ``g``, ``gu``, ``w13gu``, ``w12gu`` and ``t2w12gu`` (``SEEDS="2
+3" tests/algorithm/study/run_narrow.sh LABEL...``, table with the three log folders given to
+``narrow_table.py`` separated by commas). Taking the worst seed of each case and ``rotate`` as the
+base, the largest losses are +0.6 dB for ``g`` and ``gu``, +2.4 dB for ``w13`` and ``w13gu``
+(``tone137p3``, -82.0 against -84.4 dBc), +10.3 and +8.9 dB for ``w12`` and ``w12gu``
+(``skew68l2``), and +16.3, +13.0 and +13.7 dB for ``t1``, ``t2`` and ``t2w12gu`` (``skew137l2``).
+
+Rounding the form term costs 13 to 18 dB on the skew tones a few MHz off the degenerate
+frequencies, at every ``t`` and with ties to even as well, and ``t = 2`` also costs 6.3 dB on
+``lane0_68`` (-83.9 against -90.2 dBc). The likely cause is that near those tones every lane
+sees the NCO at an almost fixed phase, so its samples sit on a lattice set by the input code, and
+the rounding error of the terms is then a fixed function of the code rather than noise. A lane
+can adapt to such an error, and ``skew137l2`` with ``t2`` ends with a residual gain of 7.2e-4.
+The rounding error of 2 bits is small beside the noise of ``y``, but a spur of -85 dBc is a
+line error of about 0.5 LSB of ``y``. Weights at 12 fractional bits cost 8.8 to 10.3 dB on
+``skew68l2``. At 13 bits the worst of every group stays within 0.4 dB, and the largest loss of a
+single case is 2.4 to 2.7 dB (``tone137p3``). The fold from the top 16 bits of ``g_r`` and the
+update on samples rounded by 8 bits cost less than 1 dB anywhere.
+
+The sign-sign update needs ``sgn(0) = 0``. At 137.5 MHz the quadrature part of ``y`` is exactly
+0 on lanes 0 and 2, and with the sign bit alone a zero counts as positive and adds a term that
+does not depend on the gain. ``g_r`` then runs to 1.22 and ``matched137`` to -11.8 dBc
+(``LABEL=scan/bit8 EXTRA="foldrotate=1 gupdate=3 gscale=8" tests/algorithm/study/run_revised.sh
+'^matched137$'``). With ``sgn(0) = 0`` the step was scanned on the same case (``LABEL=scan/sS
+EXTRA="foldrotate=1 gupdate=2 gscale=S"``), which gave -72.6, -76.9, -79.8, -81.2, -81.8 and
+-79.0 dBc for ``S`` = 4 to 9 against -84.7 dBc. At the best step and with the other narrowings
+it still loses 22 dB on the skew tones beside the coarse update (``t2w12gs`` against
+``t2w12gu``), so it was not taken. Without the common gain (``nogain``) the reference's error
+outside the band stays uncorrected, the chirps with matched lanes lose 16 and 18 dB and the tones
+up to 90 dB.
+
+Only ``g`` and ``gu`` (besides ``rotate``) lose less than 1 dB in every case, and ``gu`` is the
+recommended form. It keeps the interpolator multiplies at 18 x 16 and changes only the fold and
+the update of ``g_r``:
+
+* ``G' = rnd(g_r, 8)``, 16 bits with 14 fractional bits, and ``W'_j = sat16(rnd(G' W_j, 14))``,
+  which makes the fold a 16 x 16 multiply;
+* ``U = sum_k (a_k rnd(y_ik, 8) + b_k rnd(y_qk, 8))`` with 9-bit terms and ``g_r = sat24(g_r +
+  U)``, that is ``s_g = 0`` in place of 8.
+
+Weights at 13 fractional bits (``w13gu``, ``W`` and ``W'`` 15-bit, ``r = sat16(rnd(R, 13))``,
+fold ``W'_j = sat15(rnd(G' W_j, 14))``) are the next step if that is not enough. They trim each
+interpolator multiply to 18 x 15 at a cost of up to 2.7 dB on one degenerate tone. The
+interpolator multiplies cannot be narrowed further on the form term or to 12 fractional bits
+without losses of 9 to 18 dB. No configuration was synthesized, so the saving in cells is not
+measured here.

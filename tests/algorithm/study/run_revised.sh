@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: run_revised.sh [case-name-pattern]
+# usage: [LABEL=name EXTRA="options"] run_revised.sh [case-name-pattern]
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/algorithm/study
@@ -8,6 +8,9 @@ g++ -O2 -std=c++17 -o "$work/timc_revised" "$root/tests/algorithm/study/timc_rev
 g++ -O2 -std=c++17 -o "$work/timc_study" "$root/tests/algorithm/study/timc_study.cpp"
 cd "$work"
 pattern=${1:-.}
+extra=${EXTRA:-}
+logs=logs${LABEL:+/$LABEL}
+mkdir -p "$logs"
 
 # the structure before the change against the earlier study model
 if [[ legacy =~ $pattern ]]; then
@@ -112,10 +115,10 @@ done
 
 for entry in "${selected[@]}"; do
   name=${entry%%|*}
-  echo "./timc_revised name=$name ${entry#*|} > logs/revised.$name.log 2>&1"
+  echo "./timc_revised name=$name ${entry#*|} $extra > $logs/revised.$name.log 2>&1"
 done | xargs -P 4 -I{} sh -c "{}"
 
 for entry in "${selected[@]}"; do
   name=${entry%%|*}
-  grep -h "SUMMARY\|GATE\|gamma\|tone spur at" "logs/revised.$name.log" || echo "$name no result"
+  grep -h "SUMMARY\|GATE\|gamma\|tone spur at" "$logs/revised.$name.log" || echo "$name no result"
 done

@@ -22,6 +22,11 @@ static i64 sat(i64 v, int bits) {
   i64 top = (i64(1) << (bits - 1)) - 1;
   return v > top ? top : (v < -top - 1 ? -top - 1 : v);
 }
+static i64 rnd_even(i64 v, int s) {
+  if (s == 0) return v;
+  i64 half = i64(1) << (s - 1), low = v & ((i64(1) << s) - 1);
+  return (v >> s) + (low > half || (low == half && ((v >> s) & 1)));
+}
 static i64 shmag(i64 v, int s) { return v < 0 ? -((-v) >> s) : (v >> s); }
 static i64 iabs(i64 v) { return v < 0 ? -v : v; }
 static int slot(i64 g) { return int(g & (RING - 1)); }
@@ -62,6 +67,16 @@ struct Options {
   int gamma_complex = 0;
   int gamma_delay = 3;
   int gamma_regressor = 0;
+
+  // narrower reference arithmetic
+  int weight_bits = 14;
+  int term_round = 0;
+  int term_even = 0;
+  int gain_top = 0;
+  int gamma_update = 0;
+  int gamma_scale = 0;
+  int fold_rotate = 0;
+  int forms = 0;
 
   // update gate counted from the epoch start, in groups
   i64 gate_lo = 0, gate_hi = i64(1) << 60;
@@ -117,6 +132,8 @@ struct Model {
   i64 gam_upd[RING][2];
   bool gam_valid[RING];
   i64 hfold[MAXD + 1], kfold[MAXD + 1];
+  i64 wform[MAXD + 1], wfold[MAXD + 1];
+  int form[MAXD + 1];
   i64 err[4][RING][2];
   bool err_good[4][RING], err_outside[4][RING];
   bool adapt = false;
@@ -157,6 +174,14 @@ struct Model {
     loop_delay = (o.design == 0 ? 13 : 14) + extra + (o.error_mode ? 1 : 0) + o.lag;
     raw_window = o.design == 0 ? dmax : dmax + 3;
     solve_weights();
+    if (o.term_round || o.weight_bits != 14 || o.gain_top) o.forms = 1;
+    if (o.forms && !set_forms()) { fprintf(stderr, "weights do not fit the four forms\n"); exit(2); }
+    if (!o.forms) set_forms();
+    if (o.forms) {
+      printf("FORMS %s", o.name.c_str());
+      for (int d : ds) printf(" d%d W %lld F %d", d, (long long)wform[d], form[d]);
+      printf(" at %d fractional bits\n", o.weight_bits);
+    }
     for (int k = 0; k < 4; k++) {
       for (int c = 0; c < NCOEF; c++) coef[k][c] = 0;
       coef[k][GI] = i64(1) << 22;
@@ -183,14 +208,28 @@ struct Model {
   // weights
 
   void quantize(const double h[], const double k[]) {
+    double scale = std::ldexp(1.0, o.weight_bits);
+    i64 top = i64(1) << (o.weight_bits + 1);
     for (int d = 0; d <= MAXD; d++) {
-      hs[d] = i64(std::floor(h[d] * 16384.0 + 0.5));
-      ka[d] = i64(std::floor(k[d] * 16384.0 + 0.5));
-      if (hs[d] < -32768 || hs[d] > 32767 || ka[d] < -32768 || ka[d] > 32767) {
-        fprintf(stderr, "weight of tap %d does not fit 16 bits (%.4f %.4f)\n", d, h[d], k[d]);
+      hs[d] = i64(std::floor(h[d] * scale + 0.5));
+      ka[d] = i64(std::floor(k[d] * scale + 0.5));
+      if (hs[d] < -top || hs[d] >= top || ka[d] < -top || ka[d] >= top) {
+        fprintf(stderr, "weight of tap %d does not fit %d bits (%.4f %.4f)\n", d, o.weight_bits + 2, h[d], k[d]);
         exit(2);
       }
     }
+  }
+
+  // weight and form of each tap as the interface states them
+  bool set_forms() {
+    for (int d = 0; d <= MAXD; d++) {
+      if (ka[d] == 0) { form[d] = 0; wform[d] = hs[d]; }
+      else if (hs[d] == 0) { form[d] = 1; wform[d] = ka[d]; }
+      else if (hs[d] == ka[d]) { form[d] = 2; wform[d] = hs[d]; }
+      else if (hs[d] == -ka[d]) { form[d] = 3; wform[d] = hs[d]; }
+      else return false;
+    }
+    return true;
   }
 
   // least squares, then Lawson's reweighting towards the smallest largest error
@@ -293,15 +332,20 @@ struct Model {
     }
   }
 
+  i64 fold(i64 w) {
+    if (o.gamma != 2) return w;
+    if (o.gain_top) return sat(rnd(sat(rnd(gam[0], 8), 16) * w, 14), o.weight_bits + 2);
+    return sat(rnd(gam[0] * w, 22), o.weight_bits + 2);
+  }
+
+  void fold_tap(int d) {
+    hfold[d] = fold(hs[d]);
+    kfold[d] = fold(ka[d]);
+    wfold[d] = fold(wform[d]);
+  }
+
   void fold_weights() {
-    for (int d = 0; d <= MAXD; d++) {
-      hfold[d] = hs[d];
-      kfold[d] = ka[d];
-      if (o.gamma == 2) {
-        hfold[d] = sat(rnd(gam[0] * hs[d], 22), 16);
-        kfold[d] = sat(rnd(gam[0] * ka[d], 22), 16);
-      }
-    }
+    for (int d = 0; d <= MAXD; d++) fold_tap(d);
   }
 
   // stimulus
@@ -459,9 +503,41 @@ struct Model {
       gam[1] = sat(gam[1] + gam_upd[s][1], 24);
       gam_min = std::min(gam_min, gam[0]);
       gam_max = std::max(gam_max, gam[0]);
-      if (o.gamma == 2) fold_weights();
+      if (o.gamma == 2 && !o.fold_rotate) fold_weights();
     }
     gam_valid[s] = false;
+
+    // one weight per group, in tap order from the epoch start
+    if (o.gamma == 2 && o.fold_rotate) {
+      i64 since = n - epoch_p0[slot(n)];
+      int count = int(ds.size());
+      fold_tap(ds[int(((since % count) + count) % count)]);
+    }
+  }
+
+  // reference from the tap forms, each term rounded by term_round bits before its multiply
+  void reference_forms(i64 m, i64 &r_i, i64 &r_q, i64 &ri, i64 &rq) {
+    int t = o.term_round;
+    ri = rq = 0;
+    for (int d : ds) {
+      i64 si = yat(m - d, 0) + yat(m + d, 0), sq = yat(m - d, 1) + yat(m + d, 1);
+      i64 di = yat(m + d, 0) - yat(m - d, 0), dq = yat(m + d, 1) - yat(m - d, 1);
+      i64 ti, tq;
+      switch (form[d]) {
+        case 0: ti = si; tq = sq; break;
+        case 1: ti = -dq; tq = di; break;
+        case 2: ti = si - dq; tq = sq + di; break;
+        default: ti = si + dq; tq = sq - di; break;
+      }
+      i64 w = o.gamma == 2 ? wfold[d] : wform[d];
+      ri += w * (o.term_even ? rnd_even(ti, t) : rnd(ti, t));
+      rq += w * (o.term_even ? rnd_even(tq, t) : rnd(tq, t));
+    }
+    int shift = o.weight_bits - t;
+    ri = rnd(ri, shift);
+    rq = rnd(rq, shift);
+    r_i = sat(ri, 16);
+    r_q = sat(rq, 16);
   }
 
   void error_group(i64 n) {
@@ -477,15 +553,21 @@ struct Model {
       bool good = good_window(n, k);
       const i64 *hw = o.gamma == 2 ? hfold : hs;
       const i64 *kw = o.gamma == 2 ? kfold : ka;
-      i64 ri = 0, rq = 0;
-      for (int d : ds) {
-        i64 si = yat(m - d, 0) + yat(m + d, 0), sq = yat(m - d, 1) + yat(m + d, 1);
-        i64 di = yat(m + d, 0) - yat(m - d, 0), dq = yat(m + d, 1) - yat(m - d, 1);
-        ri += hw[d] * si - kw[d] * dq;
-        rq += hw[d] * sq + kw[d] * di;
+      i64 ri = 0, rq = 0, r_i, r_q;
+      if (o.forms) {
+        reference_forms(m, r_i, r_q, ri, rq);
+        if (r_i != ri || r_q != rq) good = false;
+      } else {
+        for (int d : ds) {
+          i64 si = yat(m - d, 0) + yat(m + d, 0), sq = yat(m - d, 1) + yat(m + d, 1);
+          i64 di = yat(m + d, 0) - yat(m - d, 0), dq = yat(m + d, 1) - yat(m - d, 1);
+          ri += hw[d] * si - kw[d] * dq;
+          rq += hw[d] * sq + kw[d] * di;
+        }
+        r_i = sat(rnd(ri, 14), 16);
+        r_q = sat(rnd(rq, 14), 16);
+        if (r_i != rnd(ri, 14) || r_q != rnd(rq, 14)) good = false;
       }
-      i64 r_i = sat(rnd(ri, 14), 16), r_q = sat(rnd(rq, 14), 16);
-      if (r_i != rnd(ri, 14) || r_q != rnd(rq, 14)) good = false;
       if (o.oracle) {
         double half = o.amplitude / 2.0 * 32767.0 / 2048.0;
         double nco = 2.0 * PI * double(uint32_t((4 * (n - epoch_p0[s]) + k) * F)) / 4294967296.0;
@@ -516,6 +598,10 @@ struct Model {
 
       // common gain terms from every lane, the held one included
       i64 regi = o.gamma_regressor ? r_i : y[k][s][0], regq = o.gamma_regressor ? r_q : y[k][s][1];
+      if (o.gamma_update == 1) { regi = rnd(regi, 8); regq = rnd(regq, 8); }
+      // a zero sample must count as 0, because the quadrature part is exactly 0 on two lanes at fs/4
+      if (o.gamma_update == 2) { regi = (regi > 0) - (regi < 0); regq = (regq > 0) - (regq < 0); }
+      if (o.gamma_update == 3) { regi = regi < 0 ? -1 : 1; regq = regq < 0 ? -1 : 1; }
       gsum_i += a * regi + b * regq;
       gsum_q += b * regi - a * regq;
       gany = true;
@@ -530,6 +616,10 @@ struct Model {
     if (o.gamma && gany && o.gamma_regressor != 2) {
       gam_upd[gs][0] = shmag(gsum_i, o.gamma_step);
       gam_upd[gs][1] = o.gamma_complex ? shmag(gsum_q, o.gamma_step) : 0;
+      if (o.gamma_update >= 2) {
+        gam_upd[gs][0] = gsum_i * (i64(1) << o.gamma_scale);
+        gam_upd[gs][1] = o.gamma_complex ? gsum_q * (i64(1) << o.gamma_scale) : 0;
+      }
       gam_valid[gs] = true;
     }
   }
@@ -833,6 +923,14 @@ int main(int argc, char **argv) {
     else if ((p = val("gcomplex="))) o.gamma_complex = atoi(p);
     else if ((p = val("gdelay="))) o.gamma_delay = atoi(p);
     else if ((p = val("greg="))) o.gamma_regressor = atoi(p);
+    else if ((p = val("wbits="))) o.weight_bits = atoi(p);
+    else if ((p = val("tround="))) o.term_round = atoi(p);
+    else if ((p = val("teven="))) o.term_even = atoi(p);
+    else if ((p = val("gtop="))) o.gain_top = atoi(p);
+    else if ((p = val("gupdate="))) o.gamma_update = atoi(p);
+    else if ((p = val("gscale="))) o.gamma_scale = atoi(p);
+    else if ((p = val("foldrotate="))) o.fold_rotate = atoi(p);
+    else if ((p = val("forms="))) o.forms = atoi(p);
     else if ((p = val("gate="))) { o.gate_lo = atoll(p); o.gate_hi = atoll(strchr(p, ',') + 1); }
     else if ((p = val("gateband="))) { o.judge_lo = atof(p); o.judge_hi = atof(strchr(p, ',') + 1); o.gate_lo = -2; }
     else if ((p = val("chirp="))) { o.chirp = 1; parse_list(p, &o.f_lo, 1); p = strchr(p, ','); o.f_hi = atof(p + 1); p = strchr(p + 1, ','); o.chirp_us = atof(p + 1); }
