@@ -58,6 +58,11 @@ set pitch [snap_down [expr {($pins_east - $pins_west) / ([llength $pins] - 1)}] 
 if {$pitch < 0.96} {
   error "[llength $pins] pins leave a pitch of $pitch um on the south edge"
 }
+
+# the pitch is whole tracks, so the span falls short of the edge by up to a track a pin,
+# which is split between both ends
+set spare [expr {$pins_east - $pins_west - $pitch * ([llength $pins] - 1)}]
+set pins_west [snap_down [expr {$pins_west + $spare / 2.0}] 0.48]
 place_south_pins $pins Metal4 $pins_west $pitch
 utl::info FLW 911 "pins: [llength $pins] on Metal4 from x $pins_west at $pitch um"
 
