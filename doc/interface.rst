@@ -335,8 +335,8 @@ accurate, and the dead zone keeps matched, noiseless lanes still.
 
 The common gain ``g_r`` (``REF_GAIN``, 24-bit with 22 fractional bits)
 takes up the part of the reference's error that is common to all lanes. In
-every group ``n`` the top forms ``U = sum_k (a_k y_ik + b_k y_qk)`` over the
-lanes ``k``, the reference lane included, whose sample of group ``n`` has a
+every group ``n`` the top forms
+``U = sum_k (a_k rnd(y_ik, 8) + b_k rnd(y_qk, 8))`` over the lanes ``k``, the reference lane included, whose sample of group ``n`` has a
 good window, an open gate and an error outside the dead zone, while
 ``CONTROL.adapt`` is 1, with ``a_k = -1`` if that sample's ``e_i`` is negative
 and ``+1`` otherwise (``b_k`` likewise with ``e_q``). Then
@@ -345,10 +345,11 @@ and ``+1`` otherwise (``b_k`` likewise with ``e_q``). Then
 the 17-bit ``e``, and ``U = 0`` or ``|U| >> s_g = 0`` leaves ``g_r`` as it is.
 ``g_r`` is kept through switches and stops, and no update of it is discarded.
 The weights are scaled one at a time:
-``W'_j = sat16(rnd(G W_j, 22))``, and the reference of group ``p`` uses the
-``W'_j`` formed for the latest group ``p'`` of the same epoch with
-``p' <= p`` and ``(p' - p0) mod 3 = j``, where ``G`` is ``g_r`` with the
-updates of the groups ``n <= p' - 8``. For the first groups of an epoch, where
+``W'_j = sat16(rnd(G W_j, 14))`` with ``G = sat16(rnd(g_r, 8))`` (14
+fractional bits), and the reference of group ``p`` uses the ``W'_j`` formed
+for the latest group ``p'`` of the same epoch with ``p' <= p`` and
+``(p' - p0) mod 3 = j``, where ``g_r`` holds the updates of the groups
+``n <= p' - 8``. For the first groups of an epoch, where
 no such ``p'`` exists, the window is never good and ``r`` is not specified. A
 configuration write of ``REF_GAIN`` wins over an update in the same cycle.
 
@@ -583,7 +584,7 @@ Top registers (target 8)
      - ``CONTROL``
      - read, write
      - 0 ``adapt``, 2:1 ``ref_lane``, 11:8 ``dead_zone``, 20:16 ``gain_step`` (``s_g``), 28:24 ``leak`` (``L``, 0 off)
-     - ``adapt`` 1, ``ref_lane`` 0, ``dead_zone`` 3, ``gain_step`` 8, ``leak`` 21
+     - ``adapt`` 1, ``ref_lane`` 0, ``dead_zone`` 3, ``gain_step`` 0, ``leak`` 21
    * - 0x001
      - ``STATUS``
      - read

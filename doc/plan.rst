@@ -239,31 +239,32 @@ the SRAMs and their keep-outs.
      - with the skew weights
    * - logic area, ABC's buffers aside
      - 271,732 um2 (20,956 cells)
-     - 568,156 um2 (43,728 cells)
+     - 595,633 um2 (46,149 cells)
    * - scan flops replacing the flops
      - 28,334 um2 (1,952 flops)
-     - 56,580 um2 (3,898 flops)
+     - 58,119 um2 (4,004 flops)
    * - with clock tree and repair, 18%
      - 354,077 um2
-     - 737,189 um2
+     - 771,427 um2
    * - free core area at 52%
      - 680,918 um2
-     - 1,417,670 um2
+     - 1,483,514 um2
    * - SRAMs with a 20 um keep-out on three sides
      - 151,703 um2
      - 151,703 um2
    * - core area
      - 835,486 um2, 1,356.00 x 616.14 um
-     - 1,569,946 um2, 1,767.36 x 888.30 um
+     - 1,638,889 um2, 1,799.04 x 910.98 um
    * - lane outline
      - 1,365.60 x 627.48 um
-     - 1,776.96 x 899.64 um
+     - 1,808.64 x 922.32 um
 
 The skew weights double the lane. Their estimates are mixed by the lane's NCO pair in four more
 multipliers, ``v qz`` and ``w pz`` take four 24 x 16 multiplies, and ``qz`` and ``pz`` wait eight
-cycles for their errors, which makes 1,946 more flops. The figures of the second column come from
-the lane's floorplan stage (``outline.txt``) of ``make ci`` at commit 378f5e6, whose placed lane
-reads 48.3% (687,353 um2 of cells in 1,423,727 um2 of free rows) before its tree and routing.
+cycles for their errors, and the leak adds a shift and an adder to every coefficient component,
+which makes 2,052 more flops. The figures of the second column come from the lane's floorplan
+stage (``outline.txt``) of ``make ci-flow`` at commit d625d02, whose placed lane reads 47.7%
+(712,382 um2 of cells in 1,492,671 um2 of free rows) before its tree and routing.
 
 The lane's shape follows from the block's. With lane width ``w`` and height ``h`` the block is
 ``2w + 40 + 2 * 10`` um wide and ``2h + 40 + S + 10`` um tall, where ``S`` is the top strip, and
@@ -284,7 +285,7 @@ above the pins. Each has a hard placement blockage of 20 um on its three sides t
 core, which leaves the 303 um between them to logic.
 
 All 166 signal pins are on the south edge, on Metal4, spread over the whole edge at a pitch of
-10.56 um. From the west end to the east end they are grouped as follows: ``rst_n``,
+10.56 um, from 33.12 um to 1,775.52 um. From the west end to the east end they are grouped as follows: ``rst_n``,
 ``lane_index``, ``scan_en``, ``test_mode`` and the first scan chain's ports, the control
 request (``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``), the control answer
 (``ctl_rdata``, ``ctl_ack``, ``ctl_init_done``), the error bits and ``prf_apply``, the sample
@@ -298,7 +299,7 @@ flop nearest its ``scan_out`` pin. The east column of lanes is mirrored, which p
 clock and sample pins next to the centre line.
 
 The pins take the whole edge because the north lanes' wires cross the south lanes on TopMetal1
-alone. Spread over the edge, each north lane's 166 wires have about 400 free TopMetal1 tracks
+alone. Spread over the edge, each north lane's 166 wires have about 407 free TopMetal1 tracks
 beneath them (see `TopMetal1 track budget`_).
 
 Signals route on Metal2 to Metal5 only.
@@ -319,13 +320,13 @@ two rows of lanes and the 40 um channel between them leave of the core.
      - with the skew weights
    * - lane outline
      - 1,365.60 x 627.48 um
-     - 1,776.96 x 899.64 um
+     - 1,808.64 x 922.32 um
    * - block outline
      - 2,791.20 x 1,863.54 um (aspect 1.498)
-     - 3,613.92 x 2,411.64 um (aspect 1.499)
+     - 3,677.28 x 2,453.22 um (aspect 1.499)
    * - top strip
      - 557.24 um
-     - 561.02 um
+     - 557.24 um
 
 The second column is derived by the same arithmetic and has not yet been built. The strip
 height ``S`` of 560 um in the lane's derivation is kept, so the top's cells fill less of the
@@ -397,16 +398,16 @@ lane has metal, so the top router sees those tracks.
 
    * - quantity
      - value
-   * - tracks across the lane (1,776.96 um at the wire's own pitch of 3.28 um)
-     - 541
+   * - tracks across the lane (1,808.64 um at the wire's own pitch of 3.28 um)
+     - 551
    * - supply straps (3.0 um, VDD and VSS each every 75.6 um)
      - 48
    * - tracks that a strap with its spacing blocks
      - 3
    * - free tracks
-     - 397
+     - 407
    * - signal pins of the north lane above
-     - 166, or 42% of the free tracks
+     - 166, or 41% of the free tracks
 
 The figures are those of the lane outline with the skew weights, and those of the first
 outline were 416, 36, 308 and 138 pins (45%). The straps cover 8% of the lane's area on

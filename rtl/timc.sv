@@ -301,7 +301,7 @@ module timc (
     .zone_weights        (zone_weights),
     .zone_forms          (zone_forms),
     .zone_conjugate      (zone_conjugate),
-    .gain                (gain),
+    .gain                (gain[23:7]),
     .received_i          (received_i),
     .received_q          (received_q),
     .received_valid      (received_valid),

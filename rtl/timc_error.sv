@@ -47,13 +47,14 @@ module timc_error (
   logic [14:0]        high_next [4];
   logic [3:0]         high_full;
   logic [3:0]         counted;
-  logic [16:0]        term [4];
-  logic [16:0]        gain_term [4];
+  logic [1:0]         rounding [4];
+  logic [8:0]         term [4];
+  logic [8:0]         gain_term [4];
   logic [1:0]         gain_fix [4];
-  logic [19:0]        gain_total;
+  logic [11:0]        gain_total;
   logic               gain_negative;
-  logic [18:0]        gain_magnitude;
-  logic [18:0]        gain_shifted;
+  logic [10:0]        gain_magnitude;
+  logic [10:0]        gain_shifted;
   logic [24:0]        gain_next;
 
   // |e| > dead zone, from the ones' complement of e so that no second carry chain follows the subtraction
@@ -98,12 +99,14 @@ module timc_error (
     end
   end
 
-  // Common gain terms a y_i + b y_q, the reference lane included. A negated sample is taken
-  // as its ones' complement here, and the ones that complete it join the sum of the lanes.
+  // Common gain terms a rnd(y_i, 8) + b rnd(y_q, 8), the reference lane included. A sample enters
+  // as y[15:8] plus its rounding bit y[7], a negated one as ~y[15:8] + ~y[7], and the rounding
+  // bits join the sum of the lanes.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       counted[lane] = good[lane] & outside[lane] & adapt & gate_open;
-      term[lane] = 17'($signed(sample_i[16*lane +: 16] ^ {16{sign_i[lane]}})) + 17'($signed(sample_q[16*lane +: 16] ^ {16{sign_q[lane]}}));
+      term[lane] = 9'($signed(sample_i[16*lane + 8 +: 8] ^ {8{sign_i[lane]}})) + 9'($signed(sample_q[16*lane + 8 +: 8] ^ {8{sign_q[lane]}}));
+      rounding[lane] = {sample_i[16*lane + 7] ^ sign_i[lane], sample_q[16*lane + 7] ^ sign_q[lane]};
     end
   end
 
@@ -127,27 +130,27 @@ module timc_error (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_term[lane] <= 17'd0;
+        gain_term[lane] <= 9'd0;
         gain_fix[lane]  <= 2'd0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_term[lane] <= counted[lane] ? term[lane] : 17'd0;
-        gain_fix[lane]  <= counted[lane] ? {sign_i[lane] & sign_q[lane], sign_i[lane] ^ sign_q[lane]} : 2'd0;
+        gain_term[lane] <= counted[lane] ? term[lane] : 9'd0;
+        gain_fix[lane]  <= counted[lane] ? {&rounding[lane], ^rounding[lane]} : 2'd0;
       end
     end
   end
 
   // sum of the four terms as sign and magnitude
-  assign gain_total = 20'($signed(gain_term[0])) + 20'($signed(gain_term[1])) + 20'($signed(gain_term[2])) + 20'($signed(gain_term[3])) + 20'(gain_fix[0]) + 20'(gain_fix[1]) + 20'(gain_fix[2]) + 20'(gain_fix[3]);
+  assign gain_total = 12'($signed(gain_term[0])) + 12'($signed(gain_term[1])) + 12'($signed(gain_term[2])) + 12'($signed(gain_term[3])) + 12'(gain_fix[0]) + 12'(gain_fix[1]) + 12'(gain_fix[2]) + 12'(gain_fix[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_negative  <= 1'b0;
-      gain_magnitude <= 19'd0;
+      gain_magnitude <= 11'd0;
     end else begin
-      gain_negative  <= gain_total[19];
-      gain_magnitude <= gain_total[19] ? 19'(-gain_total) : gain_total[18:0];
+      gain_negative  <= gain_total[11];
+      gain_magnitude <= gain_total[11] ? 11'(-gain_total) : gain_total[10:0];
     end
   end
 

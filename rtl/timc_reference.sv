@@ -10,7 +10,7 @@ module timc_reference (
   input  logic [47:0] zone_weights,
   input  logic [5:0]  zone_forms,
   input  logic        zone_conjugate,
-  input  logic [23:0] gain,
+  input  logic [23:7] gain,
   output logic [63:0] received_i,
   output logic [63:0] received_q,
   output logic        received_valid,
@@ -34,7 +34,8 @@ module timc_reference (
   logic [1:0]  next_index;
   logic [1:0]  product_index;
   logic [15:0] fold_weight;
-  logic signed [39:0] product;
+  logic [15:0] gain_rounded;
+  logic signed [31:0] product;
   logic signed [17:0] product_rounded;
   logic [15:0] folded [3];
   logic [17:0] folded_1;
@@ -106,12 +107,15 @@ module timc_reference (
       fold_index <= next_index;
   end
 
+  // G = sat16(rnd(g_r, 8)), 14 fractional bits
+  assign gain_rounded = gain[23:8] + 16'(gain[7] && gain[23:8] != 16'h7FFF);
+
   always_ff @(posedge clk) begin
     product_index <= next_index;
-    product       <= $signed(gain) * $signed(fold_weight);
+    product       <= $signed(gain_rounded) * $signed(fold_weight);
   end
 
-  assign product_rounded = 18'((product + 40'sd2097152) >>> 22);
+  assign product_rounded = 18'((product + 32'sd8192) >>> 14);
 
   always_ff @(posedge clk) begin
     if (product_rounded > 18'sd32767)

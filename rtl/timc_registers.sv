@@ -69,7 +69,7 @@ module timc_registers (
       adapt          <= 1'b1;
       reference_lane <= 2'd0;
       dead_zone      <= 4'd3;
-      gain_step      <= 5'd8;
+      gain_step      <= 5'd0;
       leak_shift     <= 5'd21;
       phy_control    <= 8'd0;
       error_flags    <= 6'd0;

@@ -164,6 +164,11 @@ module timc_model #(
     return field;
   endfunction
 
+  // weight scaled by the top bits of the common gain
+  function automatic longint fold(longint gain, longint weight);
+    return sat(rnd(sat(rnd(gain, 8), 16) * weight, 14), 16);
+  endfunction
+
   function automatic int slot(longint group);
     return int'(group & (RING - 1));
   endfunction
@@ -231,7 +236,7 @@ module timc_model #(
     adapt = 1;
     ref_lane = 0;
     dead_zone = 3;
-    gain_step = 8;
+    gain_step = 0;
     leak_shift = 21;
     ref_gain = UNITY;
     error_flags = 0;
@@ -470,7 +475,7 @@ module timc_model #(
     refresh = group - (((group - start - j) % 3 + 3) % 3);
     if (refresh < start)
       return 0;
-    return sat(rnd(gain_history[slot(refresh - FOLD_LAG)] * zone_weight[group_zone[s]][j], 22), 16);
+    return fold(gain_history[slot(refresh - FOLD_LAG)], zone_weight[group_zone[s]][j]);
   endfunction
 
   function automatic bit gate_is_open(longint group);
@@ -583,7 +588,7 @@ module timc_model #(
 
       // the reference lane adds to the common gain, though its own coefficients stay
       if (good && open && adapt && outside)
-        gain_term = gain_term + a * y_i[k][s] + b * y_q[k][s];
+        gain_term = gain_term + a * rnd(y_i[k][s], 8) + b * rnd(y_q[k][s], 8);
 
       if (good && open && wanted) begin
         update_valid[k][s] = 1;
@@ -1061,7 +1066,7 @@ module timc_model #(
     response = 0.0;
     for (int j = 0; j < 3; j++) begin
       distance = (j == 2) ? 5 : j + 1;
-      folded = real'(sat(rnd(gain * weight[j], 22), 16)) / 16384.0;
+      folded = real'(fold(gain, weight[j])) / 16384.0;
       even = 2.0 * $cos(nu * real'(distance));
       odd = 2.0 * $sin(nu * real'(distance));
       case (form[j])
@@ -1084,10 +1089,12 @@ module timc_model #(
     longint best;
     wanted = 2.0 * PI * (tone_mhz - nco_mhz) / 550.0;
     image = -2.0 * PI * (tone_mhz + nco_mhz) / 550.0;
-    centre = longint'($floor(4194304.0 / line_response(weight, form, UNITY, wanted) + 0.5));
-    best = centre;
+    centre = longint'($floor(16384.0 / line_response(weight, form, UNITY, wanted) + 0.5));
+    best = centre <<< 8;
     best_error = 1.0e9;
-    for (longint gain = centre - 2048; gain <= centre + 2048; gain++) begin
+
+    // only the top 16 bits reach the fold, so the search steps by 256 and the low bits stay 0
+    for (longint gain = (centre - 8) <<< 8; gain <= (centre + 8) <<< 8; gain += 256) begin
       error = absolute(line_response(weight, form, gain, wanted) - 1.0);
       if (absolute(line_response(weight, form, gain, image) - 1.0) > error)
         error = absolute(line_response(weight, form, gain, image) - 1.0);

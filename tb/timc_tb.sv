@@ -478,7 +478,7 @@ module timc_tb;
     drop = saved;
   endtask
 
-  task automatic set_control(bit adapt, int ref_lane, int dead_zone = 3, int gain_step = 8, int leak = 21);
+  task automatic set_control(bit adapt, int ref_lane, int dead_zone = 3, int gain_step = 0, int leak = 21);
     bit saved;
     logic [31:0] words [$];
     saved = drop;
@@ -669,6 +669,9 @@ module timc_tb;
   // Constant codes at phase 0 give every lane the same y, so the sign of each error follows
   // from the weights alone. Small weights leave e near y and drive the common gain to its
   // upper limit, and a weight that folds to one on a pair sum drives it to its lower limit.
+  // The coarse samples of these codes move the common gain by only 16 a group, so each run
+  // starts within 256 of its limit. At the upper limit G rounds to 32768 and must saturate,
+  // which the monitors show.
   // A step of 31 keeps the lanes' own coefficients still. Then, with adaptation off and
   // noise on the codes, weights that fold past both 16-bit limits are judged by the monitors.
   task automatic check_gain_limits();
@@ -681,7 +684,7 @@ module timc_tb;
     push(32'h0000_0100);
     push(32'h0000_0100);
     push(32'h0000_0000);
-    set_ref_gain(64'h007F_F000);
+    set_ref_gain(64'h007F_FF00);
     drain_config();
     set_control(1, 0, 3, 0);
     matched_tone(0.0, 500.0);
@@ -693,13 +696,14 @@ module timc_tb;
     send_stop();
     settle_switch();
     expect_read("REF_GAIN", 8, 5, 32'h007F_FFFF);
+    read_monitors();
 
     set_control(0, 0);
     push(header(1, 8, 10'h040 + 4 * 10, 0, 3));
     push(32'h0000_0000);
     push(32'h0000_E000);
     push(32'h0000_0000);
-    set_ref_gain(64'h0080_1000);
+    set_ref_gain(64'h0080_0100);
     drain_config();
     set_control(1, 0, 3, 0);
     send_switch(13);
@@ -708,6 +712,7 @@ module timc_tb;
     send_stop();
     settle_switch();
     expect_read("REF_GAIN", 8, 5, 32'hFF80_0000);
+    read_monitors();
 
     set_control(0, 0);
     push(header(1, 8, 10'h040 + 4 * 10, 0, 3));
@@ -825,11 +830,11 @@ module timc_tb;
     set_zone(2, 68.75, 90.0, 120.0, 0);
     set_profile(2, 32'h2000_0000, 2, 14, 1, 80);
     drain_config();
-    set_control(0, 0, 3, 8, 0);
+    set_control(0, 0, 3, 0, 0);
     set_ref_gain(tone_gain(68.75, 90.0, 120.0, 68.75));
     send_read(8, 10'h000, 6);
     drain_readback();
-    set_control(1, 0, 3, 8, 0);
+    set_control(1, 0, 3, 0, 0);
     matched_tone(68.75, 1000.0);
     tone_phase = 1.1;
     send_switch(2);
@@ -870,8 +875,8 @@ module timc_tb;
     run(200);
 
     // Every switch from here on passes a leak shift of 10 to the lanes, which pulls the preset
-    // gains below and the adapted ones visibly, and the common gain takes a step of 6.
-    set_control(1, 0, 3, 6, 10);
+    // gains below and the adapted ones visibly, and the common gain takes a step of 2.
+    set_control(1, 0, 3, 2, 10);
 
     // repeated switches to the active profile
     for (int i = 0; i < 3; i++) begin
@@ -887,7 +892,7 @@ module timc_tb;
     run(150);
 
     // active coefficients read with adaptation off, then written
-    set_control(0, 0, 3, 6, 10);
+    set_control(0, 0, 3, 2, 10);
     run(60);
     for (int k = 0; k < 4; k++)
       send_read(k, 10'h100 + 8 * 4, 8);
@@ -928,7 +933,7 @@ module timc_tb;
     run(10);
     drop = 0;
     run(100);
-    set_control(1, 0, 3, 6, 10);
+    set_control(1, 0, 3, 2, 10);
     run(100);
 
     // away and back, through the state SRAM
@@ -1119,7 +1124,7 @@ module timc_tb;
     set_control(1, 3, 10, 17, 5);
     expect_read("CONTROL", 8, 0, 32'h0511_0A07);
     set_control(1, 0, 3);
-    expect_read("CONTROL", 8, 0, 32'h1508_0301);
+    expect_read("CONTROL", 8, 0, 32'h1500_0301);
     expect_read("MON_CLEAR", 8, 4, 32'h0000_0000);
 
     // control bits beyond the capture enable are stored and returned
@@ -1150,7 +1155,7 @@ module timc_tb;
     drain_config();
 
     // the leak off, with lanes that adapt away from unity
-    set_control(1, 0, 3, 8, 0);
+    set_control(1, 0, 3, 0, 0);
     tone_frequency = 83.0 / 550.0;
     tone_amplitude = 1300.0;
     lane_gain[2] = 1.04;
@@ -1403,7 +1408,7 @@ module timc_tb;
     drain_config();
 
     // registers away from their reset values, the leak shift small enough to act
-    set_control(1, 0, 3, 12, 4);
+    set_control(1, 0, 3, 4, 4);
     set_ref_gain(64'h0045_6789);
     drain_config();
     tone_frequency = 111.0 / 550.0;
