@@ -269,7 +269,10 @@ module timc_reference (
             add_four(signed_term(before_i, sum_used, 1'b0), signed_term(after_i, sum_used, 1'b0), signed_term(before_q, difference_used, turned), signed_term(after_q, difference_used, !turned), difference_used)};
   endfunction
 
-  localparam int DISTANCE [3] = '{1, 2, 5};
+  // taps 1, 2 and 5
+  function automatic int distance(input int tap);
+    return tap == 0 ? 1 : (tap == 1 ? 2 : 5);
+  endfunction
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -277,7 +280,7 @@ module timc_reference (
         if (lane == 3 && tap == 2) begin
           {operands_q[lane][tap], operands_i[lane][tap]} = late_operands(forms[2*tap +: 2], window_i[6], window_q[6], window_i[16], window_q[16]);
         end else begin
-          {operands_q[lane][tap], operands_i[lane][tap]} = form_operands(forms[2*tap +: 2], window_i[8 + lane - DISTANCE[tap]], window_q[8 + lane - DISTANCE[tap]], window_u[8 + lane - DISTANCE[tap]], window_v[8 + lane - DISTANCE[tap]], window_i[8 + lane + DISTANCE[tap]], window_q[8 + lane + DISTANCE[tap]], window_u[8 + lane + DISTANCE[tap]], window_v[8 + lane + DISTANCE[tap]]);
+          {operands_q[lane][tap], operands_i[lane][tap]} = form_operands(forms[2*tap +: 2], window_i[8 + lane - distance(tap)], window_q[8 + lane - distance(tap)], window_u[8 + lane - distance(tap)], window_v[8 + lane - distance(tap)], window_i[8 + lane + distance(tap)], window_q[8 + lane + distance(tap)], window_u[8 + lane + distance(tap)], window_v[8 + lane + distance(tap)]);
         end
       end
     end
