@@ -90,3 +90,9 @@ top-v8f-signoff-partial,0a0ee8b,timc,signoff,-0.895,-45.78,,,0,,,top-route.rst
 top-v8g-eco,0a0ee8b,timc,eco,-0.142,-1.2,0.032,,0,,,top-route.rst
 top-v8g-signoff-partial,0a0ee8b,timc,signoff,-0.050,-0.050,,,0,,,top-route.rst
 top-v8-signoff,0a0ee8b,timc,signoff,-0.363,-1.138,0.014,,0,826125,46145,top-route.rst
+lane-rebuild3-signoff,35ecc04,timc_lane,signoff,0.062,0,0.082,,0,357558,25733,top-route.rst
+top-rebuild3-grt,35ecc04,timc,grt,,,,0,,,,top-route.rst
+top-rebuild3-route,35ecc04,timc,route,,,,0,0,,,top-route.rst
+top-v8g-signoff,35ecc04,timc,signoff,-0.050,-0.050,0.017,,0,827457,46282,top-route.rst
+lane-adapt-synth,9eeb860,timc_lane,synth,,,,,,595619,46149,adapt-synth.rst
+top-adapt-synth,9eeb860,timc,synth,,,,,,,42614,adapt-synth.rst

@@ -137,14 +137,15 @@ export ECO_SETUP_REACH = 3.0
 # global route stopped on congestion (GRT-0232); 1.5 ns buffered 107 and its routing kept 20
 # violations after nine passes, where the ECO without them routes clean (runs/top-route.rst).
 # On v8, 0.6 ns on drivers with under 0.05 ns of slack (v8b) buffered 29 nets and the ECO routed
-# clean, for setup -0.321 ns against -0.363 (runs/top-route.rst); the recorded run has it off.
-export ECO_LONG_NET_SLEW =
+# clean, for setup -0.321 ns against -0.363 (runs/top-route.rst).
+export ECO_LONG_NET_SLEW = 0.6
 # With ECO_LONG_NET_SLACK (ns) set, only drivers over that slew whose setup slack lies below it
 # are buffered (flow/timc/eco.tcl); empty for every driver over the slew.
-export ECO_LONG_NET_SLACK =
-# cells kept from the ECO's repair_design, whose buffers are routed after it judged them
-# (flow/timc/eco.tcl); empty for none
-export ECO_REPAIR_DONT_USE =
+export ECO_LONG_NET_SLACK = 0.05
+# Cells kept from the ECO's repair_design, whose buffers are routed after it judged them
+# (flow/timc/eco.tcl). Its buf_1 fanout buffer drove 112 fF once routed (v8b), and kept from buf_1
+# and buf_2 it took a delay cell instead (v8f, -0.895 ns), so both are kept from it.
+export ECO_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
 # the PHY's internal clock insertion (ns) by the specification, which the ECO allows for when it
 # places the PHY's clock pin on its branch
 export PHY_CLOCK_INSERTION = 0.9
@@ -153,9 +154,10 @@ export PHY_CLOCK_INSERTION = 0.9
 # violations) took it to 24,045 and back only to 3,053 after five passes.
 # With antenna repair on the global route, 73 nets were still over the ratio after detailed
 # routing; one round in the ECO put in 253 diodes, which took the ECO's routing from 144
-# violations to 5,039 and only back to 469 in three passes (runs/top-route.rst), so the ECO takes
-# none.
-export ECO_ANTENNA_ROUNDS = 0
+# violations to 5,039 and only back to 469 in three passes (runs/top-route.rst). The round now
+# takes its own diodes out of nets that they put over 8 loads and routes up to 20 passes after
+# it, which routed v8g clean with 11 nets left over the ratio against 90.
+export ECO_ANTENNA_ROUNDS = 1
 # passes of detailed routing after a round of diodes; empty for DETAILED_ROUTE_END_ITERATION
 export ECO_ANTENNA_ROUTE_END_ITERATION = 20
 
