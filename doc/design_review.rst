@@ -98,7 +98,7 @@ bit-exact reference model, which the bench shows equal to the RTL.
    * - DR-15
      - Lanes 0, 1 and 3 matched, lane 2 with a skew phase of 0.1 rad. Its mixed sample holds the wanted line turned by the skew and the image turned the other way. The reference passes both at unity, so the mean of the gain's update is proportional to twice the gain less ``cos d``, and the gain settles at 0.995 with no phase. The skew error stays at -20 dB, and the conjugate tap sees the same real sample rotated, so it cannot help. A bit-exact model of the same plan agrees with the RTL, so the scoreboard passes.
      - high
-     - Still open. A fixed-point study (runs/algorithm-study.rst) shows that no lane-local rule can do better than ``cos d`` on both lines, and that a wanted-band regressor only trades the line's error for the image's. A quadrature term from the other lanes' samples, adapted per lane, with a second lane held (candidate K7), corrected the skew to -88 dBc at 137.5 MHz and -68 dBc at 68.75 MHz in that study. It changes the lane's ports and update and the top's alignment, and needs its own review.
+     - The plan was revised and reviewed again (DR-18 to DR-22). Each lane now adds ``v q + w p``, real skew weights on quadrature and slope estimates that the top forms from the other sub-ADCs' raw samples, which turn the wanted line and the image in opposite directions. A fixed-point study had shown that no rule on a lane's own samples can do better than ``cos d`` on both lines (runs/algorithm-study.rst).
      - tests/algorithm cases ``skew137`` and ``skew68``: the residual phase of lane 1 with 0.1 rad injected stays at 0.1001 rad at 137.5 MHz, and the lanes diverge at 68.75 MHz. Open, listed in signoff/pending.
    * - DR-16
      - Profile 5 active. The host writes a new increment and zone to entry 5 and switches to profile 5. The plan's top reloads the zone from the table while its lanes only restart the NCO phase, so the zone and the increment disagree. After a reset with the profile index at 0, the first switch to profile 0 would never load its increment.
@@ -108,7 +108,7 @@ bit-exact reference model, which the bench shows equal to the RTL.
    * - DR-17
      - Found by the long model runs, not by reading. With a single tone near the zone centre, sign-error updates reach each lane only through the other lanes' weights. At 137.5 MHz the reference of lanes 1 and 3 comes almost wholly from each other, so nothing ties their common gain to lane 0. One code of noise, which exceeds the dead zone, walks both gains linearly (to 0.77 after a million groups). At 68.75 MHz an injected mismatch makes the lanes diverge.
      - high
-     - Partly handled. The dead zone (``CONTROL.dead_zone``, reset 3) stops the drift of matched, noiseless lanes, which made the bench's matched runs pass. The study of runs/algorithm-study.rst traces the walk to a mode of the gains that the symmetric reference cannot see (a null eigenvalue at 137.5 MHz). Holding a second lane pins it, but no candidate met the drift bound with noise. Convergence with mismatch and noise still needs a change of the adaptation, which must be reviewed with DR-15.
+     - The dead zone (``CONTROL.dead_zone``, reset 3) stops the drift of matched, noiseless lanes. The study of runs/algorithm-study.rst traced the walk to a mode of the gains that a symmetric reference cannot see. The revised adaptation bounds such walks with a leak toward unity gain (``CONTROL.leak``, 21) and makes patterns 1 and 2 visible along a chirp with a reference that interpolates the real signal on one side of the NCO.
      - tests/algorithm cases ``converge137``, ``converge68``, ``drift68`` and ``drift137noise`` fail; ``drift137`` passes. Open, listed in signoff/pending.
    * - DR-18
      - Matched lanes, a zone-centre profile (NCO at 137.5 MHz) and a chirp passing 34.4 MHz above the NCO. The interpolator's response at that profile is ``R(v) = 0.5 cos v + cos 2v - 0.5 cos 3v``, 0.978 on the wanted line and 0.436 on the image, so the error holds about 56% of the image. The error is the same on every free lane, well above the dead zone, and steps each free lane's gain down against the held lane in every cycle of the sweep.

@@ -5,115 +5,115 @@ IHP SG13G2 undersampling radar receiver. Four sub-ADCs sample one real input in
 turn at 137.5 MS/s each. The analog team's capture PHY (`adc_phy`, a black box)
 retimes their 12-bit words, four lane partitions (`timc_lane`, placed four
 times) mix each sub-ADC's samples to complex baseband and correct them with a
-widely-linear filter adapted by sign-error complex LMS, and the top (`timc`)
-interpolates each lane's reference from the other three, assembles four
-corrected samples a cycle (550 MS/s) and decodes configuration packets. The
-clock is 137.5 MHz.
+widely-linear filter, a gain and a conjugate tap with two real skew weights on
+quadrature and slope estimates of the input, adapted by sign-error LMS with a
+leak. The top (`timc`) forms those estimates, interpolates each lane's
+reference from the other three lanes' real signal, returns each lane's error,
+assembles four corrected samples a cycle (550 MS/s) and decodes configuration
+packets. The clock is 137.5 MHz.
 
 ![routed top level](runs/timc-routed.png)
 
-The design is **not signed off**. The lane is routed through its timing ECO to GDS and signs off
-(SIGNOFF PASS). The top is routed clean to GDS with the four lanes and its SRAM, through its ECO,
-and its whole sign-off run ends SIGNOFF OPEN with two checks open: setup (0.363 ns short at the
-slow corner, 14 endpoints) and antenna (90 nets); DRC, LVS, routing, electrical, IR, the
-comparison with the RTL and the macros' views pass (signoff/pending, runs/top-route.rst).
+The design is **not signed off**. Every layout figure below is of the RTL before the revised
+adaptation (91d0afa), rebuilt from an empty build folder at commit 35ecc04. On it the lane signs
+off (SIGNOFF PASS), and the top's whole sign-off run ends SIGNOFF OPEN with two checks open,
+setup (0.050 ns short at the slow corner on one endpoint) and antenna (11 nets); DRC, LVS,
+routing, electrical, IR, hold in every mode, the comparison with the RTL and the macros' views
+pass. The RTL now carries the revised adaptation, specified bit-exactly and equal to the model on
+every bench run, but neither level has been laid out on it yet, its top synthesizes over its cell
+bar, and its spurs do not reach the specification's floor (signoff/pending).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 4.0 samples a cycle | 4.00 | bench `test=workload`, CI at fd653bf |
-| latency, capture to output | exactly 12 cycles | 12 | bench `test=workload`, CI at fd653bf |
-| lane cells | about 18,000 (planned) | 20,996 at `CONJ_TAPS = 1`, buffers aside | `lane-synth-abc`, runs/lane-conj-taps.rst |
-| top cells | about 13,000 (planned), at most 39,000 | 33,663, buffers and ties aside | sign-off size check of `top-v8-eco`, runs/top-route.rst |
-| placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst |
+| throughput | 4.0 samples a cycle | 4.00 | bench `test=workload`, revised RTL at 2a54f79 |
+| latency, capture to output | exactly 12 cycles | 12 | bench `test=workload`, revised RTL at 2a54f79 |
+| error loop | within 11 cycles | 10 (from `cor_` at edge 9 to the accumulate at edge 19) | doc/interface.rst, bench bit-exact at 2a54f79 |
+| lane cells | about 18,000 (planned), at most 54,000 | 46,149 at `CONJ_TAPS = 1`, buffers aside (20,996 before the revision) | `lane-adapt-synth` at 9eeb860, runs/adapt-synth.rst |
+| top cells | about 13,000 (planned), at most 39,000 | 42,614, buffers and ties aside (33,663 in the recorded layout) | `top-adapt-synth` at 9eeb860, runs/adapt-synth.rst; open |
+| mismatch spurs | below -101.1 dBc (doc/interface.rst) | not met: see tests/algorithm and runs/algorithm-cases.rst | `tests/algorithm/run.sh` |
+| placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst (RTL 91d0afa) |
 | placed setup WNS, top, slow corner | no worse than -0.36 ns | +0.006 ns | `top-v6-place`, runs/top-route.rst, 7527d12 |
-| routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild-eco3`, sign-off run at 9556ad2, runs/lane-route.rst |
-| routed setup / hold WNS, top, extracted | positive | setup -0.363 ns slow (14 endpoints), 2.181 ns fast; hold 0.076 ns slow, 0.014 ns fast, met in every mode | `top-v8-eco`, sign-off run `top-v8-signoff`, runs/top-route.rst |
-| flat setup / hold WNS, both levels, extracted | positive | setup -0.363 ns slow, 2.196 ns fast; hold 0.076 ns slow, 0.014 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
-| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.259 to -0.248 ns slow, -0.029 to -0.021 ns fast | `make flat-timing`, as above |
-| PHY clock pin plus 0.9 ns against the top's flops, flat | within 0.50 ns | -0.373 ns slow, +0.385 ns fast | `make flat-timing`, as above |
-| lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl |
-| lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild-eco3`, runs/lane-route.rst |
-| top global route | no overflow | 0 (4,145,824 um of wire) | `top-v8-grt` at b57382c, runs/top-route.rst |
-| top DRC after routing | none | 0 router violations after routing and after the ECO; the kit's deck and the extra rules clean | `top-v8-route` and `top-v8-eco`, sign-off run `top-v8-signoff`, runs/top-route.rst |
-| IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | sign-off run `top-v8-signoff` |
-| lane outline | from the measured area | 1,365.60 x 627.48 um | runs/lane-outline.rst |
-| block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) | runs/lane-outline.rst |
+| routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild3-signoff` at 35ecc04, runs/top-route.rst |
+| routed setup / hold WNS, top, extracted | positive | setup -0.050 ns slow (1 endpoint), 2.178 ns fast; hold 0.084 ns slow, 0.017 ns fast, met in every mode | sign-off run `top-v8g-signoff` at 35ecc04, runs/top-route.rst |
+| flat setup / hold WNS, both levels, extracted | positive | setup -0.050 ns slow, 2.191 ns fast; hold 0.084 ns slow, 0.017 ns fast | `make flat-timing` on that sign-off run's netlists and parasitics |
+| clock, lanes' flops against the top's, flat | within 0.30 ns | -0.252 to -0.242 ns slow, -0.024 to -0.016 ns fast | `make flat-timing`, as above |
+| PHY clock pin plus 0.9 ns against the top's flops, flat | within 0.50 ns | -0.365 ns slow, +0.392 ns fast | `make flat-timing`, as above |
+| lane utilization | 52% on the routed lane | 51.9% (357,558 um2 of cells in 689,267 um2 of free rows, fill aside) | `lane-rebuild-eco3`, tests/check_floorplan.tcl (RTL 91d0afa) |
+| lane DRC after routing | none | 0 router violations, sign-off DRC clean | `lane-rebuild3-signoff` at 35ecc04 |
+| top global route | no overflow | 0 (4,145,824 um of wire) | `top-rebuild3-grt` at 35ecc04, runs/top-route.rst |
+| top DRC after routing | none | 0 router violations after routing and after the ECO; the kit's deck and the extra rules clean | sign-off run `top-v8g-signoff` at 35ecc04 |
+| antenna, top | none | 11 nets over the ratio | sign-off run `top-v8g-signoff`; open |
+| IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | sign-off run `top-v8g-signoff` |
+| IR drop, lane, static | at most 0.8% | 0.086% | `lane-rebuild3-signoff` at 35ecc04 |
+| lane outline | from the measured area | 1,365.60 x 627.48 um as laid out; 1,808.64 x 922.32 um for the revised RTL | runs/lane-outline.rst, runs/adapt-synth.rst |
+| block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) as laid out; 3,677.28 x 2,453.22 um (1.50) derived for the revised RTL | doc/plan.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
-| mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | CI at fd653bf |
-| coverage | 90% of lines and branches | lane 100% and 95.9%; top 99.6% and 97.0% | CI at fd653bf |
-| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the extra rules, LVS, antenna, IR 0.086%, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` on the rebuilt lane at 9556ad2, runs/lane-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (DRC, LVS, routing, electrical, IR, the RTL comparison, gate simulation among them); antenna (90 nets) and slack (setup -0.363 ns, 14 endpoints) stand open in signoff/pending | `signoff run signoff/timc.toml --record` on the default variant (`v8`'s layout), run `top-v8-signoff`, runs/top-route.rst |
+| mutants | 85% and 70% | lane 29 of 30 and 18 of 20; top 26 of 30 and 19 of 20 | `signoff run --only mutants` at 9eeb860 |
+| coverage | 90% of lines and branches | lane 100% and 98.0%; top 99.7% and 98.1% | `signoff run --only coverage` at 9eeb860 |
+| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC with the extra rules, LVS, antenna, IR, timing in every mode at both corners, gate simulation) | `signoff run signoff/timc_lane.toml` at 35ecc04 (RTL 91d0afa) |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; antenna (11 nets) and slack (setup -0.050 ns, 1 endpoint) stand open in signoff/pending | `signoff run signoff/timc.toml --record` at 35ecc04 with the ECO options now default, run `top-v8g-signoff`, runs/top-route.rst |
 
-The top's earlier recorded run (`v6`) was made again from an empty build folder at d6b6213 and
-repeated figure for figure (setup -0.529 ns, antenna 80 nets, slew and capacitance misses). The
-recorded top is now `v8`: the same tree, with the global route's repair on layer loads fitted to
-the routed top's extraction and Metal4 and Metal5 held back over the profile SRAM, which
-flow/timc/config.mk now gives every variant, so that the default variant builds it. The lane's
-rebuild signed off again (SIGNOFF PASS, setup 0.062 ns, hold 0.082 ns). runs/signoff.csv comes
-from the lane's run and the top's recorded run.
+The lane's sign-off run at 35ecc04 ran from a checkout without the locked limits beside it, so
+its lock check was not applicable; the top's run had them and passed it. runs/signoff.csv comes
+from these two runs, both at the clean commit 35ecc04.
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst), the bit-exact reference model and the top-level
-bench (eight runs), the RTL of both levels, pipelined so that the placed top meets the cycle, the
-PHY's views and their check, constraints by mode, placement of both levels on the designed
-floorplan, the lane's route, ECO, GDS and whole sign-off run, the top's clock tree, route and
-GDS with the four lanes, the top's whole sign-off run and flat timing across both levels (both
-with misses), the scan shift simulation through every chain (tests/scan) and the four-state reset
-check (tests/xcheck).
+Closed: the specification (doc/interface.rst) with the revised adaptation, the bit-exact
+reference model and the top-level bench (nine runs), the RTL of both levels with the revised
+adaptation, the PHY's views and their check, constraints by mode, placement of both levels on
+the designed floorplan, and, on the RTL before the revision, the lane's route, ECO, GDS and
+whole sign-off run, the top's clock tree, route, ECO and GDS with the four lanes, the top's whole
+sign-off run and flat timing across both levels (both with misses), the scan shift simulation
+through every chain (tests/scan) and the four-state reset check (tests/xcheck).
 
-The RTL was frozen at 91d0afa, and every layout and sign-off figure in the table above is of
-that RTL. The freeze is reopened for the revised adaptation, for three reasons on record: the
-failing long-run cases of tests/algorithm, design review finding DR-15, and the top's worst setup
-path (timc:slack), which the new error pipeline register takes off the strip. The RTL now carries
-the revised adaptation, bit-exact with the model on all nine bench runs: the quadrature and slope
-estimates ``q`` and ``p`` formed in the top, the skew weights ``v`` and ``w`` in the lane, a leak
-toward unity gain that bounds the walk, and a reference that interpolates the real signal on taps
-1, 2 and 5 with an update gate counted from the switch and a common gain adapted in the top
-(runs/algorithm-study.rst). At ``CONJ_TAPS = 1`` the lane synthesizes to about 44,000 cells
-(ABC's buffers aside, against 20,996 before), from which the flow derives a lane outline of about
-1,777 x 900 um, and the top to 44,888 cells, over its bar of 39,000; narrower arithmetic for the
-reference is being weighed against that bar before the freeze is declared again.
+The RTL was frozen at 91d0afa. The freeze was reopened for the revised adaptation, for three
+reasons on record: the failing long-run cases of tests/algorithm, design review finding DR-15,
+and the top's worst setup path (timc:slack). The revision adds the quadrature and slope estimates
+``q`` and ``p`` formed in the top, the skew weights ``v`` and ``w`` in the lane, a leak toward
+unity gain that bounds the walk of coefficients that a signal cannot show, and a reference that
+interpolates the real signal on taps 1, 2 and 5 over a band on one side of the NCO, with an update
+gate counted from the switch and a common gain adapted in the top, chosen by the study of
+runs/algorithm-study.rst (design review DR-18 to DR-22). The error loop gains an error pipeline
+register next to each lane's ``err_`` pins and takes 10 of its 11 cycles. The RTL is frozen again
+at 2a54f79; a later change needs a reason from a report, a design review finding or a failing
+test. The lane and block outlines derived from it stand in doc/plan.rst.
 
 Open, each listed in signoff/pending with its figure:
 
-- The adaptation does not correct a skew phase (doc/design_review.rst, DR-15) and leaves lanes 1
-  and 3 unanchored at the zone centres (DR-17). The long-run model checks in tests/algorithm show
-  it, and runs/algorithm-study.rst traces both to the plan's structure and compares changes.
-- The top routes clean. Antenna repair on the global route leaves 90 nets over the ratio after
-  detailed routing, since its metal areas are off from detailed routing's by more than a factor
-  of two on those nets, and the recorded ECO takes no antenna round. A round of diodes in the ECO
-  mended most of them (12 left on `v8a`) but took nets over the fanout limit of 8 and left
-  routing violations; the ECO can now take out the diodes that break the limit and route longer
-  after the round, which routed clean with 12 nets left on `v8e` and 11 on `v8g` (options in
-  flow/timc/config.mk, off in the recorded run; runs/top-route.rst).
-- Setup misses by 0.363 ns at the slow corner on 14 endpoints: small gates and the ECO's own
-  fanout buffers drive routed nets that the ECO can only size, not buffer (RSZ-0075). Repair on
-  the global route now uses layer loads fitted to the extraction (tests/layer_cap_fit.py;
-  Metal5 0.197 fF/um against the platform's 0.086), which took the slack before the ECO from
-  -1.03 to -0.39 ns and removed every slew and load miss. Buffering beside slow drivers on failing
-  paths (`ECO_LONG_NET_SLEW`, `ECO_LONG_NET_SLACK`) gave -0.321 ns on `v8b`; with the ECO's
-  fanout buffers kept from buf_1, buf_2 and the delay cells (`ECO_REPAIR_DONT_USE`) and the
-  antenna round with its fanout guard, `v8g` read setup -0.050 ns on one endpoint and 11 antenna
-  nets in a partial sign-off run (antenna, electrical, slack, routing). It has had no whole
-  sign-off run, so the flow's defaults and the recorded run stay those of `v8`
-  (runs/top-route.rst).
+- Neither level has been laid out on the revised RTL. The figures of the layouts are those of
+  the RTL before it.
+- The revised top synthesizes to 42,614 cells against its bar of 39,000. The reference's forms
+  cost about 4,400 cells in front of its 24 multiplies and the common gain about 2,400. Narrower
+  operands or weights would lose 9 to 18 dB of spur suppression in the study, so only the common
+  gain was narrowed (runs/adapt-synth.rst).
+- The adaptation does not reach the spur floor of -101.1 dBc that the specification derives from
+  the 12-bit converter. The study's best figures are -84.8 and -94.0 dBc through chirps with
+  matched lanes, -79.7 to -90.2 dBc with one lane mismatched and -65.6 to -73.9 dBc with every
+  lane mismatched (runs/algorithm-study.rst); the long-run cases of tests/algorithm judge the
+  same on the bit-exact model (runs/algorithm-cases.rst).
+- On the recorded top, setup misses by 0.050 ns at the slow corner on one endpoint, the path
+  across the strip into the error register, and 11 nets break the antenna ratio after the ECO's
+  antenna round. The ECO's options that gave this (buffering slow drivers on failing paths,
+  keeping buf_1, buf_2 and the delay cells from its repair_design, one antenna round that takes
+  its own diodes out of nets over 8 loads) are now the flow's defaults (runs/top-route.rst).
 - Flat timing across both levels misses only that setup; hold, the lanes' clock and the PHY's
   clock offset are met at both corners.
+- Mutants that survive the bench (the discard of old-epoch updates after a switch, a lane's
+  ``cor_`` data while not valid, registers without reset, one carry of the slope mixer, the
+  prefetch's end) are being given better tests.
 - The top routes on a copy of the lane's abstract without the lane's obstructions below
   TopMetal1, because global routing reads a block's Metal5 obstructions as closing TopMetal1, and
   blocks those layers over the lanes itself but at the pins. The final database is read again
   from DEF onto the lane's own abstract (flow/timc/rebind.tcl), so that sign-off judges the
   routing against the lane's real obstructions; the macros and routing checks pass.
-- The lane's scan chains keep the walk that sorts each half of a chain's strip by y, which gives
-  its 1,952 links 196,281 um of wire; the top's chains are walked in serpentine rows.
-- The top is larger than planned (33,663 cells against 13,000), because the interpolation needs
-  24 exact 17 x 16 multiplies a cycle.
+- The lane's scan chains keep the walk that sorts each half of a chain's strip by y; the top's
+  chains are walked in serpentine rows.
 
 ## Building and testing
 
@@ -143,13 +143,12 @@ Other targets:
 | `tests/algorithm/run.sh` | the long-run model checks of the adaptation |
 
 The flow runs both levels at 8 threads (`LANE_CORES`, `TOP_CORES`); the placer and router repeat
-a run exactly only at the same count. The lane's recorded runs used that count. The top's
-recorded run, variant `v8`, was built by the committed flow's make targets at 8 threads from the
-tree of the rebuilt `base` (d6b6213), with the global-route settings that flow/timc/config.mk now
-gives every variant and the ECO as committed with its new options off; `make top-eco` thus
-builds the same construction as the default variant `base`. The top's sign-off run judges the
-database of its ECO: `base` and `base_eco` by default, `-D variant=v8 -D final=v8_eco` for the
-run under its own name.
+a run exactly only at the same count. The recorded layouts were built at 8 threads from a clean
+clone of commit 35ecc04 with `make lane-views` and `make top-eco ECO_LONG_NET_SLEW=0.6
+ECO_LONG_NET_SLACK=0.05 ECO_REPAIR_DONT_USE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*"
+ECO_ANTENNA_ROUNDS=1`, the ECO options that flow/timc/config.mk now gives by default; the same
+targets at the present commit build the revised RTL. The top's sign-off run judges the database
+of its ECO, `base` and `base_eco` by default.
 
 ## Layout of the repository
 
