@@ -99,7 +99,7 @@ bit-exact reference model, which the bench shows equal to the RTL.
      - Lanes 0, 1 and 3 matched, lane 2 with a skew phase of 0.1 rad. Its mixed sample holds the wanted line turned by the skew and the image turned the other way. The reference passes both at unity, so the mean of the gain's update is proportional to twice the gain less ``cos d``, and the gain settles at 0.995 with no phase. The skew error stays at -20 dB, and the conjugate tap sees the same real sample rotated, so it cannot help. A bit-exact model of the same plan agrees with the RTL, so the scoreboard passes.
      - high
      - The plan was revised and reviewed again (DR-18 to DR-22). Each lane now adds ``v q + w p``, real skew weights on quadrature and slope estimates that the top forms from the other sub-ADCs' raw samples, which turn the wanted line and the image in opposite directions. A fixed-point study had shown that no rule on a lane's own samples can do better than ``cos d`` on both lines (runs/algorithm-study.rst).
-     - tests/algorithm cases ``skew137`` and ``skew68``: the residual phase of lane 1 with 0.1 rad injected stays at 0.1001 rad at 137.5 MHz, and the lanes diverge at 68.75 MHz. Open, listed in signoff/pending.
+     - tests/algorithm cases ``skew137l1``, ``skew137l2``, ``skew68l1`` and ``skew68l2`` (skew of 12.861 ps on lane 1 or 2, tones a few MHz off 137.5 and 68.75 MHz): the skewed lane's residual phase converges to 1.2e-5 to 6.0e-5 rad from 0.1 rad, and only ``skew68l1`` meets the spur floor. The earlier cases ``skew137`` and ``skew68`` run with their own reference and fail, their pattern-2 checks listed as misses. Open, listed in signoff/pending.
    * - DR-16
      - Profile 5 active. The host writes a new increment and zone to entry 5 and switches to profile 5. The plan's top reloads the zone from the table while its lanes only restart the NCO phase, so the zone and the increment disagree. After a reset with the profile index at 0, the first switch to profile 0 would never load its increment.
      - medium
@@ -109,29 +109,29 @@ bit-exact reference model, which the bench shows equal to the RTL.
      - Found by the long model runs, not by reading. With a single tone near the zone centre, sign-error updates reach each lane only through the other lanes' weights. At 137.5 MHz the reference of lanes 1 and 3 comes almost wholly from each other, so nothing ties their common gain to lane 0. One code of noise, which exceeds the dead zone, walks both gains linearly (to 0.77 after a million groups). At 68.75 MHz an injected mismatch makes the lanes diverge.
      - high
      - The dead zone (``CONTROL.dead_zone``, reset 3) stops the drift of matched, noiseless lanes. The study of runs/algorithm-study.rst traced the walk to a mode of the gains that a symmetric reference cannot see. The revised adaptation bounds such walks with a leak toward unity gain (``CONTROL.leak``, 21) and makes patterns 1 and 2 visible along a chirp with a reference that interpolates the real signal on one side of the NCO.
-     - tests/algorithm cases ``converge137``, ``converge68``, ``drift68`` and ``drift137noise`` fail; ``drift137`` passes. Open, listed in signoff/pending.
+     - tests/algorithm cases ``tone*`` on 68.75 and 137.5 MHz with the leak: the walk stays within 2^(L+1) LSB but for two cases by under 400 LSB. The earlier cases ``converge137``, ``converge68``, ``drift68`` and ``drift137noise`` run with their own reference and no leak, and fail; ``drift137`` passes. Open, listed in signoff/pending.
    * - DR-18
      - Matched lanes, a zone-centre profile (NCO at 137.5 MHz) and a chirp passing 34.4 MHz above the NCO. The interpolator's response at that profile is ``R(v) = 0.5 cos v + cos 2v - 0.5 cos 3v``, 0.978 on the wanted line and 0.436 on the image, so the error holds about 56% of the image. The error is the same on every free lane, well above the dead zone, and steps each free lane's gain down against the held lane in every cycle of the sweep.
      - critical
      - The adaptation study (runs/algorithm-study.rst, Revised adaptation) showed that symmetric weights solved over a band on both lines cannot serve at these profiles, since a reference accurate on both lines hides pattern 2 at the zone centre along the whole chirp. The reference now interpolates the real signal on taps 1, 2 and 5 with a form per weight that turns it into the lane's frame, solved over a band on one side of the NCO, with an update gate counted from the switch and a common gain adapted in the top from all four lanes' errors. The window grows by one group and the loop takes 10 of its 11 cycles. The specification states the bands (155 to 190 MHz at the zone centre, 90 to 120 MHz at 68.75 MHz) and a spur floor of -101.1 dBc, which the study's best figures (-84.8 and -94.0 dBc with matched lanes) do not reach.
-     - tests/algorithm chirp cases with matched lanes (every coefficient within its walk bound) and with injected mismatch (residual against the injected values and the spur floor) inside the stated band. Not yet run on the RTL model.
+     - tests/algorithm cases ``matched137`` and ``matched68`` (chirps with matched lanes): every coefficient stays within 2,629 and 932 LSB of its start, against the walk bound of 2^22 (pass). Cases ``lane*`` and ``all*`` with injected mismatch miss the spur floor (-79.9 to -91.4 dBc with one lane, -66.1 and -69.3 dBc with all lanes), open in signoff/pending (runs/algorithm-cases.rst).
    * - DR-19
      - Fifth zone with 12.9 ps of skew, which is 0.0944, 0.100 and 0.1056 rad at aliases of 68.75, 137.5 and 206.25 MHz. A quadrature estimate on taps 1 and 3 has 0.884 of its centre gain at both ends and no slope at the centre, so one skew weight leaves about 0.009 rad at the edges (-53 dBc).
      - high
      - A second real weight ``w`` on the slope estimate ``p[n] = x[n-2] - x[n+2]``, whose response is zero at the zone centre. ``v`` and ``w`` share the fourth state word, so ``CONJ_TAPS`` accepts 1 and 2.
-     - tests/algorithm chirp cases with a skew, residual phase at the band's edges against the spur floor. Not yet run on the RTL model.
+     - tests/algorithm cases ``lane*`` and ``all*``, judged at the band's inner edge, centre and outer edge: residual phase 1.1e-4 to 5.2e-4 rad against the bound of 3.52e-5 that the spur floor gives, open in signoff/pending (runs/algorithm-cases.rst).
    * - DR-20
      - A tone at 137.5 MHz and lane 2 skewed by 0.1 rad. Each sub-ADC samples the tone at one phase, so only ``Re(g) x + v q`` is seen and the split between gain and skew weight is free. At tone phase 0 the estimate ``q`` of lane 2 is zero, ``v`` stays at 0 and the gain settles at 1.005, which is spur-free for the tone but leaves the skew for the chirp that follows. The same holds at 0, 68.75, 206.25 and 275 MHz.
      - high
      - The specification lists the patterns and splits that each degenerate tone leaves unseen. A leak toward unity gain and zero taps and weights (``CONTROL.leak``, 21) holds every coefficient there, ``v`` and ``w`` included, within ``2^(L+1)`` LSB of its target and puts no bias on corrections smaller than ``2^L``. Skew convergence is judged on tones a few MHz away from these frequencies, and tones on them are judged on spurs and the walk bound only.
-     - tests/algorithm skew cases off the degenerate tones, and on-tone cases at 68.75 and 137.5 MHz at two tone phases. Not yet run on the RTL model.
+     - tests/algorithm cases ``skew137l1``, ``skew137l2``, ``skew68l1`` and ``skew68l2`` (tones a few MHz off, residual phase 1.2e-5 to 6.0e-5 rad, only ``skew68l1`` within the floor) and ``tone*`` at 68.75 and 137.5 MHz at phases 0 and 0.3 (spurs -80.6 to -96.1 dBc, walks within 2^(L+1) but for two by under 400 LSB), open in signoff/pending (runs/algorithm-cases.rst).
    * - DR-21
      - The quadrature estimate formed between the capture register and the lanes' pins. The crossing leaves about 3.6 ns for logic after its 1.3 mm route, the ``cor_`` crossing's 9-bit carry already takes 3.3 ns as placed, and the smallest estimate needs three adder levels and a 17-bit carry. Formed in the lane instead, it would be registered at edge 3 and two delays of the own sample would put ``out_`` at edge 13.
      - high
      - ``q`` and ``p`` are registered in the top at edge 2 and cross to the lane's ``qdr_`` register at edge 3 as plain wire. The products ``v qz`` and ``w pz`` join the corrector's sum one stage after ``g z``, so ``cor_`` stays at edge 9 and ``out_`` at edge 12.
-     - The locked goal ``bench_latency_cycles`` of exactly 12, the bench's bit-exact runs, and the placed timing of the ``qdr_`` crossing. Not yet run on the changed RTL.
+     - The locked goal ``bench_latency_cycles`` of exactly 12 (12 on every bench run at 2a54f79) and the bench's bit-exact runs. The placed timing of the ``qdr_`` crossing waits for the layout of the revised RTL.
    * - DR-22
      - A tone at 137.5 MHz, ``v`` near 0.1 and a sample gap at group ``p+1``. The update of sample ``4p-1`` is enabled by the window ``m-3`` to ``m+3``, yet its reference reaches the gap's zeros through ``q`` of its neighbours and moves by about 75 LSB against a converged error of a few LSB, so the gap sets the error's sign.
      - medium
      - With ``y`` carrying ``v q`` and ``w p``, the update enable checks validity, epoch and code limits over the raw samples ``m-6`` to ``m+6``.
-     - A bench run with injected skew, sample gaps and clipping at those positions (``test=skewgaps``). Not yet run on the changed RTL.
+     - Bench run ``test=skewgaps``: injected skew with sample gaps and clipped codes that a window reaches only through ``q`` or ``p``, with no coefficient or common-gain update from such a window, bit-exact against the model (pass at 2a54f79).

@@ -2,9 +2,9 @@
 
 CI_OUT = build/ci
 
-.PHONY: ci ci-function ci-early ci-scan
+.PHONY: ci ci-function ci-early ci-scan ci-algorithm
 
-ci: ci-function ci-flow ci-early ci-scan check-phy xcheck
+ci: ci-function ci-flow ci-early ci-scan check-phy xcheck ci-algorithm
 
 # the bench, its coverage and mutants at both levels
 ci-function:
@@ -20,3 +20,7 @@ ci-early: ci-flow
 # scan shift through both chains of the lane as placed by ci-flow
 ci-scan: ci-flow
 	$(MAKE) --no-print-directory scan-lane
+
+# the short form of the long-run model cases, those whose criteria the adaptation meets
+ci-algorithm:
+	ALGORITHM_JOBS=4 ALGORITHM_WORK=$(CI_OUT)/algorithm tests/algorithm/run.sh --short

@@ -32,7 +32,7 @@ bar, and its spurs do not reach the specification's floor (signoff/pending).
 | error loop | within 11 cycles | 10 (from `cor_` at edge 9 to the accumulate at edge 19) | doc/interface.rst, bench bit-exact at 2a54f79 |
 | lane cells | about 18,000 (planned), at most 54,000 | 46,149 at `CONJ_TAPS = 1`, buffers aside (20,996 before the revision) | `lane-adapt-synth` at 9eeb860, runs/adapt-synth.rst |
 | top cells | about 13,000 (planned), at most 39,000 | 42,614, buffers and ties aside (33,663 in the recorded layout) | `top-adapt-synth` at 9eeb860, runs/adapt-synth.rst; open |
-| mismatch spurs | below -101.1 dBc (doc/interface.rst) | not met: see tests/algorithm and runs/algorithm-cases.rst | `tests/algorithm/run.sh` |
+| mismatch spurs, long-run model cases | below -101.1 dBc (doc/interface.rst) | met only on one skew tone (-101.3 dBc); -84.9 and -93.9 dBc through chirps with matched lanes, -79.9 to -91.4 dBc with one lane mismatched, -66.1 and -69.3 dBc with all lanes; 27 of 32 cases fail | `tests/algorithm/run.sh` on 9eeb860's model, runs/algorithm-cases.rst; open |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst (RTL 91d0afa) |
 | placed setup WNS, top, slow corner | no worse than -0.36 ns | +0.006 ns | `top-v6-place`, runs/top-route.rst, 7527d12 |
 | routed setup / hold WNS, lane, extracted | positive | 0.062 ns slow / 0.082 ns fast | `lane-rebuild3-signoff` at 35ecc04, runs/top-route.rst |
@@ -95,8 +95,10 @@ Open, each listed in signoff/pending with its figure:
 - The adaptation does not reach the spur floor of -101.1 dBc that the specification derives from
   the 12-bit converter. The study's best figures are -84.8 and -94.0 dBc through chirps with
   matched lanes, -79.7 to -90.2 dBc with one lane mismatched and -65.6 to -73.9 dBc with every
-  lane mismatched (runs/algorithm-study.rst); the long-run cases of tests/algorithm judge the
-  same on the bit-exact model (runs/algorithm-cases.rst).
+  lane mismatched (runs/algorithm-study.rst). The long-run cases of tests/algorithm judge the
+  bit-exact model and agree with the study within 0.4 dB on 20 of 24 cases: 27 of their 32 cases
+  fail, and the seven earlier cases keep their own reference, with the checks that judge patterns
+  their input cannot show listed as misses (runs/algorithm-cases.rst).
 - On the recorded top, setup misses by 0.050 ns at the slow corner on one endpoint, the path
   across the strip into the error register, and 11 nets break the antenna ratio after the ECO's
   antenna round. The ECO's options that gave this (buffering slow drivers on failing paths,
@@ -127,7 +129,8 @@ The test command, which continuous integration runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane flow
 through placement with its flow and floorplan checks, the scan shift through the placed lane's
-chains, `signoff run --early` at both levels, the PHY view check and the four-state reset check.
+chains, `signoff run --early` at both levels, the PHY view check, the four-state reset check and
+the short form of the long-run model cases (`tests/algorithm/run.sh --short`, about 5 minutes).
 Other targets:
 
 | target | what it does |
@@ -140,7 +143,7 @@ Other targets:
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
 | `make top-rc-compare` | sets the top's global route against the extraction of its detailed route: each net's wire load and load slew, and the terms of the worst setup paths (`FLOW_VARIANT` picks the run); `python3 tests/layer_cap_fit.py DEF TABLE 1.12` fits each layer's capacitance per micron to such an extraction (needs numpy) |
 | `make check-rebind-bad` | shows that the rebuild of the top's final database on the lane's own abstract stops on a DEF that lost a net's wires |
-| `tests/algorithm/run.sh` | the long-run model checks of the adaptation |
+| `tests/algorithm/run.sh` | the long-run model cases of the adaptation (32 cases, about 35 minutes on 4 cores; `--short` for the four that CI runs), recorded in runs/algorithm-cases.rst |
 
 The flow runs both levels at 8 threads (`LANE_CORES`, `TOP_CORES`); the placer and router repeat
 a run exactly only at the same count. The recorded layouts were built at 8 threads from a clean
