@@ -96,3 +96,5 @@ top-rebuild3-route,35ecc04,timc,route,,,,0,0,,,top-route.rst
 top-v8g-signoff,35ecc04,timc,signoff,-0.050,-0.050,0.017,,0,827457,46282,top-route.rst
 lane-adapt-synth,9eeb860,timc_lane,synth,,,,,,595619,46149,adapt-synth.rst
 top-adapt-synth,9eeb860,timc,synth,,,,,,,42614,adapt-synth.rst
+lane-adapt-cts,2a54f79,timc_lane,cts,-4.051,-9009.7,0.032,,,763781,55182,lane-adapt-route.rst
+lane-adapt-grt,2a54f79,timc_lane,grt,-4.226,-1948.3,,congested,,,,lane-adapt-route.rst
