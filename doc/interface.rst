@@ -414,12 +414,11 @@ leak then draws each used component ``c`` (``g_i``, ``g_q``, ``c_t`` for
 ``K = sign(c - t_c) * (|c - t_c| >> L)`` for ``L > 0``, and ``K = 0`` for
 ``L = 0``
 
-with ``c`` the component with the updates of the epoch's groups up to
-``n - 2``, that is before those of ``n - 1`` and ``n``, and ``c - t_c`` formed at
-25 bits. The leak is formed a cycle ahead of the accumulate, which is why it
-reads the older value. Each component becomes ``sat24(b - D - K)``, with ``b``
-its value before this group's update, formed at full width with one
-saturation. ``L`` is the epoch's leak shift: the value of ``CONTROL.leak``
+with ``b`` the component's value before this group's update, ``c`` its value one
+cycle earlier (before the update of group ``n - 1`` and any configuration write
+of that cycle), and ``c - t_c`` formed at 25 bits. The leak is formed a cycle
+ahead of the accumulate, which is why it reads the older value. Each component
+becomes ``sat24(b - D - K)``, formed at full width with one saturation. ``L`` is the epoch's leak shift: the value of ``CONTROL.leak``
 when the switch header is accepted, which the switch sequence passes to the
 lanes (a ``CONTROL`` write accepted less than 8 cycles before the header may
 or may not reach that switch). The leak acts only in an enabled update.

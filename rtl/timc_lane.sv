@@ -98,6 +98,7 @@ module timc_lane #(
   logic                     update_allowed;
   logic [4:0]               step;
   logic [4:0]               leak_shift;
+  logic                     epoch_start;
 
   timc_lane_control #(
     .CONJ_TAPS (CONJ_TAPS)
@@ -129,7 +130,8 @@ module timc_lane #(
     .swap              (swap),
     .update_allowed    (update_allowed),
     .step              (step),
-    .leak_shift        (leak_shift)
+    .leak_shift        (leak_shift),
+    .epoch_start       (epoch_start)
   );
 
   // NCO and table
@@ -278,10 +280,8 @@ module timc_lane #(
   );
 
   // LMS update terms
-  logic [CONJ_TAPS+1:0][16:0] magnitude_i;
-  logic [CONJ_TAPS+1:0][16:0] magnitude_q;
-  logic [CONJ_TAPS+1:0]       negative_i;
-  logic [CONJ_TAPS+1:0]       negative_q;
+  logic [CONJ_TAPS+1:0][17:0] term_i;
+  logic [CONJ_TAPS+1:0][17:0] term_q;
   logic                       term_valid;
 
   timc_lane_update #(
@@ -299,10 +299,8 @@ module timc_lane #(
     .error_sign_i         (error_sign_i),
     .error_sign_q         (error_sign_q),
     .error_update         (error_update),
-    .magnitude_i          (magnitude_i),
-    .magnitude_q          (magnitude_q),
-    .negative_i           (negative_i),
-    .negative_q           (negative_q),
+    .term_i               (term_i),
+    .term_q               (term_q),
     .term_valid           (term_valid)
   );
 
@@ -317,12 +315,11 @@ module timc_lane #(
   ) u_bank (
     .clk                   (clk),
     .test_mode             (test_mode),
-    .magnitude_i           (magnitude_i),
-    .magnitude_q           (magnitude_q),
-    .negative_i            (negative_i),
-    .negative_q            (negative_q),
+    .term_i                (term_i),
+    .term_q                (term_q),
     .update_enable         (term_valid & update_allowed),
     .leak_shift            (leak_shift),
+    .epoch_start           (epoch_start),
     .config_write          (bank_write),
     .config_coefficient    (request_address[2:1]),
     .config_part           (request_address[0]),

@@ -3,12 +3,11 @@ module timc_lane_bank #(
 ) (
   input  logic                       clk,
   input  logic                       test_mode,
-  input  logic [CONJ_TAPS+1:0][16:0] magnitude_i,
-  input  logic [CONJ_TAPS+1:0][16:0] magnitude_q,
-  input  logic [CONJ_TAPS+1:0]       negative_i,
-  input  logic [CONJ_TAPS+1:0]       negative_q,
+  input  logic [CONJ_TAPS+1:0][17:0] term_i,
+  input  logic [CONJ_TAPS+1:0][17:0] term_q,
   input  logic                       update_enable,
   input  logic [4:0]                 leak_shift,
+  input  logic                       epoch_start,
   input  logic                       config_write,
   input  logic [1:0]                 config_coefficient,
   input  logic                       config_part,
@@ -35,30 +34,60 @@ module timc_lane_bank #(
   logic [SKEW:0][23:0] standby_i;
   logic [SKEW:0][23:0] standby_q;
 
-  // Accumulate with the leak toward unity gain and zero taps, saturated to 24 bits. The leak
-  // is taken as the arithmetic shift of c - t, plus one where a negative c - t has bits below
-  // the shift, so that c - D - K needs one carry-save level and one carry chain.
+  // leak toward unity gain and zero taps, a cycle ahead of the accumulate
   logic [24:0] leak_mask;
 
   assign leak_mask = ~(25'h1FF_FFFF << leak_shift);
 
-  function automatic logic [23:0] accumulate(input logic [23:0] value, input logic unity, input logic [16:0] magnitude, input logic negative, input logic [4:0] shift, input logic [24:0] mask);
+  // -K is held as the inverted arithmetic shift of c - t and a carry that is clear where a
+  // negative c - t has bits below the shift, which leaves this cycle without a carry chain.
+  function automatic logic [24:0] leak_of(input logic [23:0] value, input logic unity, input logic [4:0] shift, input logic [24:0] mask);
     logic signed [24:0] offset;
-    logic signed [24:0] shifted;
+    logic signed [23:0] shifted;
     logic               round_up;
-    logic [25:0]        current;
-    logic [25:0]        term;
-    logic [25:0]        leak;
-    logic [24:0]        majority;
-    logic [25:0]        total;
     offset   = unity ? 25'($signed(value)) - 25'sh40_0000 : 25'($signed(value));
-    shifted  = shift == 5'd0 ? 25'sd0 : offset >>> shift;
+    shifted  = shift == 5'd0 ? 24'sd0 : 24'(offset >>> shift);
     round_up = shift != 5'd0 && offset[24] && (offset & mask) != 25'd0;
+    return {~shifted, !round_up};
+  endfunction
+
+  // The leak registers reload in the cycle after the active bank or the leak shift changes,
+  // so they always hold the leak of the bank of the cycle before. After a swap the new bank's
+  // leak is in place one cycle later, well ahead of the epoch's first update.
+  logic                active_enable;
+  logic                leak_refresh;
+  logic                leak_clock;
+  logic [SKEW:0][24:0] leak_i;
+  logic [SKEW:0][24:0] leak_q;
+
+  always_ff @(posedge clk)
+    leak_refresh <= active_enable | epoch_start;
+
+  timc_clock_gate u_leak_gate (
+    .clk         (clk),
+    .enable      (leak_refresh),
+    .test_enable (test_mode),
+    .gated_clk   (leak_clock)
+  );
+
+  always_ff @(posedge leak_clock)
+    for (int index = 0; index <= SKEW; index++) begin
+      leak_i[index] <= leak_of(active_i[index], index == 0, leak_shift, leak_mask);
+      leak_q[index] <= leak_of(active_q[index], 1'b0, leak_shift, leak_mask);
+    end
+
+  // accumulate b - D - K, saturated to 24 bits
+  function automatic logic [23:0] accumulate(input logic [23:0] value, input logic [17:0] term, input logic [24:0] leak);
+    logic [25:0] current;
+    logic [25:0] change;
+    logic [25:0] drawn;
+    logic [24:0] majority;
+    logic [25:0] total;
     current  = 26'($signed(value));
-    term     = negative ? 26'(magnitude) : ~26'(magnitude);
-    leak     = ~26'(shifted);
-    majority = (current[24:0] & term[24:0]) | (current[24:0] & leak[24:0]) | (term[24:0] & leak[24:0]);
-    total    = (current ^ term ^ leak) + {majority, !negative} + 26'(!round_up);
+    change   = 26'($signed(term));
+    drawn    = 26'($signed(leak[24:1]));
+    majority = (current[24:0] & change[24:0]) | (current[24:0] & drawn[24:0]) | (change[24:0] & drawn[24:0]);
+    total    = (current ^ change ^ drawn) + {majority, leak[0]};
     if (total[25:23] == 3'b000 || total[25:23] == 3'b111)
       return total[23:0];
     else
@@ -69,13 +98,12 @@ module timc_lane_bank #(
   logic [SKEW:0][23:0] adapted_q;
 
   for (genvar index = 0; index <= SKEW; index++) begin : g_accumulate
-    assign adapted_i[index] = update_enable ? accumulate(active_i[index], index == 0, magnitude_i[index], negative_i[index], leak_shift, leak_mask) : active_i[index];
-    assign adapted_q[index] = update_enable ? accumulate(active_q[index], 1'b0, magnitude_q[index], negative_q[index], leak_shift, leak_mask) : active_q[index];
+    assign adapted_i[index] = update_enable ? accumulate(active_i[index], term_i[index], leak_i[index]) : active_i[index];
+    assign adapted_q[index] = update_enable ? accumulate(active_q[index], term_q[index], leak_q[index]) : active_q[index];
   end
 
   // Active bank. Its clock stops while nothing changes it, which is always the case in the
   // reference lane and while adaptation is off.
-  logic active_enable;
   logic active_clock;
 
   assign active_enable = update_enable | config_write | swap;

@@ -30,7 +30,8 @@ module timc_lane_control #(
   output logic        swap,
   output logic        update_allowed,
   output logic [4:0]  step,
-  output logic [4:0]  leak_shift
+  output logic [4:0]  leak_shift,
+  output logic        epoch_start
 );
 
   localparam logic [9:0] NEXT_INCREMENT = 10'h300;
@@ -157,6 +158,7 @@ module timc_lane_control #(
       apply_delay <= {apply_delay[4:1], apply};
 
   assign switch_now = apply_delay[5];
+  assign epoch_start = switch_now;
 
   // bank swap, write-back and epoch state
   logic same_profile;

@@ -13,10 +13,8 @@ module timc_lane_update #(
   input  logic                       error_sign_i,
   input  logic                       error_sign_q,
   input  logic                       error_update,
-  output logic [CONJ_TAPS+1:0][16:0] magnitude_i,
-  output logic [CONJ_TAPS+1:0][16:0] magnitude_q,
-  output logic [CONJ_TAPS+1:0]       negative_i,
-  output logic [CONJ_TAPS+1:0]       negative_q,
+  output logic [CONJ_TAPS+1:0][17:0] term_i,
+  output logic [CONJ_TAPS+1:0][17:0] term_q,
   output logic                       term_valid
 );
 
@@ -83,28 +81,27 @@ module timc_lane_update #(
     slope_difference_negative <= slope_difference[16];
   end
 
-  // select by the error signs, v and w in the I and Q parts of the last entry
+  // Select by the error signs, v and w in the I and Q parts of the last entry. The term leaves
+  // as -D in two's complement, which frees the accumulate's carry-in for the leak.
   localparam int SKEW = CONJ_TAPS + 1;
+
+  function automatic logic [17:0] negated(input logic [16:0] scaled, input logic negative);
+    return negative ? 18'(scaled) : -18'(scaled);
+  endfunction
 
   logic same_sign;
 
   assign same_sign = error_sign_i == error_sign_q;
 
   always_ff @(posedge clk) begin
-    magnitude_i[0] <= same_sign ? scaled_sum[0] : scaled_difference[0];
-    negative_i[0] <= (same_sign ? sum_negative[0] : difference_negative[0]) ^ error_sign_i;
-    magnitude_q[0] <= same_sign ? scaled_difference[0] : scaled_sum[0];
-    negative_q[0] <= (same_sign ? difference_negative[0] : sum_negative[0]) ^ error_sign_q;
+    term_i[0] <= negated(same_sign ? scaled_sum[0] : scaled_difference[0], (same_sign ? sum_negative[0] : difference_negative[0]) ^ error_sign_i);
+    term_q[0] <= negated(same_sign ? scaled_difference[0] : scaled_sum[0], (same_sign ? difference_negative[0] : sum_negative[0]) ^ error_sign_q);
     for (int tap = 0; tap < CONJ_TAPS; tap++) begin
-      magnitude_i[tap + 1] <= same_sign ? scaled_difference[tap] : scaled_sum[tap];
-      negative_i[tap + 1] <= (same_sign ? difference_negative[tap] : sum_negative[tap]) ^ error_sign_i;
-      magnitude_q[tap + 1] <= same_sign ? scaled_sum[tap] : scaled_difference[tap];
-      negative_q[tap + 1] <= same_sign ? sum_negative[tap] ^ error_sign_i : difference_negative[tap] ^ error_sign_q;
+      term_i[tap + 1] <= negated(same_sign ? scaled_difference[tap] : scaled_sum[tap], (same_sign ? difference_negative[tap] : sum_negative[tap]) ^ error_sign_i);
+      term_q[tap + 1] <= negated(same_sign ? scaled_sum[tap] : scaled_difference[tap], same_sign ? sum_negative[tap] ^ error_sign_i : difference_negative[tap] ^ error_sign_q);
     end
-    magnitude_i[SKEW] <= same_sign ? scaled_quadrature_sum : scaled_quadrature_difference;
-    negative_i[SKEW] <= (same_sign ? quadrature_sum_negative : quadrature_difference_negative) ^ error_sign_i;
-    magnitude_q[SKEW] <= same_sign ? scaled_slope_sum : scaled_slope_difference;
-    negative_q[SKEW] <= (same_sign ? slope_sum_negative : slope_difference_negative) ^ error_sign_i;
+    term_i[SKEW] <= negated(same_sign ? scaled_quadrature_sum : scaled_quadrature_difference, (same_sign ? quadrature_sum_negative : quadrature_difference_negative) ^ error_sign_i);
+    term_q[SKEW] <= negated(same_sign ? scaled_slope_sum : scaled_slope_difference, (same_sign ? slope_sum_negative : slope_difference_negative) ^ error_sign_i);
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -41,6 +41,10 @@ module timc_model #(
   longint bank_i [4][4];
   longint bank_q [4][4];
 
+  // the active bank as it stood an edge earlier, which the leak reads
+  longint earlier_i [4][4];
+  longint earlier_q [4][4];
+
   // top registers
   bit          adapt;
   logic [1:0]  ref_lane;
@@ -625,7 +629,8 @@ module timc_model #(
     gain_history[s] = ref_gain;
   endtask
 
-  // pull toward unity gain and zero taps and weights, from the value before this update
+  // pull toward unity gain and zero taps and weights, from the value an edge before the one
+  // that this update changes
   function automatic longint leak_term(longint value, longint target);
     if (leak == 0)
       return 0;
@@ -637,16 +642,22 @@ module timc_model #(
     int s;
     longint pull_i;
     longint pull_q;
+    longint older_i [4][4];
+    longint older_q [4][4];
     bit pulled;
     s = slot(group);
+    older_i = earlier_i;
+    older_q = earlier_q;
+    earlier_i = bank_i;
+    earlier_q = bank_q;
     for (int k = 0; k < 4; k++) begin
       if (update_valid[k][s] && update_epoch[k][s] == epoch) begin
         update_count[k]++;
         pulled = 0;
         for (int c = 0; c < 4; c++)
           if (coefficient_used(c)) begin
-            pull_i = leak_term(bank_i[k][c], c == 0 ? UNITY : 0);
-            pull_q = leak_term(bank_q[k][c], 0);
+            pull_i = leak_term(older_i[k][c], c == 0 ? UNITY : 0);
+            pull_q = leak_term(older_q[k][c], 0);
             if (pull_i != 0 || pull_q != 0)
               pulled = 1;
             bank_i[k][c] = sat(bank_i[k][c] - update_i[k][s][c] - pull_i, 24);
