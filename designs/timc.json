@@ -60,7 +60,8 @@
       "+test=backpressure +seed=3",
       "+test=gaps +seed=4",
       "+test=reset +seed=5",
-      "+test=skewgaps +seed=6"
+      "+test=skewgaps +seed=6",
+      "+test=estimates +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

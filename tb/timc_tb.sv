@@ -1397,6 +1397,46 @@ module timc_tb;
     drain_readback();
   endtask
 
+  // The estimate mixers reach y only through v and w. With one of them at -2.0 and the other
+  // at 0, a change of one LSB in qz or pz moves y by exactly 2 LSB, so the output check sees
+  // every rounding of those mixers. Adaptation is off, so the weights stay as written.
+  task automatic test_estimates();
+    longint value [4][8];
+    longint expected;
+
+    set_zone(2, 68.75, 90.0, 120.0, 0);
+    set_profile(14, increment_for(70.0), 2, 31);
+    drain_config();
+    set_control(0, 0);
+    tone_frequency = 75.0 / 550.0;
+    tone_amplitude = 500.0;
+    tone_phase = 0.7;
+    noise_peak = 16;
+
+    for (int weight = 0; weight < 2; weight++) begin
+      push(header(1, 4, 10'h100 + 8 * 14 + 6, 0, 2));
+      push(weight == 0 ? 32'h0000_0000 : 32'h0080_0000);
+      push(weight == 0 ? 32'h0080_0000 : 32'h0000_0000);
+      send_switch(14);
+      settle_switch();
+      run(3000);
+      send_stop();
+      settle_switch();
+
+      read_coefficients(14, value);
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < 8; j++) begin
+          expected = (j == 0) ? (longint'(1) <<< 22) : 0;
+          if (j == 6 + (1 - weight))
+            expected = -(longint'(1) <<< 23);
+          if (value[k][j] != expected)
+            fail($sformatf("lane %0d %s", k, coefficient_name(j)), $sformatf("%0d", expected),
+                 $sformatf("%0d", value[k][j]));
+        end
+    end
+    read_monitors();
+  endtask
+
   task automatic test_reset();
     // every state word written and read back, so that initialization must restore them all
     write_state_pattern();
@@ -1548,6 +1588,7 @@ module timc_tb;
       "gaps": test_gaps();
       "reset": test_reset();
       "skewgaps": test_skewgaps();
+      "estimates": test_estimates();
       default: fail("test", "a known name", test_name);
     endcase
     run(20);
