@@ -48,3 +48,39 @@ Two causes make up the failing endpoints:
   from the floorplan, as the clock's is.
 
 Neither was repaired in this run; the lane was not routed.
+
+With the leak formed a cycle ahead
+----------------------------------
+
+At commit 5a82928 the lane was built again through its clock tree (``make lane-cts``, 8 threads)
+and timed on the tree's database (``make lane-cts-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2a54f79
+     - 5a82928
+   * - setup WNS / TNS, slow corner
+     - -4.051 / -9,009.7 ns
+     - -2.656 / -552.7 ns
+   * - setup WNS, fast corner
+     - +0.698 ns
+     - +0.890 ns
+   * - hold WNS, slow / fast
+     - 0.070 / 0.032 ns
+     - 0.032 / 0.032 ns
+   * - worst recovery of the reset
+     - -0.98 ns
+     - -0.11 ns
+   * - cells, cell area
+     - 55,182, 763,781 um2
+     - 56,408, 790,556 um2
+
+The accumulate no longer appears among the worst paths. They now run inside the corrector's last
+stage, from its partial products (``u_corrector.slope_part_i``, ``u_corrector.column_q``) into
+``u_corrector.rounded_i`` and ``rounded_q``, -2.66 ns: that stage adds fifteen terms where it
+added five before the skew weights, because ``v qz`` and ``w pz`` join the sum there. The
+sample path has no spare cycle (``cor_*`` at edge 9), so the next step is to reduce those terms
+in the stage where their products are formed. The reset's recovery still misses on the control
+registers (``u_control.profile_active`` and others), by 0.11 ns.

@@ -81,8 +81,9 @@ interpolates the real signal on taps 1, 2 and 5 over a band on one side of the N
 gate counted from the switch and a common gain adapted in the top, chosen by the study of
 runs/algorithm-study.rst (design review DR-18 to DR-22). The error loop gains an error pipeline
 register next to each lane's ``err_`` pins and takes 10 of its 11 cycles. The RTL is frozen again
-at 2a54f79; a later change needs a reason from a report, a design review finding or a failing
-test. The lane and block outlines derived from it stand in doc/plan.rst.
+at 5a82928, whose one change after 2a54f79 forms the leak a cycle ahead of the accumulate, for
+the reason that the lane's first placement gave (runs/lane-adapt-route.rst); a later change
+needs a reason from a report, a design review finding or a failing test. The lane and block outlines derived from it stand in doc/plan.rst.
 
 Open, each listed in signoff/pending with its figure:
 
