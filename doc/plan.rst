@@ -239,32 +239,32 @@ the SRAMs and their keep-outs.
      - with the skew weights
    * - logic area, ABC's buffers aside
      - 271,732 um2 (20,956 cells)
-     - 595,633 um2 (46,149 cells)
+     - 604,348 um2 (46,335 cells)
    * - scan flops replacing the flops
      - 28,334 um2 (1,952 flops)
-     - 58,119 um2 (4,004 flops)
+     - 60,703 um2 (4,182 flops)
    * - with clock tree and repair, 18%
      - 354,077 um2
-     - 771,427 um2
+     - 784,759 um2
    * - free core area at 52%
      - 680,918 um2
-     - 1,483,514 um2
+     - 1,509,152 um2
    * - SRAMs with a 20 um keep-out on three sides
      - 151,703 um2
      - 151,703 um2
    * - core area
      - 835,486 um2, 1,356.00 x 616.14 um
-     - 1,638,889 um2, 1,799.04 x 910.98 um
+     - 1,663,513 um2, 1,811.04 x 918.54 um
    * - lane outline
      - 1,365.60 x 627.48 um
-     - 1,808.64 x 922.32 um
+     - 1,820.64 x 929.88 um
 
 The skew weights double the lane. Their estimates are mixed by the lane's NCO pair in four more
 multipliers, ``v qz`` and ``w pz`` take four 24 x 16 multiplies, and ``qz`` and ``pz`` wait eight
 cycles for their errors, and the leak adds a shift and an adder to every coefficient component,
-which makes 2,052 more flops. The figures of the second column come from the lane's floorplan
-stage (``outline.txt``) of ``make ci-flow`` at commit d625d02, whose placed lane reads 47.7%
-(712,382 um2 of cells in 1,492,671 um2 of free rows) before its tree and routing.
+and the leak's terms are registered a cycle ahead of the accumulate, which makes 2,230 more
+flops. The figures of the second column come from the lane's floorplan stage (``outline.txt``)
+of ``make lane-cts`` at commit 5a82928, the frozen RTL.
 
 The lane's shape follows from the block's. With lane width ``w`` and height ``h`` the block is
 ``2w + 40 + 2 * 10`` um wide and ``2h + 40 + S + 10`` um tall, where ``S`` is the top strip, and
@@ -285,7 +285,7 @@ above the pins. Each has a hard placement blockage of 20 um on its three sides t
 core, which leaves the 303 um between them to logic.
 
 All 166 signal pins are on the south edge, on Metal4, spread over the whole edge at a pitch of
-10.56 um, from 33.12 um to 1,775.52 um. From the west end to the east end they are grouped as follows: ``rst_n``,
+10.56 um, from 38.88 um to 1,781.28 um. From the west end to the east end they are grouped as follows: ``rst_n``,
 ``lane_index``, ``scan_en``, ``test_mode`` and the first scan chain's ports, the control
 request (``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``), the control answer
 (``ctl_rdata``, ``ctl_ack``, ``ctl_init_done``), the error bits and ``prf_apply``, the sample
@@ -299,7 +299,7 @@ flop nearest its ``scan_out`` pin. The east column of lanes is mirrored, which p
 clock and sample pins next to the centre line.
 
 The pins take the whole edge because the north lanes' wires cross the south lanes on TopMetal1
-alone. Spread over the edge, each north lane's 166 wires have about 407 free TopMetal1 tracks
+alone. Spread over the edge, each north lane's 166 wires have about 411 free TopMetal1 tracks
 beneath them (see `TopMetal1 track budget`_).
 
 Signals route on Metal2 to Metal5 only.
@@ -320,10 +320,10 @@ two rows of lanes and the 40 um channel between them leave of the core.
      - with the skew weights
    * - lane outline
      - 1,365.60 x 627.48 um
-     - 1,808.64 x 922.32 um
+     - 1,820.64 x 929.88 um
    * - block outline
      - 2,791.20 x 1,863.54 um (aspect 1.498)
-     - 3,677.28 x 2,453.22 um (aspect 1.499)
+     - 3,701.28 x 2,468.34 um (aspect 1.500)
    * - top strip
      - 557.24 um
      - 557.24 um
@@ -398,16 +398,16 @@ lane has metal, so the top router sees those tracks.
 
    * - quantity
      - value
-   * - tracks across the lane (1,808.64 um at the wire's own pitch of 3.28 um)
-     - 551
+   * - tracks across the lane (1,820.64 um at the wire's own pitch of 3.28 um)
+     - 555
    * - supply straps (3.0 um, VDD and VSS each every 75.6 um)
      - 48
    * - tracks that a strap with its spacing blocks
      - 3
    * - free tracks
-     - 407
+     - 411
    * - signal pins of the north lane above
-     - 166, or 41% of the free tracks
+     - 166, or 40% of the free tracks
 
 The figures are those of the lane outline with the skew weights, and those of the first
 outline were 416, 36, 308 and 138 pins (45%). The straps cover 8% of the lane's area on
