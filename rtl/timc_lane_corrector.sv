@@ -188,15 +188,15 @@ module timc_lane_corrector #(
       assign chunk_w = {1'b0, weight_w[5 * chunk +: 5]};
     end
 
-    always_ff @(posedge clk) begin
-      quadrature_part_i[chunk] <= 21'(quadrature_i * chunk_v);
-      quadrature_part_q[chunk] <= 21'(quadrature_q * chunk_v);
-      slope_part_i[chunk] <= 21'(slope_i * chunk_w);
-      slope_part_q[chunk] <= 21'(slope_q * chunk_w);
-    end
+    assign quadrature_part_i[chunk] = 21'(quadrature_i * chunk_v);
+    assign quadrature_part_q[chunk] = 21'(quadrature_q * chunk_v);
+    assign slope_part_i[chunk] = 21'(slope_i * chunk_w);
+    assign slope_part_q[chunk] = 21'(slope_q * chunk_w);
   end
 
-  // column sums per chunk, row by row, the opposite product of a tap row subtracted
+  // Column sums per chunk, row by row, the opposite product of a tap row subtracted. The skew
+  // products are added to their column here, where they are formed, so that the rounding stage
+  // adds only the five columns.
   logic [ROWS-1:0][CHUNKS-1:0][23:0] partial_i;
   logic [ROWS-1:0][CHUNKS-1:0][23:0] partial_q;
   logic [CHUNKS-1:0][23:0]           column_i;
@@ -213,12 +213,12 @@ module timc_lane_corrector #(
     end
 
     always_ff @(posedge clk) begin
-      column_i[chunk] <= partial_i[ROWS - 1][chunk];
-      column_q[chunk] <= partial_q[ROWS - 1][chunk];
+      column_i[chunk] <= partial_i[ROWS - 1][chunk] + 24'($signed(quadrature_part_i[chunk])) + 24'($signed(slope_part_i[chunk]));
+      column_q[chunk] <= partial_q[ROWS - 1][chunk] + 24'($signed(quadrature_part_q[chunk])) + 24'($signed(slope_part_q[chunk]));
     end
   end
 
-  // total and round, chunk c weighted by 2^(5c), the skew products joining their chunk
+  // total and round, chunk c weighted by 2^(5c)
   logic [CHUNKS-1:0][43:0] chunk_i;
   logic [CHUNKS-1:0][43:0] chunk_q;
   logic [CHUNKS-1:0][43:0] running_i;
@@ -228,8 +228,8 @@ module timc_lane_corrector #(
   logic                    rounded_valid;
 
   for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk_sum
-    assign chunk_i[chunk] = 44'($signed(column_i[chunk])) + 44'($signed(quadrature_part_i[chunk])) + 44'($signed(slope_part_i[chunk]));
-    assign chunk_q[chunk] = 44'($signed(column_q[chunk])) + 44'($signed(quadrature_part_q[chunk])) + 44'($signed(slope_part_q[chunk]));
+    assign chunk_i[chunk] = 44'($signed(column_i[chunk]));
+    assign chunk_q[chunk] = 44'($signed(column_q[chunk]));
   end
 
   assign running_i[0] = chunk_i[0] + 44'sd2097152;

@@ -84,3 +84,41 @@ added five before the skew weights, because ``v qz`` and ``w pz`` join the sum t
 sample path has no spare cycle (``cor_*`` at edge 9), so the next step is to reduce those terms
 in the stage where their products are formed. The reset's recovery still misses on the control
 registers (``u_control.profile_active`` and others), by 0.11 ns.
+
+With the skew products summed in their own stage
+------------------------------------------------
+
+At the next commit the skew weights' products ``v qz`` and ``w pz`` are added into their
+chunk's column sum in the stage that forms them, so that the corrector's last stage adds five
+weighted columns and the rounding constant again, as before the skew weights; the arithmetic is
+unchanged and the bench passes bit-exactly. ``make lane-cts`` and ``make lane-cts-timing``
+(8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 5a82928
+     - this change
+   * - setup WNS / TNS, slow corner
+     - -2.656 / -552.7 ns
+     - -2.351 / -211.0 ns
+   * - setup WNS, fast corner
+     - +0.890 ns
+     - +1.001 ns
+   * - hold WNS, slow / fast
+     - 0.032 / 0.032 ns
+     - 0.032 / 0.031 ns
+   * - worst recovery of the reset
+     - -0.11 ns
+     - -0.19 ns
+   * - cells, cell area
+     - 56,408, 790,556 um2
+     - 56,561, 775,246 um2
+
+The corrector's last stage is off the list of worst paths; its column stage now reads -1.12 ns
+(from ``u_corrector.weight_v`` into ``u_corrector.chunk_q``). The worst paths run from the
+update term ``u_update.term_q`` into the accumulate (``u_bank.active_q``) and into the standby
+bank (``u_bank.g_standby[1].word_q``), -2.35 ns, and the reset's recovery on the control
+registers misses by 0.19 ns. The lane's flow stops at the clock tree here; neither miss was
+repaired.
