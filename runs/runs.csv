@@ -99,4 +99,4 @@ top-adapt-synth,9eeb860,timc,synth,,,,,,,42614,adapt-synth.rst
 lane-adapt-cts,2a54f79,timc_lane,cts,-4.051,-9009.7,0.032,,,763781,55182,lane-adapt-route.rst
 lane-adapt-grt,2a54f79,timc_lane,grt,-4.226,-1948.3,,congested,,,,lane-adapt-route.rst
 lane-adapt-cts2,5a82928,timc_lane,cts,-2.656,-552.7,0.032,,,790556,56408,lane-adapt-route.rst
-lane-adapt-cts3,HEAD,timc_lane,cts,-2.351,-211.0,0.031,,,775246,56561,lane-adapt-route.rst
+lane-adapt-cts3,c3bbf4e,timc_lane,cts,-2.351,-211.0,0.031,,,775246,56561,lane-adapt-route.rst
