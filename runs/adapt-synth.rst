@@ -18,19 +18,19 @@ been routed on this RTL.
      - bar
    * - lane cells
      - 20,996
-     - 46,149 (46,335 at 5a82928)
+     - 46,149 (46,324 at c3bbf4e)
      - 54,000 (36,000 times 1.5)
    * - lane flops
      - 1,952
-     - 4,004 (4,182 at 5a82928)
+     - 4,004 (3,768 at c3bbf4e)
      -
    * - lane cell area
      - 272,331 um2
-     - 595,619 um2 (604,333 um2 at 5a82928)
+     - 595,619 um2 (590,903 um2 at c3bbf4e)
      -
    * - lane outline (52% after tree and repair)
      - 1,365.60 x 627.48 um
-     - 1,808.64 x 922.32 um (1,820.64 x 929.88 um at 5a82928)
+     - 1,808.64 x 922.32 um (1,799.52 x 914.76 um at c3bbf4e)
      -
    * - lane placed utilization (``check_floorplan``, before tree and routing)
      - not repeated here
@@ -38,7 +38,7 @@ been routed on this RTL.
      - at most 52% routed
    * - block outline (aspect 1.5, 40 um channels)
      - 2,791.20 x 1,863.54 um
-     - 3,677.28 x 2,453.22 um (3,701.28 x 2,468.34 um at 5a82928)
+     - 3,677.28 x 2,453.22 um (3,659.04 x 2,441.88 um at c3bbf4e)
      -
    * - top cells
      - 33,663

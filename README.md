@@ -30,7 +30,7 @@ bar, and its spurs do not reach the specification's floor (signoff/pending).
 | throughput | 4.0 samples a cycle | 4.00 | bench `test=workload`, revised RTL at 2a54f79 |
 | latency, capture to output | exactly 12 cycles | 12 | bench `test=workload`, revised RTL at 2a54f79 |
 | error loop | within 11 cycles | 10 (from `cor_` at edge 9 to the accumulate at edge 19) | doc/interface.rst, bench bit-exact at 2a54f79 |
-| lane cells | about 18,000 (planned), at most 54,000 | 46,335 at `CONJ_TAPS = 1`, buffers aside (20,996 before the revision) | `make lane-cts` at 5a82928, runs/adapt-synth.rst |
+| lane cells | about 18,000 (planned), at most 54,000 | 46,324 at `CONJ_TAPS = 1`, buffers aside (20,996 before the revision) | `make lane-cts` at c3bbf4e, runs/adapt-synth.rst |
 | top cells | about 13,000 (planned), at most 39,000 | 42,614, buffers and ties aside (33,663 in the recorded layout) | `top-adapt-synth` at 9eeb860, runs/adapt-synth.rst; open |
 | mismatch spurs, long-run model cases | below -101.1 dBc (doc/interface.rst) | met only on one skew tone (-101.3 dBc); -84.9 and -93.9 dBc through chirps with matched lanes, -79.9 to -91.4 dBc with one lane mismatched, -66.1 and -69.3 dBc with all lanes; 27 of 32 cases fail | `tests/algorithm/run.sh` on 9eeb860's model, runs/algorithm-cases.rst; open |
 | placed setup WNS, lane, slow corner | no worse than -0.36 ns | -0.024 ns | `lane-final`, runs/lane-final.rst (RTL 91d0afa) |
@@ -47,8 +47,8 @@ bar, and its spurs do not reach the specification's floor (signoff/pending).
 | antenna, top | none | 11 nets over the ratio | sign-off run `top-v8g-signoff`; open |
 | IR drop, top, static | at most 1.2% | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | sign-off run `top-v8g-signoff` |
 | IR drop, lane, static | at most 0.8% | 0.086% | `lane-rebuild3-signoff` at 35ecc04 |
-| lane outline | from the measured area | 1,365.60 x 627.48 um as laid out; 1,820.64 x 929.88 um for the revised RTL | runs/lane-outline.rst, runs/adapt-synth.rst |
-| block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) as laid out; 3,701.28 x 2,468.34 um (1.50) derived for the revised RTL | doc/plan.rst |
+| lane outline | from the measured area | 1,365.60 x 627.48 um as laid out; 1,799.52 x 914.76 um for the revised RTL | runs/lane-outline.rst, runs/adapt-synth.rst |
+| block outline, aspect ratio | 1.5 | 2,791.20 x 1,863.54 um (1.50) as laid out; 3,659.04 x 2,441.88 um (1.50) derived for the revised RTL | doc/plan.rst |
 | channels between lanes | at most 40 um | 40 um | doc/plan.rst |
 | mutants | 85% and 70% | lane 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20; the survivors shown unobservable at the ports in runs/mutants.rst | `signoff run --only mutants` at 6b230cf |
 | coverage | 90% of lines and branches | lane 100% and 98.0%; top 99.7% and 98.1% | `signoff run --only coverage` at 6b230cf |
@@ -81,8 +81,9 @@ interpolates the real signal on taps 1, 2 and 5 over a band on one side of the N
 gate counted from the switch and a common gain adapted in the top, chosen by the study of
 runs/algorithm-study.rst (design review DR-18 to DR-22). The error loop gains an error pipeline
 register next to each lane's ``err_`` pins and takes 10 of its 11 cycles. The RTL is frozen again
-at 5a82928, whose one change after 2a54f79 forms the leak a cycle ahead of the accumulate, for
-the reason that the lane's first placement gave (runs/lane-adapt-route.rst); a later change
+at c3bbf4e, whose two changes after 2a54f79 form the leak a cycle ahead of the accumulate and
+sum the skew weights' products in the stage that forms them, for the reasons that the lane's
+first placements gave (runs/lane-adapt-route.rst); a later change
 needs a reason from a report, a design review finding or a failing test. The lane and block outlines derived from it stand in doc/plan.rst.
 
 Open, each listed in signoff/pending with its figure:
