@@ -20,16 +20,17 @@ off (SIGNOFF PASS), and the top's whole sign-off run ends SIGNOFF OPEN with two 
 setup (0.050 ns short at the slow corner on one endpoint) and antenna (11 nets); DRC, LVS,
 routing, electrical, IR, hold in every mode, the comparison with the RTL and the macros' views
 pass. The RTL now carries the revised adaptation, specified bit-exactly and equal to the model on
-every bench run, but neither level has been laid out on it yet, its top synthesizes over its cell
-bar, and its spurs do not reach the specification's floor (signoff/pending).
+every bench run, but neither level has been routed on it: the lane's placement and clock tree on
+it miss setup by 2.35 ns (runs/lane-adapt-route.rst), its top synthesizes over its cell bar, and
+its spurs do not reach the specification's floor (signoff/pending).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 4.0 samples a cycle | 4.00 | bench `test=workload`, revised RTL at 2a54f79 |
-| latency, capture to output | exactly 12 cycles | 12 | bench `test=workload`, revised RTL at 2a54f79 |
-| error loop | within 11 cycles | 10 (from `cor_` at edge 9 to the accumulate at edge 19) | doc/interface.rst, bench bit-exact at 2a54f79 |
+| throughput | 4.0 samples a cycle | 4.00 | bench `test=workload`, revised RTL at c3bbf4e |
+| latency, capture to output | exactly 12 cycles | 12 | bench `test=workload`, revised RTL at c3bbf4e |
+| error loop | within 11 cycles | 10 (from `cor_` at edge 9 to the accumulate at edge 19) | doc/interface.rst, bench bit-exact at c3bbf4e |
 | lane cells | about 18,000 (planned), at most 54,000 | 46,324 at `CONJ_TAPS = 1`, buffers aside (20,996 before the revision) | `make lane-cts` at c3bbf4e, runs/adapt-synth.rst |
 | top cells | about 13,000 (planned), at most 39,000 | 42,614, buffers and ties aside (33,663 in the recorded layout) | `top-adapt-synth` at 9eeb860, runs/adapt-synth.rst; open |
 | mismatch spurs, long-run model cases | below -101.1 dBc (doc/interface.rst) | met only on one skew tone (-101.3 dBc); -84.9 and -93.9 dBc through chirps with matched lanes, -79.9 to -91.4 dBc with one lane mismatched, -66.1 and -69.3 dBc with all lanes; 27 of 32 cases fail | `tests/algorithm/run.sh` on 9eeb860's model, runs/algorithm-cases.rst; open |
@@ -88,8 +89,10 @@ needs a reason from a report, a design review finding or a failing test. The lan
 
 Open, each listed in signoff/pending with its figure:
 
-- Neither level has been laid out on the revised RTL. The figures of the layouts are those of
-  the RTL before it.
+- Neither level has been routed on the revised RTL, and the figures of the layouts are those of
+  the RTL before it. Through its clock tree the revised lane misses setup by 2.35 ns (TNS
+  -211 ns) on the accumulate from the update term, and the reset's recovery by 0.19 ns
+  (runs/lane-adapt-route.rst).
 - The revised top synthesizes to 42,614 cells against its bar of 39,000. The reference's forms
   cost about 4,400 cells in front of its 24 multiplies and the common gain about 2,400. Narrower
   operands or weights would lose 9 to 18 dB of spur suppression in the study, so only the common
