@@ -23,9 +23,8 @@ endef
 # and neither stops the checks after it.
 SIGNOFF_RUN = signoff run
 
-define signoff_level
-	@$(SIGNOFF_RUN) signoff/$(1).toml --out $(2) > $(OWN_CHECKS)/signoff_$(1).log 2>&1; \
-	verdict=$$(tail -n 1 $(OWN_CHECKS)/signoff_$(1).log); \
+define signoff_verdict
+	@verdict=$$(tail -n 1 $(OWN_CHECKS)/signoff_$(1).log); \
 	if [ "$$verdict" = "SIGNOFF PASS" ]; then result=PASS; else result=FAIL; echo "signoff_$(1)" >> $(OWN_CHECKS)/failed; fi; \
 	echo "$$result signoff_$(1): $$verdict"
 endef
@@ -35,12 +34,21 @@ signoff:
 	$(MAKE) --no-print-directory top-final top-handoff
 	$(MAKE) --no-print-directory signoff-judge
 
-# both levels as built, without rebuilding them
+# Both levels as built, without rebuilding them. The two levels' runs are independent and go side
+# by side, the lane's (about 50 minutes) beside the top's (about two hours, most of it DRC), on
+# SIGNOFF_LANE_CORES and SIGNOFF_TOP_CORES. Each records its figures, and tests/signoff_csv.py
+# then writes runs/signoff.csv from both reports.
+SIGNOFF_LANE_CORES ?= 5
+SIGNOFF_TOP_CORES ?= 10
+
 signoff-judge:
 	@rm -rf $(OWN_CHECKS)
 	@mkdir -p $(OWN_CHECKS)
-	$(call signoff_level,timc_lane,$(LANE_SIGNOFF))
-	$(call signoff_level,timc,$(TOP_SIGNOFF))
+	@$(SIGNOFF_RUN) signoff/timc_lane.toml --record -j $(SIGNOFF_LANE_CORES) --out $(LANE_SIGNOFF) > $(OWN_CHECKS)/signoff_timc_lane.log 2>&1 & \
+	$(SIGNOFF_RUN) signoff/timc.toml --record -j $(SIGNOFF_TOP_CORES) --out $(TOP_SIGNOFF) > $(OWN_CHECKS)/signoff_timc.log 2>&1; \
+	wait
+	$(call signoff_verdict,timc_lane)
+	$(call signoff_verdict,timc)
 	$(call own_check,floorplan_timc_lane,env CHECK_ODB=$$($(JUDGED_ODB) $(LANE_SIGNOFF) timc_lane) CHECK_CONFIG=flow/timc_lane/config.mk $(OPENROAD_CHECK) tests/check_floorplan.tcl)
 	$(call own_check,floorplan_timc,env CHECK_ODB=$$($(JUDGED_ODB) $(TOP_SIGNOFF) timc) CHECK_CONFIG=flow/timc/config.mk $(OPENROAD_CHECK) tests/check_floorplan.tcl)
 	$(call own_check,layout_timc,env CHECK_ODB=$$($(JUDGED_ODB) $(TOP_SIGNOFF) timc) CHECK_CONFIG=flow/timc/config.mk $(OPENROAD_CHECK) tests/check_layout.tcl)
