@@ -137,6 +137,7 @@ clean-lane:
 clean-top:
 	$(TOP) clean_all
 
+include flow/stamps.mk
 include flow/phy.mk
 include flow/lane.mk
 include flow/top.mk

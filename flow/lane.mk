@@ -33,29 +33,29 @@ lane-eco: $(LANE_SIGNED_RESULTS)/6_final_slow.spef
 ECO_ROUND = $(LANE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/eco.tcl \
   ECO_SOURCE=$(TIMC_ROOT)/$(LANE_RUNS)/$(2)/6_final.odb RUN_LOG_NAME_STEM=6_0_eco run
 
-$(LANE_RUNS)/eco/6_1_fill.odb: $(LANE_RESULTS)/6_final_slow.spef flow/lib/eco.tcl constraints/timc_lane/ports.sdc
+$(LANE_RUNS)/eco/6_1_fill.odb: $(LANE_RESULTS)/6_final_slow.spef $(call stamp,flow/lib/eco.tcl constraints/timc_lane/ports.sdc)
 	$(call ECO_ROUND,eco,base)
 
-$(LANE_RUNS)/eco2/6_1_fill.odb: $(LANE_RUNS)/eco/6_final_slow.spef flow/lib/eco.tcl
+$(LANE_RUNS)/eco2/6_1_fill.odb: $(LANE_RUNS)/eco/6_final_slow.spef $(call stamp,flow/lib/eco.tcl)
 	$(call ECO_ROUND,eco2,eco)
 
-$(LANE_RUNS)/eco3/6_1_fill.odb: $(LANE_RUNS)/eco2/6_final_slow.spef flow/lib/eco.tcl
+$(LANE_RUNS)/eco3/6_1_fill.odb: $(LANE_RUNS)/eco2/6_final_slow.spef $(call stamp,flow/lib/eco.tcl)
 	$(call ECO_ROUND,eco3,eco2) ECO_SETUP_MARGIN=0.25
 
 # The revised lane came out of the third round with SRAM outputs over their 64 fF load limit and
 # a gate over 300 fF, which the slew repair leaves alone, so a fourth round also buffers the
 # drivers over their load limit.
-$(LANE_RUNS)/eco4/6_1_fill.odb: $(LANE_RUNS)/eco3/6_final_slow.spef flow/lib/eco.tcl
+$(LANE_RUNS)/eco4/6_1_fill.odb: $(LANE_RUNS)/eco3/6_final_slow.spef $(call stamp,flow/lib/eco.tcl)
 	$(call ECO_ROUND,eco4,eco3) ECO_SETUP_MARGIN=0.25 ECO_MAX_CAP=1
 
 # The fourth round left a gate of the smallest and only size driving 146 fF on the worst path,
 # and other SRAM outputs over their limit once rerouted, so the fifth buffers both.
-$(LANE_RUNS)/eco5/6_1_fill.odb: $(LANE_RUNS)/eco4/6_final_slow.spef flow/lib/eco.tcl
+$(LANE_RUNS)/eco5/6_1_fill.odb: $(LANE_RUNS)/eco4/6_final_slow.spef $(call stamp,flow/lib/eco.tcl)
 	$(call ECO_ROUND,eco5,eco4) ECO_SETUP_MARGIN=0.25 ECO_MAX_CAP=1 ECO_LONG_NET_SLEW=0.6 \
 	  ECO_LONG_NET_SLACK=0.05 ECO_MACRO_NET_SPAN=100
 
 # the fifth round's extraction left one endpoint 6 ps short, on the error sign's fanout
-$(LANE_RUNS)/eco6/6_1_fill.odb: $(LANE_RUNS)/eco5/6_final_slow.spef flow/lib/eco.tcl
+$(LANE_RUNS)/eco6/6_1_fill.odb: $(LANE_RUNS)/eco5/6_final_slow.spef $(call stamp,flow/lib/eco.tcl)
 	$(call ECO_ROUND,eco6,eco5) ECO_SETUP_MARGIN=0.25 ECO_MAX_CAP=1 ECO_LONG_NET_SLEW=0.6 \
 	  ECO_LONG_NET_SLACK=0.05 ECO_MACRO_NET_SPAN=100
 
@@ -99,14 +99,14 @@ $(LANE_HANDOFF)/timc_lane_%.spef: $(LANE_SIGNED_RESULTS)/6_final_slow.spef
 	@mkdir -p $(LANE_HANDOFF)
 	cp $(LANE_SIGNED_RESULTS)/6_final_$*.spef $@
 
-$(LANE_HANDOFF)/timc_lane_%.lib: $(LANE_SIGNED_RESULTS)/6_final_slow.spef flow/lib/write_views.tcl
+$(LANE_HANDOFF)/timc_lane_%.lib: $(LANE_SIGNED_RESULTS)/6_final_slow.spef $(call stamp,flow/lib/write_views.tcl)
 	$(LANE) FLOW_VARIANT=$(LANE_SIGNED) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/write_views.tcl VIEW_CORNER=$* VIEW_ODB=6_final.odb \
 	  VIEW_SPEF=$(TIMC_ROOT)/$(LANE_SIGNED_RESULTS)/6_final_$*.spef VIEW_DIR=$(TIMC_ROOT)/$(LANE_HANDOFF) \
 	  RUN_LOG_NAME_STEM=views_$* run
 
 $(LANE_HANDOFF)/timc_lane.lef: $(LANE_HANDOFF)/timc_lane_typ.lib
 
-$(LANE_HANDOFF)/timc_lane_%.sdc: $(LANE_SIGNED_RESULTS)/6_final_slow.spef constraints/timc_lane/%.sdc
+$(LANE_HANDOFF)/timc_lane_%.sdc: $(LANE_SIGNED_RESULTS)/6_final_slow.spef $(STAMPS)/constraints/timc_lane/%.sdc.sha256
 	$(LANE) FLOW_VARIANT=$(LANE_SIGNED) RUN_SCRIPT=$(TIMC_ROOT)/flow/lib/write_mode_sdc.tcl SDC_MODE=$* SDC_ODB=6_final.odb \
 	  SDC_OUT=$(TIMC_ROOT)/$@ RUN_LOG_NAME_STEM=sdc_$* run
 
@@ -118,10 +118,16 @@ LANE_LOWER_LAYERS = Metal2 Metal3 Metal4 Metal5
 # so the three corners are written into the hand-off folder first and then installed together.
 LANE_VIEW_FILES = $(addprefix $(LANE_HANDOFF)/timc_lane,.lef _slow.lib _typ.lib _fast.lib)
 
-lane-views: $(LANE_VIEW_FILES) flow/lib/routing_view.tcl
+# Each view is copied only when its content differs, so that the top's stages, which depend on
+# them, are built again only then.
+lane-views: $(LANE_VIEW_FILES) $(call stamp,flow/lib/routing_view.tcl)
 	@mkdir -p $(LANE_VIEWS)
-	cp $(filter %.lib,$(LANE_VIEW_FILES)) $(LANE_VIEWS)/
-	tclsh flow/lib/routing_view.tcl $(LANE_HANDOFF)/timc_lane.lef $(LANE_VIEWS)/timc_lane.lef $(LANE_LOWER_LAYERS)
+	@for view in $(filter %.lib,$(LANE_VIEW_FILES)); do \
+	  $(call install_if_changed,$$view,$(LANE_VIEWS)/$$(basename $$view)) || exit 1; \
+	done
+	tclsh flow/lib/routing_view.tcl $(LANE_HANDOFF)/timc_lane.lef $(LANE_VIEWS)/timc_lane.lef.new $(LANE_LOWER_LAYERS)
+	@$(call install_if_changed,$(LANE_VIEWS)/timc_lane.lef.new,$(LANE_VIEWS)/timc_lane.lef)
+	@rm -f $(LANE_VIEWS)/timc_lane.lef.new
 
 # Early views for the top, from the lane's clock tree, so that the top can be placed and routed
 # while the lane is routed. Pins and supply straps are fixed at the lane's floorplan, and the top

@@ -34,11 +34,12 @@ TOP_LANE_VIEWS = $(addprefix $(LANE_VIEWS)/timc_lane,_slow.lib _fast.lib)
 $(TOP_LANE_VIEWS):
 	$(MAKE) --no-print-directory lane-views
 
-$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb flow/timc/clock.tcl constraints/timc/flow.sdc constraints/timc/ports.sdc $(TOP_LANE_VIEWS)
+$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb $(call stamp,flow/timc/clock.tcl flow/timc/clock_trunk.tcl constraints/timc/flow.sdc constraints/timc/ports.sdc) \
+  $(TOP_LANE_VIEWS)
 	$(TOP) do-cts
 	$(MAKE) --no-print-directory top-clock-report
 
-$(TOP_RUN)/5_route.odb: $(TOP_RUN)/4_cts.odb flow/timc/route_prepare.tcl flow/timc/route_layers.tcl flow/lib/route_layers.tcl
+$(TOP_RUN)/5_route.odb: $(TOP_RUN)/4_cts.odb $(call stamp,flow/timc/route_prepare.tcl flow/timc/route_layers.tcl flow/lib/route_layers.tcl flow/lib/route_antennas.tcl)
 	$(TOP) do-route
 
 $(TOP_RUN)/6_final.gds: $(TOP_RUN)/5_route.odb $(LANE_GDS)
@@ -49,7 +50,7 @@ $(LANE_GDS):
 
 # The ECO works on the routed database and writes the next stage's input of its own variant,
 # which the flow's final report and GDS steps then take up.
-$(ECO_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds flow/timc/eco.tcl flow/timc/clock_arrival.tcl flow/timc/rebind.tcl
+$(ECO_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds $(call stamp,flow/timc/eco.tcl flow/timc/clock_arrival.tcl flow/timc/rebind.tcl)
 	mkdir -p $(ECO_RUN)
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=extract RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RUN) ECO_STEP=repair RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
@@ -69,7 +70,7 @@ $(TOP_HANDOFF)/timc.v: $(HANDOFF_RUN)/6_final.gds
 	mkdir -p $(TOP_HANDOFF)
 	cp $(HANDOFF_RUN)/6_final.v $@
 
-$(TOP_HANDOFF)/timc_%.lib: $(HANDOFF_RUN)/6_final.gds flow/timc/handoff.tcl
+$(TOP_HANDOFF)/timc_%.lib: $(HANDOFF_RUN)/6_final.gds $(call stamp,flow/timc/handoff.tcl)
 	mkdir -p $(TOP_HANDOFF)
 	$(TOP) FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF=$(TOP_HANDOFF) HANDOFF_CORNER=$* \
 	  HANDOFF_TYP_VIEWS="$(TIMC_ROOT)/views/adc_phy_typ_1p20V_25C.lib $(TIMC_ROOT)/$(LANE_VIEWS)/timc_lane_typ.lib" \
@@ -78,7 +79,7 @@ $(TOP_HANDOFF)/timc_%.lib: $(HANDOFF_RUN)/6_final.gds flow/timc/handoff.tcl
 $(TOP_HANDOFF)/timc_%.spef: $(TOP_HANDOFF)/timc_%.lib ;
 $(TOP_HANDOFF)/timc.lef: $(TOP_HANDOFF)/timc_typ.lib ;
 
-$(TOP_HANDOFF)/timc_%.sdc: $(TOP_HANDOFF)/timc_slow.lib constraints/timc/%.sdc
+$(TOP_HANDOFF)/timc_%.sdc: $(TOP_HANDOFF)/timc_slow.lib $(STAMPS)/constraints/timc/%.sdc.sha256
 	$(TOP) FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF=$(TOP_HANDOFF) HANDOFF_CORNER=slow HANDOFF_MODE=$* \
 	  RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* run
 
