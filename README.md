@@ -169,6 +169,26 @@ ECO_ANTENNA_ROUNDS=1`, the ECO options that flow/timc/config.mk now gives by def
 targets at the present commit build the revised RTL. The top's sign-off run judges the database
 of its ECO, `base` and `base_eco` by default.
 
+Every result is built from committed files: an empty build folder is built from synthesis on by
+the targets above. A stage depends on content stamps of the committed files that it reads
+(flow/stamps.mk), not on their dates, so a fresh checkout beside a kept build folder builds again
+only the stages whose inputs changed in content; `make stamps` lays every stamp at once. Since the
+stamp recipes run on every call, `make -n` lists them each time and does not show what would be
+built. The lane's views are installed for the top only when their content differs, so new views
+build the top's tree and everything after it again.
+
+`make signoff` runs both levels' `signoff run --record` side by side (the lane on 5 cores, the
+top on 10, `SIGNOFF_LANE_CORES` and `SIGNOFF_TOP_CORES`), then judges each level's verdict and
+runs the project's own checks on the databases the runs judged: floorplan of each level, the top's
+layout, flat timing at both corners, scan through both levels' netlists, the four-state reset
+check and runs/signoff.csv from both reports. It fails unless both levels give SIGNOFF PASS and
+every own check passes.
+
+Release procedure: on the release commit with a clean tree, a fresh clone with its build folder
+linked to a folder outside the checkout (empty, or the kept folder of the recorded runs), then
+`make signoff`. Its runs/signoff.csv, written from the two reports, is committed with the run
+names in runs/runs.csv; a figure from a dirty tree is not recorded as a release figure.
+
 ## Layout of the repository
 
 | folder | content |
