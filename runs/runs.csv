@@ -118,3 +118,7 @@ top-adapt-cts2,a614ba0,timc,cts,-0.243,-1.762,0.031,,,1063097,61860,top-adapt-ro
 top-adapt-grt2,a614ba0,timc,grt,,,,0,,,,top-adapt-route.rst
 lane-adapt-signoff,742590a,timc_lane,signoff,0.071,0,0.081,,0,809391,50071,lane-adapt-route.rst
 top-adapt-route2,a614ba0,timc,route,,,,,597,,,top-adapt-route.rst
+lane-rebuild4-route,00ec70e,timc_lane,route,-1.44,,-0.01,0,,,,top-adapt-route.rst
+top-rebuild4-place,00ec70e,timc,place,-1.055,-2.5,,,,,,top-adapt-route.rst
+top-rebuild4-cts-early,00ec70e,timc,cts,-1.064,-9.0,0.030,,,,,top-adapt-route.rst
+top-rebuild4-grt-early,00ec70e,timc,grt,-0.531,-36.5,,0,,,,top-adapt-route.rst

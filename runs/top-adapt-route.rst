@@ -197,3 +197,75 @@ without a single such warning (a scratch script, 211 nets renamed), so the clock
 every net that shares an instance's name (flow/timc/clock.tcl). The tree and route have not been
 built again with it, so the -2.37 ns rests on clock nets whose parasitics were read in part, and
 the revised top's routed timing is not yet known.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The machine that held the build folder was replaced, and with it every database above. The
+build was started again from the committed files of 00ec70e in an empty build folder: ``make
+lane-eco`` (8 threads) for the lane, and for the top, while the lane is routed, the early views
+written from the lane's tree (``make lane-views-early``, 4_cts), the top's synthesis and
+placement, and ``make top-route`` (8 threads). The rebuilt results repeat the recorded ones where
+they can be set side by side:
+
+- lane, first extraction of its route: setup -1.44 ns, hold -0.01 ns, as ``lane-adapt-route5``;
+  its second ECO round starts from -0.36 ns, as recorded above;
+- lane global route: no overflow, 3,994,466 um;
+- top placement: setup -1.055 ns, TNS -2.5 ns at ``scan_out[4]``, as ``top-adapt-place2``.
+
+The top's tree and everything after it rest on the early views, whose slow Liberty puts 2.169 ns
+inside the lane (the signed lane's views give 1.901 ns), so they are the preview that the flow
+provides for, not the top that is signed off: ``make lane-views`` on the lane's sixth round
+installs other views, and the top's tree and route are built again on them. On the early views the
+tree gives flop skew 0.227 ns slow and 0.147 ns fast, the lanes -0.017 to +0.014 ns from the
+flops' mean at the slow corner, and the repair after the tree leaves setup -1.064 ns on
+``scan_out[4]``, the lane's scan output as the early view times it. The repair on the global
+route (margin 0.2 ns) took 43 minutes and left -0.531 ns on the global route's parasitics; the
+global route has no overflow (Metal2 41.0%, Metal3 42.4%, Metal5 13.3%, TopMetal1 9.8%,
+5,612,508 um).
+
+The tree's padding above the PHY
+--------------------------------
+
+Detailed routing of the revised top left 597 violations after its eight passes, 585 of them
+between x 1,786 and 1,900 um and y 214 and 400 um, just north of the PHY's keep-out and over the
+east part of its 48 sample pins (x 1,736 to 1,895 um). The earlier RTL's top, with the stock tree,
+routed that corner clean after its ECO. The cell area of 40 um bins there, read on the rebuilt
+placement and tree (a scratch script over the database's instances), shows where it comes from:
+
+::
+
+   bin (x, y) um    after placement   after the tree
+   1760, 240             64%               81%
+   1800, 240             60%               84%
+   1840, 240             66%              117%
+   1880, 240             63%               81%
+   1800, 200             40%               47%
+   1840, 200             36%               64%
+
+In the 85 um above the keep-out between x 1,760 and 2,000 um the tree had put 58 ``buf_16``: the
+padding chains of every branch (``clk_branch_gates_*_pad``, ``clk_branch_u_lane*_pad``,
+``clk_branch_u_phy_pad``, ``clk_branch_u_profile_table.u_macro_pad``), about 70 in all, were
+placed at their branch's source, which for nearly every branch is the root chain or the trunk's
+padding at the middle of the trunk (1,854, 280 um), right above the PHY's pins. Legalized there,
+they pushed the logic placed around them into the bins above, and the sample nets that leave the
+PHY's pins on Metal4 meet the densest cells of the block.
+
+The branch builder now spaces a branch's padding and its chain evenly along the branch's own path
+from its source to its sinks, the padding first (flow/timc/clock_trunk.tcl, ``build_branch``);
+the chain's buffers lie where they did, closer together. On the same placement and views
+(variant ``padfix``) the tree meets the same skew (0.227 ns slow, 0.147 ns fast; lanes +0.025 to
++0.060 ns, PHY -0.004 ns from the flops' mean at the slow corner), every branch within 0.1 ns of
+its target as before, and the bins above the pins read:
+
+::
+
+   bin (x, y) um    after placement   tree before   tree after the change
+   1760, 240             64%               81%              65%
+   1800, 240             60%               84%              73%
+   1840, 240             66%              117%              90%
+   1880, 240             63%               81%              67%
+   1840, 200             36%               64%              50%
+
+Only the PHY's own branch (8 buffers over the 65 um from the root to the PHY's clock pin) and the
+trunk's 13 padding buffers at the root still lie above the pins.

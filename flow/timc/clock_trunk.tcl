@@ -304,6 +304,11 @@ proc branch_candidates {} {
   return [concat $::trunk_spine $::trunk_pad]
 }
 
+# A branch's padding buffers and its chain share one path from its source to its point, evenly
+# spaced along it, the pads first. Stacked at the source, the padding of every branch lay at the
+# middle of the trunk above the PHY's sample pins: on the revised top about 70 buf_16 there raised
+# the cell area of the 40 um bins above the pins from 36-66% after placement to 47-117% after the
+# tree, where detailed routing left 585 of its 597 violations (runs/top-adapt-route.rst).
 proc build_branch {index net pads} {
   set branch [lindex $::trunk_branches $index]
   if {[dict exists $branch names]} {
@@ -314,18 +319,31 @@ proc build_branch {index net pads} {
   }
   set label [dict get $branch label]
   set from [buffer_point $net]
+  set to [dict get $branch point]
+  set chain [chain_length $from $to]
+  set count [expr {$pads + $chain}]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
   set feed $net
   set names {}
-  for {set pad 0} {$pad < $pads} {incr pad} {
-    set feed [clock_buffer clk_branch_${label}_pad_$pad $from $feed]
-    lappend names clk_branch_${label}_pad_$pad
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / $count}]
+    if {$along <= $rise} {
+      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}] $y1]
+    }
+    set name [expr {$k <= $pads ? "clk_branch_${label}_pad_[expr {$k - 1}]" : "clk_branch_${label}_[expr {$k - $pads}]"}]
+    set feed [clock_buffer $name $point $feed]
+    lappend names $name
   }
-  lassign [clock_chain clk_branch_$label $feed $from [dict get $branch point]] last chain
   foreach iterm [dict get $branch sinks] {
     $iterm disconnect
-    $iterm connect $last
+    $iterm connect $feed
   }
-  dict set branch names [concat $names $chain]
+  dict set branch names $names
   dict set branch net $net
   dict set branch pads $pads
   lset ::trunk_branches $index $branch
