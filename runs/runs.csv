@@ -122,3 +122,6 @@ lane-rebuild4-route,00ec70e,timc_lane,route,-1.44,,-0.01,0,,,,top-adapt-route.rs
 top-rebuild4-place,00ec70e,timc,place,-1.055,-2.5,,,,,,top-adapt-route.rst
 top-rebuild4-cts-early,00ec70e,timc,cts,-1.064,-9.0,0.030,,,,,top-adapt-route.rst
 top-rebuild4-grt-early,00ec70e,timc,grt,-0.531,-36.5,,0,,,,top-adapt-route.rst
+top-rebuild4-route-early,00ec70e,timc,route,,,,,741,,,top-adapt-route.rst
+top-padfix-cts-early,1ae1aca,timc,cts,-1.145,-7.7,0.031,,,,,top-adapt-route.rst
+top-padfix-grt-early,1ae1aca,timc,grt,-0.493,-23.7,,0,,,,top-adapt-route.rst

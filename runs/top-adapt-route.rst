@@ -269,3 +269,22 @@ its target as before, and the bins above the pins read:
 
 Only the PHY's own branch (8 buffers over the 65 um from the root to the PHY's clock pin) and the
 trunk's 13 padding buffers at the root still lie above the pins.
+
+Detailed routing of both trees on the early views (8 threads, eight passes each), violations
+after each pass:
+
+::
+
+   pass                 0       1       2      3      4      5     6     7   end
+   stacked padding   34,491  14,830  14,203  1,866  1,189  1,037   877   841   741
+   padding spaced    33,550  13,661  13,071  1,224    582
+
+The route with the stacked padding ended with 741 violations (Short: 196 Metal2, 138 Metal5,
+126 Metal4, 124 Metal3; Metal Spacing 98 Metal2 and fewer on the others), 575 of them within x
+1,794 to 1,936 um and y 216 to 285 um, above the pins, and 155 more at the keep-out's north-east
+corner (x 2,000 to 2,050 um), as on the route of a614ba0 (597). With the padding spaced, the
+global route has no overflow either (5,622,292 um; repair on it left -0.493 ns against -0.531
+ns), and detailed routing had half the violations after its fifth pass (582 against 1,189). Its
+last three passes had not ended when this record was written, so its final count, the ECO's
+routing of what is left, and whether the trunk's 13 padding buffers at the root need the same
+spacing are open.
