@@ -19,7 +19,11 @@ specified bit-exactly and equal to the model on every bench run. On it the lane 
 routed and repaired in six ECO rounds, and its extracted timing passes in every mode at both
 corners (runs/lane-adapt-route.rst); its whole sign-off run is recorded below. The top has been
 placed, given the clock tree designed from its floorplan and routed globally without overflow
-(runs/top-adapt-route.rst), but it has not been finished or signed off on the revised RTL. It
+(runs/top-adapt-route.rst), but it has not been finished or signed off on the revised RTL:
+detailed routing leaves violations above the PHY's sample pins, where the tree had stacked its
+padding buffers, and spacing them along the branches halved them (run `top-padfix` at 1ae1aca,
+not yet ended). The recorded databases were lost with the machine that held them; the rebuild
+from committed files repeats the lane's route and the top's placement figure for figure. It
 synthesizes over its cell bar, and the adaptation's spurs do not reach the specification's
 floor (signoff/pending). The top's recorded sign-off figures are those of the RTL before the
 revision (91d0afa), at commit 35ecc04.
@@ -96,9 +100,14 @@ later change needs a reason from a report, a design review finding or a failing 
 
 Open, each listed in signoff/pending with its figure:
 
-- The top has not been routed, finished or signed off on the revised RTL (timc:slack,
-  timc:antenna, flat_timing), so its own checks and flat timing across both levels have not
-  been repeated. After its designed tree it reads setup
+- The top has not been finished or signed off on the revised RTL (timc:slack, timc:antenna,
+  flat_timing), so its own checks and flat timing across both levels have not been repeated.
+  Detailed routing after eight passes left 597 violations on the route of a614ba0 and 741 on
+  the rebuild, nearly all above the PHY's sample pins, where the tree had stacked about 70
+  padding buffers at the middle of the trunk. The tree now spaces them along each branch; on
+  the same placement that halved the violations after five passes (582 against 1,189), and the
+  final count, the ECO's routing and the trunk's own 13 padding buffers at the root are open
+  (runs/top-adapt-route.rst). After its designed tree it reads setup
   -0.243 ns (TNS -1.76 ns) on placement estimates, with the worst endpoint on a lane's scan
   output (runs/top-adapt-route.rst).
 - The revised top synthesizes to 43,914 cells against its bar of 39,000. The reference's forms
