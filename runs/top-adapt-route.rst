@@ -277,14 +277,20 @@ after each pass:
 
    pass                 0       1       2      3      4      5     6     7   end
    stacked padding   34,491  14,830  14,203  1,866  1,189  1,037   877   841   741
-   padding spaced    33,550  13,661  13,071  1,224    582
+   padding spaced    33,550  13,661  13,071  1,224    582    491   377   366   354
 
 The route with the stacked padding ended with 741 violations (Short: 196 Metal2, 138 Metal5,
 126 Metal4, 124 Metal3; Metal Spacing 98 Metal2 and fewer on the others), 575 of them within x
 1,794 to 1,936 um and y 216 to 285 um, above the pins, and 155 more at the keep-out's north-east
-corner (x 2,000 to 2,050 um), as on the route of a614ba0 (597). With the padding spaced, the
-global route has no overflow either (5,622,292 um; repair on it left -0.493 ns against -0.531
-ns), and detailed routing had half the violations after its fifth pass (582 against 1,189). Its
-last three passes had not ended when this record was written, so its final count, the ECO's
-routing of what is left, and whether the trunk's 13 padding buffers at the root need the same
-spacing are open.
+corner (x 2,000 to 2,050 um), as on the route of a614ba0 (597). With the padding spaced
+(``top-padfix-route-early``), the global route has no overflow either (5,622,292 um; repair on it
+left -0.493 ns against -0.531 ns), and detailed routing ends with 354 violations (Short: 108
+Metal5, 78 Metal2, 78 Metal4, 50 Metal3; Metal Spacing 20 Metal2 and fewer on the others). Only
+14 lie above the pins; 332 lie at the keep-out's north-east corner, x 2,000 to 2,050 um and y 200
+to 300 um. There the branches to the clock gates turn east: their paths run down from the root
+first and then east at y 166 to 284 um, so their first buffers, inside the keep-out, are moved
+to its east edge and to the edge of the corner's cell-free box (PHY_CORNER_MARGIN), at (2,031,
+166) and (2,031, 170) um among others, where the nets of the strip east of the PHY also turn.
+That corner is the next cause to take out, by leaving the root along the trunk before turning
+down to the gates' rows; the ECO's routing of what is left and the trunk's own 13 padding
+buffers at the root are open.

@@ -21,8 +21,9 @@ corners (runs/lane-adapt-route.rst); its whole sign-off run is recorded below. T
 placed, given the clock tree designed from its floorplan and routed globally without overflow
 (runs/top-adapt-route.rst), but it has not been finished or signed off on the revised RTL:
 detailed routing leaves violations above the PHY's sample pins, where the tree had stacked its
-padding buffers, and spacing them along the branches halved them (run `top-padfix` at 1ae1aca,
-not yet ended). The recorded databases were lost with the machine that held them; the rebuild
+padding buffers; spacing them along the branches took the violations from 741 to 354 and those
+above the pins from 575 to 14 (run `top-padfix-route-early` at 1ae1aca), and the rest lie at
+the keep-out's north-east corner, where the gates' branches turn east. The recorded databases were lost with the machine that held them; the rebuild
 from committed files repeats the lane's route and the top's placement figure for figure. It
 synthesizes over its cell bar, and the adaptation's spurs do not reach the specification's
 floor (signoff/pending). The top's recorded sign-off figures are those of the RTL before the
@@ -105,9 +106,10 @@ Open, each listed in signoff/pending with its figure:
   Detailed routing after eight passes left 597 violations on the route of a614ba0 and 741 on
   the rebuild, nearly all above the PHY's sample pins, where the tree had stacked about 70
   padding buffers at the middle of the trunk. The tree now spaces them along each branch; on
-  the same placement that halved the violations after five passes (582 against 1,189), and the
-  final count, the ECO's routing and the trunk's own 13 padding buffers at the root are open
-  (runs/top-adapt-route.rst). After its designed tree it reads setup
+  the same placement routing ends with 354 violations (741 before), 14 above the pins (575) and
+  332 at the keep-out's north-east corner, where the branches to the clock gates turn east from
+  inside the keep-out. That corner, the ECO's routing and the trunk's own 13 padding buffers at
+  the root are open (runs/top-adapt-route.rst). After its designed tree it reads setup
   -0.243 ns (TNS -1.76 ns) on placement estimates, with the worst endpoint on a lane's scan
   output (runs/top-adapt-route.rst).
 - The revised top synthesizes to 43,914 cells against its bar of 39,000. The reference's forms
