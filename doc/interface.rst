@@ -196,7 +196,7 @@ whose header is accepted at edge ``h`` applies to group ``p0 = h + K`` with
 ``K = 24``: groups from ``p0`` on belong to the new *epoch*, in every lane, in
 the interpolator and in the output stage.
 
-Every switch to a profile loads its increment, zone and step and restarts the
+Every switch to a profile loads its increment, zone, step and gates and restarts the
 NCO phase. A switch to the profile that is already active keeps the active
 coefficient bank as it stands, with no prefetch and no write-back. A switch to
 another profile, or from the stopped state, loads that profile's stored
@@ -515,8 +515,10 @@ field gives, whatever the opcode, so framing never depends on the opcode.
      - number of payload words that follow
 
 * Write: payload word ``i`` is written to address ``address + i`` (modulo
-  1024). A broadcast write (target 4) writes each word to all four lanes.
-* Read: ``length`` words from ``address`` upward are returned on ``rbk_*``,
+  1024). A broadcast write (target 4) writes each word to all four lanes in
+  the same cycle. A write to a read-only register of any target is ignored
+  and sets no flag.
+* Read: ``length`` words from ``address`` upward (modulo 1024) are returned on ``rbk_*``,
   every word in order, packets in the order of their headers. A read starts
   only into an empty response buffer (16 words), so its whole answer always
   fits, and the decoder takes no further word until it has started.
@@ -556,8 +558,8 @@ table.
 state SRAM initialized, and then whenever the decoder cannot take the next
 word. It comes from a register, so the decoder takes at most one word every
 two cycles. The decoder handles one packet at a time. After a switch header it takes
-no further word until 16 cycles after the switch has applied (edge
-``h + K + 16``), by which time every lane has finished its write-back. The
+the next word at edge ``h + K + 16`` at the earliest, 16 cycles after the
+switch has applied, by which time every lane has finished its write-back. The
 first word after initialization may be accepted in the first cycle that
 ``cfg_ready`` is high, and a switch header accepted then applies at ``h + K``
 like any other.
@@ -567,8 +569,9 @@ Readback
 
 ``rbk_data`` and ``rbk_valid`` come from a 16-word response buffer. A word
 leaves at an edge where ``rbk_valid`` and ``rbk_ready`` are both high.
-``rbk_ready`` affects nothing but the buffer's output, so readback
-backpressure never stalls the sample path. ``rbk_valid`` is 0 in reset and
+Readback backpressure never stalls the sample path. A read header waits
+while an earlier answer is still in the buffer, so a host drains readback
+before it sends a further read. ``rbk_valid`` is 0 in reset and
 after reset until a read answers.
 
 Top registers (target 8)
@@ -633,18 +636,17 @@ Top registers (target 8)
      - 3:0 zone, 12:8 step, 22:14 ``gate_open``, 31:23 ``gate_close`` (units of 16 groups); other bits stored and returned
      - not reset
 
-Every other top address is unmapped. Writes to read-only registers are
-ignored and set no flag. Bits of ``CONTROL`` outside its fields are not stored
-and read 0. The active profile field of ``STATUS`` reads 0 while
+Every other top address is unmapped. Bits outside a register's fields are
+not stored and read 0, except in ``PROFILE_p`` high. The active profile field of ``STATUS`` reads 0 while
 no profile is active. ``STATUS`` bits 1 and 2 and the active
 profile change when a switch applies. A write of ``CONTROL``, ``ZONE``, ``REF_GAIN`` or
 ``PHY_CONTROL`` applies from a group no more than 4 cycles after the write's
-word is accepted; the exact group is not specified, so a bit-exact check
+word is accepted, and that group may differ between the fields of one write; the exact group is not specified, so a bit-exact check
 changes them while no valid samples flow or no profile that uses them is
 active.
 
 The error monitor of lane ``k`` adds ``|sat16(e_i)| + |sat16(e_q)|`` (so an
-error of ``-32768`` or less counts 32768) for every sample of lane ``k`` whose window is good, and stops at
+error of ``-32768`` counts 32768) for every sample of lane ``k`` whose window is good, and stops at
 ``2^32 - 1``. A read returns the value at the time of the read.
 
 Lane registers and memories (targets 0 to 3)
@@ -666,7 +668,7 @@ Lane registers and memories (targets 0 to 3)
      - state word ``c`` of profile ``p``, Q half
      - ``c`` = 3 the weight ``w``
    * - 0x3F0
-     - lane status: 0 initialized, 1 profile active, 7:2 active profile
+     - lane status: 0 initialized, 1 profile active, 7:2 active profile (0 while no profile is active)
      - read only
 
 Every other lane address is unmapped for configuration. A profile's state
@@ -723,10 +725,11 @@ after ``rst_n`` rises. During reset and until the lanes finish initialization
 ``cfg_ready``, ``rbk_valid`` and ``out_valid`` are 0, and every ``out_*`` bit
 is 0. A reset in mid-traffic discards the packet in progress, the response
 buffer and every pipeline, stops the channel, clears ``CONTROL``,
-``PHY_CONTROL``, ``ERROR``, the zone registers and the monitors to their reset
+``PHY_CONTROL``, ``ERROR``, ``REF_GAIN``, the zone registers and the monitors to their reset
 values, and re-initializes every lane's state SRAM. Packets resume at the
 first header after ``cfg_ready`` rises. A word takes effect up to 4 cycles
-after it is accepted, so a reset in that time may discard it. In test mode the synchronizer is
+after it is accepted, so a reset in that time may discard it. Words act in
+the order in which they are accepted. In test mode the synchronizer is
 bypassed so that the reset is controlled from ``rst_n`` directly. Test mode
 also opens every clock gate for scan, so register contents are not specified
 while ``test_mode`` is 1.
@@ -823,7 +826,10 @@ sample of the new epoch on ``smp_*``.
 
 The control bus carries one request at a time. The top holds ``ctl_req`` high
 for one cycle with ``ctl_write``, ``ctl_addr`` and ``ctl_wdata``, and issues
-the next request only after ``ctl_ack`` has been high for one cycle. For a
+the next request only after ``ctl_ack`` has been high for one cycle. The lane
+raises ``ctl_ack`` 2 cycles after ``ctl_req`` for a request that it answers at
+once, 4 cycles after it for a read of the NCO table or the state SRAM, and 8
+cycles after it for a write of ``NEXT_CONTROL`` that prefetches. For a
 read, ``ctl_rdata`` is valid in the cycle that ``ctl_ack`` is high. Besides the
 configuration addresses above, the top's switch sequence writes two lane
 registers that configuration cannot reach:
@@ -845,10 +851,10 @@ A write of ``NEXT_CONTROL`` prepares the next epoch. When it selects a profile
 other than the active one, the lane reads that profile's coefficients from the
 state SRAM into its standby bank and acknowledges the write only when they are
 loaded. ``prf_apply`` then starts the epoch as described in `Profiles and
-epochs`_. The retired bank is written back to the state SRAM within 12 cycles
-of the switch.
+epochs`_. The retired bank is written back to the state SRAM by edge ``p0 + 12``.
 
 For a switch header accepted at edge ``h``, the top reads the profile table,
 writes ``NEXT_INCREMENT`` and then ``NEXT_CONTROL`` to all four lanes, and
 raises ``prf_apply`` after edge ``h + K - 3``. ``K = 24`` leaves room for the
-profile table read, two control requests and the prefetch of four words.
+profile table read, two control requests and the prefetch of four words: the
+two requests take 12 of the 21 cycles before ``prf_apply``.
