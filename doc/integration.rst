@@ -109,7 +109,7 @@ obstructions.
      - ``timc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``write_timing_model`` in flow/timc/handoff.tcl, one session per corner. The session
        reads that corner's libraries (the typical one adds the PHY's and the lane's typical
-       views), extracts the top's parasitics, reads the flow constraints, removes the driving
+       views), extracts the top's parasitics, reads constraints/timc/model.sdc, removes the driving
        cell of every input, the clock's included, and sets the source latency to 0.
    * - netlist
      - ``timc.v``
@@ -124,8 +124,11 @@ obstructions.
      - flow/timc/handoff.tcl with ``HANDOFF_MODE`` at the slow corner: the mode's constraints read
        on the final database with ``timc_slow.spef``, propagated clocks, and ``write_sdc``
 
-Note that both timing models come from the flow constraints, where ``scan_en`` and
-``test_mode`` are free, so they hold the arcs of every mode. A parent that times one mode must
+The lane's timing models come from its flow constraints, which hold no exception on a timed
+pin, and the top's from constraints/timc/model.sdc, the top's flow constraints without their
+exceptions. In both ``scan_en`` and ``test_mode`` are free, so the models hold the arcs of every
+mode: setup and hold on ``scan_en`` and ``test_mode``, recovery and removal on ``rst_n``
+(``make check-handoff`` reads them from the top's Liberty). A parent that times one mode must
 set those two pins by case analysis as the mode's SDC does.
 
 Every figure that rests on the PHY's views is an estimate, since those views are written from
@@ -304,8 +307,9 @@ Liberty states (``max_clock_tree_path``), clocks the profile SRAM 0.6 ns ahead o
 (``SRAM_CLOCK_ADVANCE``) and builds buffers at most 200 um apart, 100 um in the lane. The ECO
 trims the lanes' delay buffers and moves the PHY's clock pin on its branch on the extracted
 figures. The flat check (``make flat-timing``, tests/flat_timing.tcl) holds each lane's flops
-within 0.30 ns and the PHY's clock pin plus its 0.9 ns within 0.50 ns of the mean of the top's
-flops.
+within 0.30 ns and the PHY's internal clock within 0.50 ns of the mean of the top's flops; the
+ECO and the check take the PHY's internal clock as its ``clk`` pin plus the insertion that the
+PHY's Liberty gives at the corner timed (0.9 ns slow, 0.410 ns fast).
 
 .. list-table:: Clock at the pins, routed and extracted, earlier design (RTL 91d0afa)
    :header-rows: 1
@@ -330,10 +334,11 @@ flops.
      - -0.252 to -0.242 ns
      - -0.024 to -0.016 ns
      - ``make flat-timing`` on the sign-off run ``top-v8g-signoff`` (35ecc04)
-   * - PHY ``clk`` pin plus 0.9 ns against the top's mean (estimate, PHY views)
+   * - PHY ``clk`` pin plus the corner's insertion against the top's mean (estimate, PHY views)
      - -0.365 ns
-     - +0.392 ns
-     - ``make flat-timing`` on ``top-v8g-signoff``
+     - -0.098 ns
+     - ``make flat-timing`` on ``top-v8g-signoff``, which read the pin's arrival; the fast
+       figure takes the fast view's insertion of 0.410 ns
 
 The revised RTL has no routed clock figure yet. Its trees so far were built with placement
 parasitics, and the top's on the lane's views from the lane's tree, so these figures are

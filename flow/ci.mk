@@ -4,7 +4,7 @@ CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early ci-scan ci-algorithm
 
-ci: ci-function ci-flow ci-early ci-scan check-phy xcheck ci-algorithm
+ci: ci-function ci-flow ci-early ci-scan check-phy check-handoff-bad xcheck ci-algorithm
 
 # the bench, its coverage and mutants at both levels
 ci-function:

@@ -52,6 +52,7 @@ signoff-judge:
 	$(call own_check,floorplan_timc_lane,env CHECK_ODB=$$($(JUDGED_ODB) $(LANE_SIGNOFF) timc_lane) CHECK_CONFIG=flow/timc_lane/config.mk $(OPENROAD_CHECK) tests/check_floorplan.tcl)
 	$(call own_check,floorplan_timc,env CHECK_ODB=$$($(JUDGED_ODB) $(TOP_SIGNOFF) timc) CHECK_CONFIG=flow/timc/config.mk $(OPENROAD_CHECK) tests/check_floorplan.tcl)
 	$(call own_check,layout_timc,env CHECK_ODB=$$($(JUDGED_ODB) $(TOP_SIGNOFF) timc) CHECK_CONFIG=flow/timc/config.mk $(OPENROAD_CHECK) tests/check_layout.tcl)
+	$(call own_check,handoff_model,$(MAKE) --no-print-directory check-handoff)
 	$(call own_check,flat_timing_slow,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow)
 	$(call own_check,flat_timing_fast,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=fast)
 	$(call own_check,scan_lane,$(MAKE) --no-print-directory scan-lane SCAN_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v)

@@ -18,7 +18,7 @@ LANE_GDS = $(TIMC_ROOT)/$(LANE_SIGNED_RESULTS)/6_final.gds
 TOP_CORNERS = slow typ fast
 TOP_MODES = func shift capture
 
-.PHONY: top-cts top-route top-final top-eco top-handoff check-rebind-bad top-clock-report top-clock-extracted top-route-report top-picture
+.PHONY: top-cts top-route top-final top-eco top-handoff check-handoff check-handoff-bad check-rebind-bad top-clock-report top-clock-extracted top-route-report top-picture
 
 top-cts: $(TOP_RUN)/4_cts.odb
 
@@ -39,7 +39,7 @@ TOP_LANE_VIEWS = $(addprefix $(LANE_VIEWS)/timc_lane,_slow.lib _fast.lib)
 $(TOP_LANE_VIEWS):
 	$(MAKE) --no-print-directory lane-views
 
-$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb $(call stamp,flow/timc/clock.tcl flow/timc/clock_trunk.tcl constraints/timc/flow.sdc constraints/timc/ports.sdc) \
+$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb $(call stamp,flow/timc/clock.tcl flow/timc/clock_trunk.tcl flow/timc/clock_arrival.tcl flow/lib/liberty_insertion.tcl constraints/timc/flow.sdc constraints/timc/model.sdc constraints/timc/ports.sdc) \
   $(TOP_LANE_VIEWS)
 	$(TOP) do-cts
 	$(MAKE) --no-print-directory top-clock-report
@@ -63,7 +63,7 @@ TOP_ECO_ROUND = mkdir -p $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1) &&
   cp $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1)/6_1_fill.sdc $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1)/6_final.sdc && \
   $(TOP) FLOW_VARIANT=$(1) do-6_report do-gds
 
-ECO_STAMPS = $(call stamp,flow/timc/eco.tcl flow/timc/clock_arrival.tcl flow/timc/rebind.tcl)
+ECO_STAMPS = $(call stamp,flow/timc/eco.tcl flow/timc/clock_arrival.tcl flow/lib/liberty_insertion.tcl flow/timc/rebind.tcl)
 
 $(ECO1_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds $(ECO_STAMPS)
 	$(call TOP_ECO_ROUND,$(ECO1_VARIANT),$(TOP_RUN))
@@ -84,7 +84,7 @@ $(TOP_HANDOFF)/timc.v: $(HANDOFF_RUN)/6_final.gds
 	mkdir -p $(TOP_HANDOFF)
 	cp $(HANDOFF_RUN)/6_final.v $@
 
-$(TOP_HANDOFF)/timc_%.lib: $(HANDOFF_RUN)/6_final.gds $(call stamp,flow/timc/handoff.tcl)
+$(TOP_HANDOFF)/timc_%.lib: $(HANDOFF_RUN)/6_final.gds $(call stamp,flow/timc/handoff.tcl constraints/timc/model.sdc)
 	mkdir -p $(TOP_HANDOFF)
 	$(TOP) FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF=$(TOP_HANDOFF) HANDOFF_CORNER=$* \
 	  HANDOFF_TYP_VIEWS="$(TIMC_ROOT)/views/adc_phy_typ_1p20V_25C.lib $(TIMC_ROOT)/$(LANE_VIEWS)/timc_lane_typ.lib" \
@@ -96,6 +96,29 @@ $(TOP_HANDOFF)/timc.lef: $(TOP_HANDOFF)/timc_typ.lib ;
 $(TOP_HANDOFF)/timc_%.sdc: $(TOP_HANDOFF)/timc_slow.lib $(STAMPS)/constraints/timc/%.sdc.sha256
 	$(TOP) FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF=$(TOP_HANDOFF) HANDOFF_CORNER=slow HANDOFF_MODE=$* \
 	  RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* run
+
+# The top's timing models must hold the arcs that some mode times on the test and reset pins.
+check-handoff: $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/timc_$(corner).lib)
+	python3 tests/check_model_arcs.py timc $^
+
+# The check must fail on a model written under the exceptions that the flow's constraints hold,
+# and pass on the same netlist's model written without them.
+HANDOFF_BAD = build/checks/bad/handoff
+check-handoff-bad:
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	@case=tests/cases/handoff/flow_exceptions; \
+	CASE_SDC= CASE_OUT=$(HANDOFF_BAD)/good.lib sta -no_init -no_splash -exit $$case/model.tcl > $(HANDOFF_BAD)/good_model.log 2>&1 || { echo "FAIL flow_exceptions: no model without exceptions"; exit 1; }; \
+	CASE_SDC=$$case/exceptions.sdc CASE_OUT=$(HANDOFF_BAD)/bad.lib sta -no_init -no_splash -exit $$case/model.tcl > $(HANDOFF_BAD)/bad_model.log 2>&1 || { echo "FAIL flow_exceptions: no model with exceptions"; exit 1; }; \
+	python3 tests/check_model_arcs.py model_case $(HANDOFF_BAD)/good.lib > $(HANDOFF_BAD)/good.log 2>&1 || { echo "FAIL flow_exceptions: the check fails the model without exceptions"; cat $(HANDOFF_BAD)/good.log; exit 1; }; \
+	if python3 tests/check_model_arcs.py model_case $(HANDOFF_BAD)/bad.lib > $(HANDOFF_BAD)/bad.log 2>&1; then \
+	  echo "FAIL flow_exceptions: the check passed the model with exceptions"; exit 1; \
+	fi; \
+	while read -r text; do \
+	  if ! grep "^MISS" $(HANDOFF_BAD)/bad.log | grep -qF "$$text"; then \
+	    echo "FAIL flow_exceptions: no miss with '$$text' in $(HANDOFF_BAD)/bad.log"; exit 1; \
+	  fi; \
+	done < $$case/expect; \
+	echo "PASS flow_exceptions: the check fails on the model written under the flow's exceptions"
 
 # reports and picture of a stage's database
 CLOCK_STAGE ?= 4_cts

@@ -334,14 +334,22 @@ foreach sram $srams {
   against "SRAM $name" $time [expr {[dict exists $means $level] ? $level : $design}] "" $macro_bar
 }
 
-# the PHY's own insertion, which its clock pin does not show
-set phy_insertion 0.9
+# the PHY's own insertion at this corner, which its clock pin does not show: the mean of the
+# clock tree path arcs of its Liberty view
 if {$design eq "timc"} {
+  source flow/lib/liberty_insertion.tcl
+  set phy_lib views/adc_phy_[dict get $names phy].lib
+  set paths [liberty_clock_tree_paths [list $phy_lib] adc_phy clk]
   set pin [get_pins -quiet u_phy/clk]
-  if {$pin eq ""} {
+  if {[llength $paths] != 2} {
+    miss "no min and max clock tree path of adc_phy/clk in $phy_lib"
+  } elseif {$pin eq ""} {
     miss "no clock pin u_phy/clk"
-  } elseif {[set time [arrival $pin]] ne ""} {
-    against [format "PHY clock pin plus its %.1f ns" $phy_insertion] [expr {$time + $phy_insertion}] $design $macro_bar $macro_bar
+  } elseif {[set time [arrival $pin]] eq ""} {
+    miss "no clock arrival at u_phy/clk"
+  } else {
+    set phy_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    against [format "PHY clock pin plus its %.3f ns" $phy_insertion] [expr {$time + $phy_insertion}] $design $macro_bar $macro_bar
   }
 }
 

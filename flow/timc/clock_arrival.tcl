@@ -1,31 +1,15 @@
 # clock arrival at the top's sinks and the macros' Liberty insertion, for the clock report and the ECO
 
-# mean of the min and max clock tree paths of a macro's clock pin, from the Liberty text
+source [file join $::env(TIMC_ROOT) flow/lib/liberty_insertion.tcl]
+
+# mean of the min and max clock tree paths of a macro's clock pin in the corner's Liberty, 0 for a
+# macro whose view gives none (the SRAMs)
 proc internal_insertion {master pin corner} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    if {![regexp "cell *\\(\"?$master\"?\\)" $text]} {
-      continue
-    }
-    if {![regexp -indices "pin *\\(\"?$pin\"?\\)" $text found]} {
-      return 0.0
-    }
-    set chunk [string range $text [lindex $found 0] [expr {[lindex $found 0] + 4000}]]
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-      if {[regexp -indices "timing_type *: *$kind" $chunk at] &&
-          [regexp {cell_rise *\(scalar\) *\{\s*values *\("([0-9.]+)"} [string range $chunk [lindex $at 0] end] -> value]} {
-        lappend values $value
-      }
-    }
-    if {[llength $values] == 2} {
-      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-    }
-    return 0.0
+  set values [liberty_clock_tree_paths $::env([string toupper $corner]_LIB_FILES) $master $pin]
+  if {[llength $values] == 2} {
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
   }
-  error "no Liberty of $master at the $corner corner"
+  return 0.0
 }
 
 # rising clock arrival at a pin in ns, midway between early and late

@@ -159,9 +159,6 @@ export ECO_LONG_NET_SLACK = 0.05
 # (flow/timc/eco.tcl). Its buf_1 fanout buffer drove 112 fF once routed (v8b), and kept from buf_1
 # and buf_2 it took a delay cell instead (v8f, -0.895 ns), so both are kept from it.
 export ECO_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
-# the PHY's internal clock insertion (ns) by the specification, which the ECO allows for when it
-# places the PHY's clock pin on its branch
-export PHY_CLOCK_INSERTION = 0.9
 # Antenna repair rounds after the ECO's detailed routing. On a rebuilt top whose routing had
 # shorts, the ECO's routing ended at 482 violations, and one round of antenna repair (375
 # violations) took it to 24,045 and back only to 3,053 after five passes.

@@ -131,22 +131,26 @@ if {[llength $chain] > 2} {
 }
 
 # The PHY's clock pin hangs on the macro branch, padded by its own chain of delay buffers. The
-# PHY clocks its samples PHY_CLOCK_INSERTION (the specification's 0.9 ns) after its pin, which
-# on the route of runs/top-route.rst put its internal clock 0.643 ns after the top's flops at the
-# fast corner and 0.215 ns at the slow one (at most 0.50, make flat-timing). The pin moves onto a
+# PHY clocks its samples after its pin by the internal insertion that its Liberty view gives at
+# each corner (the specification's 0.9 ns at the slow corner, 0.410 ns at the fast one), and its
+# internal clock is held within 0.50 ns of the top's flops (make flat-timing). The pin moves onto a
 # buffer of its own, fed from the net along its branch towards the root that brings the PHY
 # nearest the flops at both corners together; the gain counts the branch's buffers it skips.
 set phy_inst [$block findInst u_phy]
 set phy_pin [$phy_inst findITerm clk]
 set phy_net [$phy_pin getNet]
 set phy_leaf [$phy_net getFirstOutput]
-if {[info exists ::env(PHY_CLOCK_INSERTION)] && $phy_leaf ne "NULL"} {
+if {$phy_leaf ne "NULL"} {
   sta::worst_slack_cmd max
   set phy_sta_pin [get_pins u_phy/clk]
   set leaf_in [[$phy_leaf getInst] findITerm A]
   set offsets {}
   foreach corner {slow fast} {
-    dict set offsets $corner [expr {[arrival $phy_sta_pin $corner] + $::env(PHY_CLOCK_INSERTION) - [flop_mean_arrival $corner]}]
+    set insertion [internal_insertion [[$phy_inst getMaster] getName] clk $corner]
+    if {$insertion <= 0.0} {
+      utl::error FLW 989 "no internal clock insertion of the PHY in its $corner Liberty"
+    }
+    dict set offsets $corner [expr {[arrival $phy_sta_pin $corner] + $insertion - [flop_mean_arrival $corner]}]
   }
   # candidates: the leaf's own input net, then each net further up, with what each gains
   set candidates {}

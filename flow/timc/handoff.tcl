@@ -32,10 +32,11 @@ adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef [file join $out timc_$corner.spef]
 read_spef [file join $out timc_$corner.spef]
 
-# The model takes every mode's arcs from the flow constraints, without the input drivers, which
+# The model takes every mode's arcs from constraints/timc/model.sdc, which holds no exception
+# (an arc that an exception removes is left out of the model), without the input drivers, which
 # it would count into every arc, and without source latency.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+source [file join $::env(TIMC_ROOT) constraints/timc/model.sdc]
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]

@@ -66,7 +66,7 @@ revised RTL:
 |---|---|---|
 | routed setup / hold WNS, top, extracted | setup -0.050 ns slow (1 endpoint), 2.178 ns fast; hold 0.084 ns slow, 0.017 ns fast | sign-off run `top-v8g-signoff`, runs/top-route.rst |
 | flat setup / hold WNS, both levels | setup -0.050 ns slow, 2.191 ns fast; hold 0.084 ns slow, 0.017 ns fast | `make flat-timing` on that run |
-| lanes' flops and PHY clock against the top's, flat | lanes -0.252 to -0.242 ns slow, -0.024 to -0.016 ns fast; PHY -0.365 / +0.392 ns | `make flat-timing`, as above |
+| lanes' flops and PHY clock against the top's, flat | lanes -0.252 to -0.242 ns slow, -0.024 to -0.016 ns fast; PHY -0.365 / -0.098 ns (the fast figure with the fast view's 0.410 ns of insertion on that run's pin arrival) | `make flat-timing`, as above |
 | top DRC, antenna | DRC clean; 11 nets over the antenna ratio | `top-v8g-signoff` |
 | IR drop, top, static | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | `top-v8g-signoff` |
 | top sign-off, whole run | SIGNOFF OPEN: 28 checks pass, antenna and slack open | `signoff run signoff/timc.toml --record` at 35ecc04, run `top-v8g-signoff` |
@@ -164,7 +164,8 @@ The test command, which continuous integration runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane flow
 through placement with its flow and floorplan checks, the scan shift through the placed lane's
-chains, `signoff run --early` at both levels, the PHY view check, the four-state reset check and
+chains, `signoff run --early` at both levels, the PHY view check, the check of the timing models' test and
+reset arcs on a model written under the flow's exceptions (`make check-handoff-bad`), the four-state reset check and
 the short form of the long-run model cases (`tests/algorithm/run.sh --short`, about 5 minutes).
 Other targets:
 
@@ -178,6 +179,7 @@ Other targets:
 | `make scan-lane`, `make scan-top`, `make xcheck` | scan shift simulation and four-state reset check |
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
 | `make top-rc-compare` | sets the top's global route against the extraction of its detailed route: each net's wire load and load slew, and the terms of the worst setup paths (`FLOW_VARIANT` picks the run); `python3 tests/layer_cap_fit.py DEF TABLE 1.12` fits each layer's capacitance per micron to such an extraction (needs numpy) |
+| `make check-handoff` | the top's hand-off Liberty at each corner holds setup and hold arcs on `scan_en`, `test_mode` and `rst_n` (tests/check_model_arcs.py) |
 | `make check-rebind-bad` | shows that the rebuild of the top's final database on the lane's own abstract stops on a DEF that lost a net's wires |
 | `tests/algorithm/run.sh` | the long-run model cases of the adaptation (32 cases, about 35 minutes on 4 cores; `--short` for the four that CI runs), recorded in runs/algorithm-cases.rst |
 
@@ -200,7 +202,7 @@ build the top's tree and everything after it again.
 `make signoff` runs both levels' `signoff run --record` side by side (the lane on 5 cores, the
 top on 10, `SIGNOFF_LANE_CORES` and `SIGNOFF_TOP_CORES`), then judges each level's verdict and
 runs the project's own checks on the databases the runs judged: floorplan of each level, the top's
-layout, flat timing at both corners, scan through both levels' netlists, the four-state reset
+layout, the test and reset arcs of the top's timing models, flat timing at both corners, scan through both levels' netlists, the four-state reset
 check and runs/signoff.csv from both reports. It fails unless both levels give SIGNOFF PASS and
 every own check passes.
 
