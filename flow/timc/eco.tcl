@@ -471,6 +471,36 @@ proc limit_diode_loads {max_loads earlier} {
   utl::info FLW 964 "$removed diodes taken out of $nets nets over $max_loads loads"
 }
 
+# repair_antennas names its diodes ANTENNA_<n> from the first free number up and does not check
+# that the numbers after it are free; dbInst_create then gives it no instance where a name is
+# taken, and it stopped with a segmentation fault in setDiodeLoc (dbInst::getBBox) in the second
+# round, whose database held the gaps that limit_diode_loads had left in the first. So the
+# diodes are numbered 1 to N again, with no gap, ahead of each repair.
+proc close_diode_gaps {} {
+  set block [ord::get_db_block]
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend diodes [list $number $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  set moved {}
+  set index 0
+  foreach entry $diodes {
+    incr index
+    lassign $entry number inst
+    if {$number != $index} {
+      $inst rename "ANTENNA_gap_$index"
+      lappend moved $index $inst
+    }
+  }
+  foreach {index inst} $moved {
+    $inst rename "ANTENNA_$index"
+  }
+  utl::info FLW 988 "[expr {[llength $moved] / 2}] of [llength $diodes] diodes numbered again to close the gaps"
+}
+
 # rerouted long nets can break the antenna rule again
 set rounds [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 # passes of detailed routing after a round of diodes, which disturbs more wires than the ECO
@@ -480,6 +510,7 @@ if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUTE_END_ITERATION]} {
                             -droute_end_iter $::env(ECO_ANTENNA_ROUTE_END_ITERATION)]
 }
 for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
+  close_diode_gaps
   set earlier [dict create]
   foreach inst [$block getInsts] {
     dict set earlier [$inst getName] 1
