@@ -13,7 +13,7 @@ set config_max 3.6
 set test_max 3.6
 source constraints/timc/ports.sdc
 
-# The reset changes at the clock edge. Its arrival of 0 keeps the flow's bound on the reset's
-# release (constraints/timc/flow.sdc) counted from the port; the models' arcs do not depend on it.
+# The reset changes at the clock's edge at the registers' mean arrival, from which every other
+# input's budget counts; the models' arcs do not depend on the value.
 set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -min $input_min [get_ports rst_n]
