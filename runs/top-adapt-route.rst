@@ -490,3 +490,76 @@ Run alone after the sign-off run's end, the second round routed its 72 touched n
 and then stopped inside ``repair_antennas`` with a segmentation fault (``Signal 11 received``;
 ``grt::RepairAntennas::setDiodeLoc`` calling ``odb::dbInst::getBBox``). Its cause has not been
 read; the first round's own antenna round, on the database before it, did not crash.
+
+Timing models, the PHY's insertion by corner and the reset's removal
+--------------------------------------------------------------------
+
+The machine was replaced again, and the build folder with it. ``make lane-eco`` and ``make
+lane-views`` (8 threads) rebuilt the lane from committed files: its first routed extraction read
+setup -1.44 ns and hold -0.01 ns and its sixth ECO round started from -0.01 ns and +0.08 ns, as
+recorded (``lane-rebuild5-route``).
+
+The top's timing models were written from the flow constraints, whose two exceptions
+(``set_false_path -setup`` from ``test_mode`` and ``scan_en``, ``set_false_path -hold`` from
+``rst_n``) made ``write_timing_model`` leave out the setup arcs of the test pins and the removal
+arc of the reset. constraints/timc/model.sdc now holds the flow's clock and port budgets with the
+reset timed as an input and no exception, flow/timc/handoff.tcl writes the models from it, and
+flow.sdc sources it and adds back the reset's bound and the test pins' setup false path. A model
+of the placed top at the slow corner (placement parasitics), read by tests/check_model_arcs.py::
+
+   ok   timc_model.lib: rst_n has setup_rising and hold_rising arcs to clk
+   ok   timc_model.lib: scan_en has setup_rising and hold_rising arcs to clk
+   ok   timc_model.lib: test_mode has setup_rising and hold_rising arcs to clk
+   MISS timc_old.lib: rst_n has no hold_rising arc to clk (has: setup_rising)
+   MISS timc_old.lib: scan_en has no setup_rising arc to clk (has: hold_rising)
+   MISS timc_old.lib: test_mode has no setup_rising arc to clk (has: hold_rising)
+
+where ``timc_old.lib`` is the same database's model under the earlier flow.sdc. ``make
+check-handoff-bad`` (in CI) shows the same three misses on a three-cell netlist.
+
+The removal miss of ``top-trunkfed-signoff`` (-0.070 ns on ``u_reset_sync.stages[1]`` in shift
+and capture) had its cause in the same hold false path: no stage of the flow saw the reset's
+release, which the test modes time at every register. With the false path gone the flow needs an
+input delay on ``rst_n`` to time removal at all, and three forms were read on one database before
+the route, with the top's tree built (``4_cts``, placement parasitics, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints on rst_n
+     - bound on the release (worst)
+     - removal (worst)
+   * - earlier flow.sdc: no input delay, ``set_max_delay 5.0 -ignore_clock_latency``, hold false path
+     - +2.67 ns
+     - not timed
+   * - input delays at the registers' mean (``at_mean_arrival``) and ``-ignore_clock_latency``
+     - -0.64 ns: the arrival keeps the tree's latency at the reference pin (3.2 ns), which the
+       option does not take off, so the 5 ns shrank; the tree's repair in the first start of
+       this run read -0.62 ns on 1,760 reset pins and was stopped
+     - +0.40 ns
+   * - a second input delay without a reference pin (with or without ``-add_delay``)
+     - +2.67 ns
+     - -2.60 ns: the later delay replaced the reference for the minimum too
+   * - input delays at the registers' mean and ``set_max_delay 5.0`` (as committed)
+     - +0.47 ns, at the lanes' ``rst_n`` pins, whose setup arcs now count the lanes' own
+       insertion against the 5 ns as the top's registers do
+     - +0.40 ns (``u_reset_sync.stages[1]`` +0.52 ns)
+
+A first start of the top's placement also took the test budget of 3.6 ns as the reset's arrival,
+which shrank the bound to 1.4 ns; the model's reset arrival is 0.
+
+The top, placed and given its tree with the committed constraints (``top-rebuild5-place``,
+``top-rebuild5-cts``): placement setup -0.185 ns (TNS -0.897 ns) at the slow corner; after the
+tree, ``make top-clock-report``::
+
+   slow flops        5460 sinks  min 2.988  mean 3.152  max 3.264  skew 0.276
+   slow u_lane0..3   against flop mean +0.031 to +0.042
+   slow u_phy        pin 2.251  inside 0.900  sum 3.151  against flop mean -0.001
+   fast flops        5460 sinks  min 1.401  mean 1.509  max 1.595  skew 0.194
+   fast u_lane0..3   against flop mean -0.047 to -0.003
+   fast u_phy        pin 1.063  inside 0.410  sum 1.473  against flop mean -0.035
+
+and the tree's repair left setup -0.270 ns (TNS -2.4 ns, at ``scan_out[4]``) and hold met with
+43 buffers. The placement differs from ``top-adapt-place2`` (-1.055 ns, TNS -2.5 ns) and the tree
+from ``top-trunkfed-cts`` (skew 0.207 ns slow); the cause of the difference in placement has not
+been read.
