@@ -472,10 +472,10 @@ proc limit_diode_loads {max_loads earlier} {
 }
 
 # repair_antennas names its diodes ANTENNA_<n> from the first free number up and does not check
-# that the numbers after it are free; dbInst_create then gives it no instance where a name is
-# taken, and it stopped with a segmentation fault in setDiodeLoc (dbInst::getBBox) in the second
-# round, whose database held the gaps that limit_diode_loads had left in the first. So the
-# diodes are numbered 1 to N again, with no gap, ahead of each repair.
+# that the numbers after it are free (OpenROAD's source); dbInst_create gives no instance for a
+# taken name. The second round, whose database held the gaps that limit_diode_loads had left in
+# the first, stopped with a segmentation fault in setDiodeLoc (dbInst::getBBox). So the diodes
+# are numbered 1 to N again, with no gap, ahead of each repair.
 proc close_diode_gaps {} {
   set block [ord::get_db_block]
   set diodes {}
