@@ -137,3 +137,4 @@ top-trunkfed-signoff,ddf6387,timc,signoff,-0.574,-4.335,,,,,,top-adapt-route.rst
 lane-rebuild5-route,20c2e75,timc_lane,route,-1.44,,-0.01,,,,,top-adapt-route.rst
 top-rebuild5-place,0df3007,timc,place,-0.185,-0.897,,,,,,top-adapt-route.rst
 top-rebuild5-cts,4e45ae9,timc,cts,-0.270,-2.4,0.030,,,,,top-adapt-route.rst
+lane-rebuild5-signoff,f10fd69,timc_lane,signoff,0.071,0,0.081,,0,809391,50071,top-adapt-route.rst

@@ -14,18 +14,18 @@ timc,setup_slack_ns,-0.049941,slack,OPEN,antenna:open slack:open,35ecc04e4a9b
 timc,synth_cells,69598,size,OPEN,antenna:open slack:open,35ecc04e4a9b
 timc,timed_endpoints,32182,constrained,OPEN,antenna:open slack:open,35ecc04e4a9b
 timc,wire_length_um,3.34321e+06,routing,OPEN,antenna:open slack:open,35ecc04e4a9b
-timc_lane,bench_latency_cycles,12,bench,PASS,,423a9cba1b34
-timc_lane,bench_samples_per_cycle,4,bench,PASS,,423a9cba1b34
-timc_lane,cell_area_um2,809391,placement,PASS,,423a9cba1b34
-timc_lane,core_area_um2,1.68565e+06,placement,PASS,,423a9cba1b34
-timc_lane,die_area_um2,1.71529e+06,placement,PASS,,423a9cba1b34
-timc_lane,excepted_endpoints,180,exceptions,PASS,,423a9cba1b34
-timc_lane,exceptions,8,exceptions,PASS,,423a9cba1b34
-timc_lane,hold_slack_ns,0.080878,slack,PASS,,423a9cba1b34
-timc_lane,multicycles,3,exceptions,PASS,,423a9cba1b34
-timc_lane,period_ns,7.2727,slack,PASS,,423a9cba1b34
-timc_lane,power_mw,57.3551,power,PASS,,423a9cba1b34
-timc_lane,setup_slack_ns,0.071414,slack,PASS,,423a9cba1b34
-timc_lane,synth_cells,98744,size,PASS,,423a9cba1b34
-timc_lane,timed_endpoints,25053,constrained,PASS,,423a9cba1b34
-timc_lane,wire_length_um,3.14118e+06,routing,PASS,,423a9cba1b34
+timc_lane,bench_latency_cycles,12,bench,PASS,,f10fd695dffc
+timc_lane,bench_samples_per_cycle,4,bench,PASS,,f10fd695dffc
+timc_lane,cell_area_um2,809391,placement,PASS,,f10fd695dffc
+timc_lane,core_area_um2,1.68565e+06,placement,PASS,,f10fd695dffc
+timc_lane,die_area_um2,1.71529e+06,placement,PASS,,f10fd695dffc
+timc_lane,excepted_endpoints,180,exceptions,PASS,,f10fd695dffc
+timc_lane,exceptions,8,exceptions,PASS,,f10fd695dffc
+timc_lane,hold_slack_ns,0.080878,slack,PASS,,f10fd695dffc
+timc_lane,multicycles,3,exceptions,PASS,,f10fd695dffc
+timc_lane,period_ns,7.2727,slack,PASS,,f10fd695dffc
+timc_lane,power_mw,57.3551,power,PASS,,f10fd695dffc
+timc_lane,setup_slack_ns,0.071414,slack,PASS,,f10fd695dffc
+timc_lane,synth_cells,98744,size,PASS,,f10fd695dffc
+timc_lane,timed_endpoints,25053,constrained,PASS,,f10fd695dffc
+timc_lane,wire_length_um,3.14118e+06,routing,PASS,,f10fd695dffc

@@ -563,3 +563,13 @@ and the tree's repair left setup -0.270 ns (TNS -2.4 ns, at ``scan_out[4]``) and
 43 buffers. The placement differs from ``top-adapt-place2`` (-1.055 ns, TNS -2.5 ns) and the tree
 from ``top-trunkfed-cts`` (skew 0.207 ns slow); the cause of the difference in placement has not
 been read.
+
+The lane's sign-off on the rebuild: ``signoff run signoff/timc_lane.toml --record -j 5`` on a clean
+clone of f10fd69 beside the locked limits, with the rebuilt build folder, beside the top's routing
+(run ``lane-rebuild5-signoff``, console log runs/lane-rebuild5-signoff.log)::
+
+   SIGNOFF PASS timc_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with every figure equal to ``lane-rebuild4-signoff``: setup 0.071414 ns, hold 0.080878 ns,
+57.355 mW, 98,744 synthesized cells, 809,391 um2 of cells; DRC ended at 3,210 s. runs/signoff.csv
+carries its rows (tests/signoff_csv.py in that clone).
