@@ -138,3 +138,7 @@ lane-rebuild5-route,20c2e75,timc_lane,route,-1.44,,-0.01,,,,,top-adapt-route.rst
 top-rebuild5-place,0df3007,timc,place,-0.185,-0.897,,,,,,top-adapt-route.rst
 top-rebuild5-cts,4e45ae9,timc,cts,-0.270,-2.4,0.030,,,,,top-adapt-route.rst
 lane-rebuild5-signoff,f10fd69,timc_lane,signoff,0.071,0,0.081,,0,809391,50071,top-adapt-route.rst
+top-rebuild5-grt,4e45ae9,timc,grt,-0.725,-41.8,,0,,,,top-adapt-route.rst
+top-rebuild5-route,4e45ae9,timc,route,,,,,8,,,top-adapt-route.rst
+top-rebuild5-eco,f10fd69,timc,eco,-0.66,,0.04,,8,,,top-adapt-route.rst
+top-rebuild5-flat-eco,f10fd69,timc,flat,-0.656,-6.060,0.052,,,,,top-adapt-route.rst

@@ -573,3 +573,65 @@ clone of f10fd69 beside the locked limits, with the rebuilt build folder, beside
 with every figure equal to ``lane-rebuild4-signoff``: setup 0.071414 ns, hold 0.080878 ns,
 57.355 mW, 98,744 synthesized cells, 809,391 um2 of cells; DRC ended at 3,210 s. runs/signoff.csv
 carries its rows (tests/signoff_csv.py in that clone).
+
+Route and first ECO round on the committed constraints
+------------------------------------------------------
+
+``make top-eco`` (8 threads) at 4e45ae9 and after, on the tree above:
+
+- Global route without overflow (5,676,753 um); the setup repair on it (margin 0.2 ns) ended at
+  -0.725 ns with the margin, on ``u_estimate.quadrature[49]`` (RSZ-0062), 1,114 cells resized and
+  590 buffers added. The capacity wrap over the profile SRAM's Metal4 (GRT-0114) stands as before.
+- Detailed routing: 13,413 violations after the first pass, 93 after the sixth, 8 after the
+  eighth (``top-rebuild5-route``): four at (1,919.5-1,920.6, 255.3-257.2) um on Metal2 and Metal3
+  (two shorts and a spacing between ``_027863_`` and ``net27999``, a short to VSS), and four
+  TopMetal1 spacings to VSS: three on lane 0's northern edge (y = 1,490.8 to 1,492.2 um, at
+  x = 2,446.1, 2,596.9 and 2,898.7 um, the last ``ctl_rdata[54]``) and one at (1,841.6,
+  1,049.2) um, the class of ``timc:routing``.
+- First ECO round (``top-rebuild5-eco``): its extraction of the route read setup -0.91 ns and hold
+  -0.01 ns; the PHY's clock, with the insertion of each corner's Liberty, stood +0.023 ns (slow)
+  and +0.031 ns (fast) from the flops and stayed on its branch; 6 input ports and 202 long nets
+  were buffered and 984 nets touched. Its routing ended with 4 violations, its antenna round
+  (``0 of 58 diodes numbered again``, then 70 diodes taken out of 22 nets over 8 loads) with the
+  four TopMetal1 spacings, each reported twice, and 15 nets over the antenna rule by the router's
+  check. The Metal2 and Metal3 cluster is gone.
+- The second round's extraction of the first round's result read setup -0.66 ns and hold
+  +0.04 ns; the PHY's clock +0.021 and +0.030 ns.
+
+Hand-off views of the first round (``make -j3 top-handoff HANDOFF_VARIANT=base_eco``, one
+session a corner) and ``python3 tests/check_model_arcs.py`` on them::
+
+   ok   build/timc/handoff/timc_slow.lib: rst_n has setup_rising and hold_rising arcs to clk
+   ...  (the same three pins at typ and fast)
+   check_model_arcs: passed, 3 models
+
+The clock tree paths of the three models differ by corner (2.545, 1.613 and 1.111 ns).
+
+Flat timing (tests/flat_timing.tcl) of the first round's hand-off netlist and SPEF with the
+lane's netlist and parasitics from ``lane-rebuild5-signoff``, not on a sign-off run of the top
+(``top-rebuild5-flat-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - setup WNS / TNS
+     - -0.656 / -6.060 ns
+     - +2.238 ns
+   * - hold WNS
+     - +0.115 ns
+     - +0.052 ns
+   * - lanes' flops from the top's mean
+     - -0.111 to -0.063 ns
+     - -0.002 to +0.022 ns
+   * - PHY clock pin plus the corner's insertion, from the top's mean
+     - -0.023 ns (0.900 ns)
+     - +0.005 ns (0.410 ns)
+   * - SRAMs
+     - lanes' +0.016 and +0.087 ns from their lane's mean, profile SRAM -0.784 ns
+     - +0.011 and +0.033 ns, -0.336 ns
+
+The check fails on the setup miss and on 106 partly annotated nets (at most 5): the hand-off SPEF
+is the top's own extraction, not the sign-off run's, and the count was not read further.
