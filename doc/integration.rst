@@ -7,10 +7,10 @@ table SRAM and the top's own logic in a strip along the south edge. Every signal
 and ``VDDPHY`` are on the south edge. ``VDD`` and ``VSS`` enter at the ends of the TopMetal2
 straps on the west and east edges.
 
-The design is not signed off. Every routed figure below comes from the layouts of the RTL
-before the revised adaptation (91d0afa), rebuilt at commit 35ecc04. The layouts of the revised
-RTL are being built, and where a figure has not yet been measured on them, the run that made
-it is named and the figure is marked as one of the earlier design.
+The design is not signed off. The routed figures below come from the layouts of the RTL before
+the revised adaptation (91d0afa), rebuilt at commit 35ecc04, except where a table names the
+revised RTL's routed top (its first ECO round, not signed off). Each figure names the run that
+made it.
 
 Hand-off views
 --------------
@@ -340,28 +340,28 @@ PHY's Liberty gives at the corner timed (0.9 ns slow, 0.410 ns fast).
      - ``make flat-timing`` on ``top-v8g-signoff``, which read the pin's arrival; the fast
        figure takes the fast view's insertion of 0.410 ns
 
-The revised RTL has no routed clock figure yet. Its trees so far were built with placement
-parasitics, and the top's on the lane's views from the lane's tree, so these figures are
-estimates and not yet measured on a routed layout:
+On the revised RTL the top has been routed and given one ECO round, but not signed off. Flat
+timing on that round's hand-off netlist and SPEF with the signed lane (run
+``top-rebuild5-flat-eco`` at f10fd69, runs/top-adapt-route.rst) reads:
 
-.. list-table:: Clock after the tree stage, revised RTL, placement parasitics (estimates)
+.. list-table:: Clock at the pins, routed and extracted, revised RTL, first ECO round
    :header-rows: 1
 
    * - figure
-     - value
-     - run
-   * - lane's flops, slow corner
-     - 2.054 to 2.222 ns, skew 0.169 ns
-     - ``make lane-cts`` at 03700da (runs/lane-adapt-route.rst)
-   * - top's 5,181 flops, slow corner, stock tree
-     - 4.444 to 4.880 ns, skew 0.436 ns
-     - ``make top-cts`` at 7068850 (runs/top-adapt-route.rst)
-   * - lanes' clock pins, slow corner
-     - 2.298 to 2.327 ns, with 2.169 ns inside the lane
-     - ``make top-cts`` at 7068850
+     - slow
+     - fast
+   * - top's flops, mean arrival
+     - 3.456 ns
+     - 1.501 ns
    * - lanes' flops against the top's mean
-     - 0.147 to 0.176 ns early (slow), 0.47 to 0.50 ns late (fast)
-     - ``make top-cts`` at 7068850
+     - -0.111 to -0.063 ns
+     - -0.002 to +0.022 ns
+   * - PHY ``clk`` pin plus the corner's insertion against the top's mean (estimate, PHY views)
+     - -0.023 ns (0.900 ns of insertion)
+     - +0.005 ns (0.410 ns)
+   * - profile SRAM's clock pin against the top's mean
+     - -0.784 ns
+     - -0.336 ns
 
 Supplies
 --------

@@ -16,21 +16,18 @@ packets. The clock is 137.5 MHz.
 
 The design is **not signed off**. The RTL carries the revised adaptation, frozen at 9a6ff7b,
 specified bit-exactly and equal to the model on every bench run. On it the lane has been placed,
-routed and repaired in six ECO rounds, and its extracted timing passes in every mode at both
-corners (runs/lane-adapt-route.rst); its whole sign-off run is recorded below, and was repeated figure for figure on the rebuild
-(`lane-rebuild4-signoff` at 423a9cb). The top has been
-placed, given the clock tree designed from its floorplan, routed and repaired in one ECO round
-(runs/top-adapt-route.rst), but it has not been signed off on the revised RTL. The tree now hangs
-the clock gates' and the SRAM's branches on the trunk near them, and global routing keeps Metal2
-and Metal4 free beside the PHY keep-out's northern corners: detailed routing ends with one
-violation (run `top-corneradj-route` at 765629b), against 741 with the first tree. After the
-ECO's first round one TopMetal1 spacing at lane 0's northern edge remains, 7 nets break the
-antenna rule by the router's count, and the extraction of its result reads setup -0.57 ns (TNS
--4.34 ns), on a lane's interpolator placed on both sides of the PHY. The recorded databases were lost with the machine that held them; the rebuild
-from committed files repeats the lane's route and the top's placement figure for figure. It
-synthesizes over its cell bar, and the adaptation's spurs do not reach the specification's
-floor (signoff/pending). The top's recorded sign-off figures are those of the RTL before the
-revision (91d0afa), at commit 35ecc04.
+routed and repaired in six ECO rounds and signs off (SIGNOFF PASS, last repeated figure for
+figure on a rebuilt build folder as `lane-rebuild5-signoff` at f10fd69). The top has been placed,
+given the clock tree designed from its floorplan, routed and repaired (runs/top-adapt-route.rst),
+but has not been signed off on the revised RTL. Its latest build (`top-rebuild5-*`, from
+4e45ae9 on) times the reset's release in the flow as the test modes do, and its first ECO round
+reads setup -0.66 ns at the slow corner on its own extraction, hold met, four TopMetal1 spacings
+to VSS at lane 0's edges and 15 nets over the antenna rule by the router's check. Its timing
+models hold every test and reset arc (`make check-handoff`), and flat timing on them puts the
+PHY's internal clock within 0.03 ns of the top's flops at both corners. The top synthesizes over
+its cell bar, and the adaptation's spurs do not reach the specification's floor
+(signoff/pending). The top's recorded sign-off figures are those of the RTL before the revision
+(91d0afa), at commit 35ecc04.
 
 ## Targets and results
 
@@ -50,11 +47,13 @@ revision (91d0afa), at commit 35ecc04.
 | lane clock, extracted | skew as small as the tree gives | 1.785 to 2.003 ns slow (skew 0.218 ns), 0.811 to 0.919 ns fast (0.108 ns) | flow/timc/clock_report.tcl on `lane-adapt-eco6` |
 | lane DRC, antenna, LVS | none | clean | `lane-adapt-signoff` |
 | IR drop, lane, static | at most 0.8% | VDD 0.091%, VSS 0.072% | `lane-adapt-signoff` |
-| lane sign-off, whole run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, lock included | `signoff run signoff/timc_lane.toml --record` at 742590a, run `lane-adapt-signoff`, runs/lane-adapt-route.rst |
-| top clock skew, placement estimate | 0.25 ns at the slow corner (doc/plan.rst) | 0.207 ns slow, 0.141 ns fast (stock tree 0.436 and 0.311 ns); lanes' clock pins with their insertion +0.052 to +0.059 ns slow, -0.057 to +0.025 ns fast from the top's flop mean | `top-trunkfed-cts` at 7b5f205, runs/top-adapt-route.rst |
-| top setup / hold after the tree | positive | setup -0.306 ns (TNS -1.7 ns, at `scan_out[4]`), hold +0.042 ns | `top-trunkfed-cts` at 7b5f205 |
-| top global route | no overflow | 0 (5,612,241 um); repair on it left -0.295 ns | `top-corneradj-grt` at 765629b |
-| top detailed route | no violations | 1 after eight passes (741 with the first tree); 2 after the ECO's first round, one TopMetal1 spacing at (2,597.4, 1,490.9) um | `top-corneradj-route`, `top-trunkfed-eco`, runs/top-adapt-route.rst; open |
+| lane sign-off, whole run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, lock included | `signoff run signoff/timc_lane.toml --record` at 742590a, run `lane-adapt-signoff`, runs/lane-adapt-route.rst; repeated with equal figures as `lane-rebuild5-signoff` at f10fd69 |
+| top clock skew, placement estimate | 0.25 ns at the slow corner (doc/plan.rst) | 0.276 ns slow, 0.194 ns fast; lanes' clock pins with their insertion +0.031 to +0.042 ns slow, -0.047 to -0.003 ns fast from the top's flop mean; PHY with its corner's insertion -0.001 and -0.035 ns | `top-rebuild5-cts` at 4e45ae9, runs/top-adapt-route.rst; 0.207 ns slow on the placement of `top-trunkfed-cts` (7b5f205) |
+| top setup / hold after the tree | positive | setup -0.270 ns (TNS -2.4 ns, at `scan_out[4]`), hold met | `top-rebuild5-cts` at 4e45ae9 |
+| top global route | no overflow | 0 (5,676,753 um); repair on it left -0.525 ns (-0.725 ns with its margin of 0.2 ns) | `top-rebuild5-grt` at 4e45ae9 |
+| top detailed route | no violations | 8 after eight passes; 4 after the ECO's first round, all TopMetal1 spacings to VSS at lane 0's edges (1 on `top-corneradj-route`, 765629b) | `top-rebuild5-route`, `top-rebuild5-eco`, runs/top-adapt-route.rst; open |
+| top setup / hold after the ECO, own extraction | positive | setup -0.66 ns slow, hold +0.04 ns, after the first round; flat with the lanes on the round's hand-off views: setup -0.656 ns slow (TNS -6.06 ns), +2.238 ns fast, hold +0.115 and +0.052 ns; lanes' flops -0.111 to -0.063 ns slow and -0.002 to +0.022 ns fast from the top's, the PHY's internal clock -0.023 and +0.005 ns | `top-rebuild5-eco`, `top-rebuild5-flat-eco` at f10fd69; open |
+| top timing models | every mode's arcs | setup and hold on `scan_en`, `test_mode` and `rst_n` at all three corners | `make check-handoff` on the first round's views, runs/top-adapt-route.rst |
 | top sign-off, whole run | SIGNOFF PASS | killed for memory before its verdict; of the checks that ended, 19 pass, size, antenna (7 nets) and slack open (setup -0.574 ns slow on 33 endpoints; removal -0.070 to -0.074 ns on the reset synchronizer in shift and capture), routing fails on one TopMetal1 spacing; DRC, LVS and IR unfinished | `signoff run signoff/timc.toml --record -D final=base_eco` at ddf6387, run `top-trunkfed-signoff`, runs/top-adapt-route.rst; open |
 | mutants | 85% and 70% | lane 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20; survivors argued in runs/mutants.rst | `lane-adapt-signoff`; top `--only mutants` at 9a6ff7b |
 | coverage | 90% of lines and branches | lane and top pass | `lane-adapt-signoff`; top `--only coverage` at 9a6ff7b |
@@ -107,19 +106,18 @@ later change needs a reason from a report, a design review finding or a failing 
 Open, each listed in signoff/pending with its figure:
 
 - The top has not been signed off on the revised RTL (timc:slack, timc:antenna, timc:routing,
-  flat_timing), so its own checks and flat timing across both levels have not been repeated.
-  Its detailed-routing class is closed at its causes: the tree had stacked its padding above the
-  PHY's sample pins and then put the gates' branches through the keep-out's north-east corner,
-  where the wires from the hub turn down beside the PHY. The branches now hang on the trunk near
-  their sinks and global routing keeps Metal2 and Metal4 free beside the corners; routing ends
-  with one violation. The first ECO round read -0.89 ns on its extraction, on a path of lane 3's
-  interpolator that the placer put on both sides of the PHY; its repair left -0.328 ns on its
-  estimate and -0.57 ns (TNS -4.34 ns) once its result was extracted again; its routing left 2 violations
-  (one TopMetal1 spacing next to a VSS shape at lane 0's northern edge, reported twice, on the route before the ECO as well) and 7 nets over the antenna rule. Keeping
-  each lane's reference logic on one side of the PHY needs a new placement. A second ECO round
-  (`base_eco2`, which sign-off and the views now read) stopped on the name of the PHY's clock
-  buffer that the first had left; that is mended (58a83a9), and run again it stopped with a
-  segmentation fault inside the router's antenna repair, not yet read (runs/top-adapt-route.rst).
+  flat_timing). Its last whole sign-off run (`top-trunkfed-signoff`, killed for memory before its
+  verdict) read setup -0.574 ns and a removal miss of 0.07 ns on the reset synchronizer in shift
+  and capture. The removal miss came from a hold false path on `rst_n` in the flow constraints,
+  which kept every stage of the flow from timing the reset's release; the flow now times it, and
+  the timing models, written from constraints without exceptions, hold the test pins' setup and
+  the reset's removal arcs. The latest build (`top-rebuild5-*`) differs in placement from the
+  earlier one; its first ECO round reads setup -0.66 ns on its own extraction, on the estimates'
+  and the interpolators' paths (the worst is `u_estimate.quadrature[49]`), four TopMetal1
+  spacings to VSS at lane 0's edges and 15 nets over the antenna rule. The ECO's second round,
+  which sign-off and the views read, crashed before in `repair_antennas` on a diode name that
+  the first round's diode removal had freed (read in OpenROAD's source); the ECO now numbers the
+  diodes again without gaps before each repair (runs/top-adapt-route.rst).
 - The revised top synthesizes to 43,914 cells against its bar of 39,000 (43,909 by the sign-off
   size check on the routed top's synthesis). The reference's forms
   cost about 4,400 cells in front of its 24 multiplies, the common gain about 2,400 and the
@@ -139,7 +137,8 @@ Open, each listed in signoff/pending with its figure:
   keeping buf_1, buf_2 and the delay cells from its repair_design, one antenna round that takes
   its own diodes out of nets over 8 loads) are now the flow's defaults (runs/top-route.rst).
 - Flat timing across both levels misses only that setup; hold, the lanes' clock and the PHY's
-  clock offset are met at both corners.
+  clock offset are met at both corners. On the latest build's first ECO round, flat timing on its
+  hand-off views misses setup by 0.656 ns at the slow corner and meets the rest.
 - Mutants that survive the bench (the discard of old-epoch updates after a switch, a lane's
   ``cor_`` data while not valid, registers without reset, the prefetch's end) are argued
   unobservable at the block's ports under the specification, without proof; the slope mixer's
