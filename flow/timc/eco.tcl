@@ -34,6 +34,41 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# repair_antennas names its diodes ANTENNA_<n> from the first free number up and does not check
+# that the numbers after it are free (OpenROAD's source); dbInst_create gives no instance for a
+# taken name. The second round, whose database held the gaps that limit_diode_loads had left in
+# the first, stopped with a segmentation fault in setDiodeLoc (dbInst::getBBox). So the diodes
+# are numbered 1 to N again, with no gap, as the round's database is read. Renamed later, after
+# a detailed route in the same session, they left the antenna round's routing at 275 violations
+# through every pass, so the renaming comes before anything is routed; the one antenna round of
+# a session then starts from no gap.
+proc close_diode_gaps {} {
+  set block [ord::get_db_block]
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend diodes [list $number $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  set moved {}
+  set index 0
+  foreach entry $diodes {
+    incr index
+    lassign $entry number inst
+    if {$number != $index} {
+      $inst rename "ANTENNA_gap_$index"
+      lappend moved $index $inst
+    }
+  }
+  foreach {index inst} $moved {
+    $inst rename "ANTENNA_$index"
+  }
+  utl::info FLW 988 "[expr {[llength $moved] / 2}] of [llength $diodes] diodes numbered again to close the gaps"
+}
+
+close_diode_gaps
+
 # the state before the edits, so that only new, resized or moved cells lose their wires
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -471,36 +506,6 @@ proc limit_diode_loads {max_loads earlier} {
   utl::info FLW 964 "$removed diodes taken out of $nets nets over $max_loads loads"
 }
 
-# repair_antennas names its diodes ANTENNA_<n> from the first free number up and does not check
-# that the numbers after it are free (OpenROAD's source); dbInst_create gives no instance for a
-# taken name. The second round, whose database held the gaps that limit_diode_loads had left in
-# the first, stopped with a segmentation fault in setDiodeLoc (dbInst::getBBox). So the diodes
-# are numbered 1 to N again, with no gap, ahead of each repair.
-proc close_diode_gaps {} {
-  set block [ord::get_db_block]
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-      lappend diodes [list $number $inst]
-    }
-  }
-  set diodes [lsort -integer -index 0 $diodes]
-  set moved {}
-  set index 0
-  foreach entry $diodes {
-    incr index
-    lassign $entry number inst
-    if {$number != $index} {
-      $inst rename "ANTENNA_gap_$index"
-      lappend moved $index $inst
-    }
-  }
-  foreach {index inst} $moved {
-    $inst rename "ANTENNA_$index"
-  }
-  utl::info FLW 988 "[expr {[llength $moved] / 2}] of [llength $diodes] diodes numbered again to close the gaps"
-}
-
 # rerouted long nets can break the antenna rule again
 set rounds [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 # passes of detailed routing after a round of diodes, which disturbs more wires than the ECO
@@ -510,7 +515,6 @@ if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUTE_END_ITERATION]} {
                             -droute_end_iter $::env(ECO_ANTENNA_ROUTE_END_ITERATION)]
 }
 for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
-  close_diode_gaps
   set earlier [dict create]
   foreach inst [$block getInsts] {
     dict set earlier [$inst getName] 1
