@@ -142,3 +142,4 @@ top-rebuild5-grt,4e45ae9,timc,grt,-0.725,-41.8,,0,,,,top-adapt-route.rst
 top-rebuild5-route,4e45ae9,timc,route,,,,,8,,,top-adapt-route.rst
 top-rebuild5-eco,f10fd69,timc,eco,-0.66,,0.04,,8,,,top-adapt-route.rst
 top-rebuild5-flat-eco,f10fd69,timc,flat,-0.656,-6.060,0.052,,,,,top-adapt-route.rst
+top-rebuild5-eco2,4d680ba,timc,eco,-0.459,-6.4,0.04,,14,,,top-adapt-route.rst

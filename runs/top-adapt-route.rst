@@ -648,3 +648,19 @@ now closes the gaps as the round's database is read, before anything is routed. 
 finds no gap in the routed database (``0 of 58``), so its result is what the changed script
 gives, and its files were dated after the script's new content stamp by hand instead of being
 built again; ``make top-eco`` then started the second round alone.
+
+The second round, started again with the gaps closed as its database is read (``151 of 234
+diodes numbered again``, 4d680ba), read the same extraction (setup -0.66 ns, hold +0.04 ns, PHY
++0.021 / +0.030 ns), repaired to -0.459 ns on its estimate and routed its 86 nets to 8 violations.
+Its antenna round inserted diodes and took 14 out of 5 nets, and its detailed route then went
+from 323 violations to 14 in eight passes; 2 nets stayed over the antenna rule. The rebind of the
+finished layout onto the lane's own abstract then stopped::
+
+   [ERROR FLW-0991] 287 of 62874 signal nets lost their wires in the DEF
+
+The round's own database (``base_eco2/6_1_fill.odb``) already holds those 287 signal nets of two
+or more pins without wires, among them ``rst_n`` and ordinary logic nets (``_004580_``,
+``_004584_``); 7 of them carry a diode. Where in the round they lost their wires has not been
+read. The first round's database has every net routed (its rebind passed), so the latest
+complete layout of the top is the first round's (``base_eco``); ``make top-eco``, and with it
+the top's views and sign-off, which read the second round, stop at this rebind.
