@@ -117,7 +117,11 @@ Open, each listed in signoff/pending with its figure:
   spacings to VSS at lane 0's edges and 15 nets over the antenna rule. The ECO's second round,
   which sign-off and the views read, crashed before in `repair_antennas` on a diode name that
   the first round's diode removal had freed (read in OpenROAD's source); the ECO now numbers the
-  diodes again without gaps before each repair (runs/top-adapt-route.rst).
+  diodes again without gaps as a round's database is read, and the second round passes its
+  antenna repair, but its database then holds 287 signal nets without wires, on which the
+  rebind onto the lane's abstract stops (FLW-0991). So `make top-eco`, `make top-handoff` and
+  the top's sign-off stop there, and the latest complete layout is the first round's
+  (`base_eco`; its views were written with `HANDOFF_VARIANT=base_eco`) (runs/top-adapt-route.rst).
 - The revised top synthesizes to 43,914 cells against its bar of 39,000 (43,909 by the sign-off
   size check on the routed top's synthesis). The reference's forms
   cost about 4,400 cells in front of its 24 multiplies, the common gain about 2,400 and the
