@@ -55,10 +55,13 @@ $(LANE_GDS):
 
 # The ECO works on the routed database and writes the next stage's input of its own variant,
 # which the flow's final report and GDS steps then take up.
-# $(call TOP_ECO_ROUND,variant,source run)
+# A round starts from a routed database with routing guides (flow/timc/eco.tcl): the first from
+# the flow's 6_final.odb, a later one from the previous round's 6_0_eco.odb, since the final
+# database of a round is read back from DEF and holds none.
+# $(call TOP_ECO_ROUND,variant,source run,source database)
 TOP_ECO_ROUND = mkdir -p $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1) && \
-  $(TOP) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) ECO_STEP=extract RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run && \
-  $(TOP) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) ECO_STEP=repair RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+  $(TOP) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) ECO_DB=$(2)/$(3) ECO_STEP=extract RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run && \
+  $(TOP) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) ECO_DB=$(2)/$(3) ECO_STEP=repair RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
   $(TOP) FLOW_VARIANT=$(1) LANE_ABSTRACT=$(TIMC_ROOT)/$(LANE_HANDOFF)/timc_lane.lef RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/rebind.tcl RUN_LOG_NAME_STEM=6_0_eco_rebind run && \
   cp $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1)/6_1_fill.sdc $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1)/6_final.sdc && \
   $(TOP) FLOW_VARIANT=$(1) do-6_report do-gds
@@ -66,10 +69,10 @@ TOP_ECO_ROUND = mkdir -p $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1) &&
 ECO_STAMPS = $(call stamp,flow/timc/eco.tcl flow/timc/clock_arrival.tcl flow/lib/liberty_insertion.tcl flow/timc/rebind.tcl)
 
 $(ECO1_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds $(ECO_STAMPS)
-	$(call TOP_ECO_ROUND,$(ECO1_VARIANT),$(TOP_RUN))
+	$(call TOP_ECO_ROUND,$(ECO1_VARIANT),$(TOP_RUN),6_final.odb)
 
 $(ECO_RUN)/6_final.gds: $(ECO1_RUN)/6_final.gds $(ECO_STAMPS)
-	$(call TOP_ECO_ROUND,$(ECO_VARIANT),$(ECO1_RUN))
+	$(call TOP_ECO_ROUND,$(ECO_VARIANT),$(ECO1_RUN),6_0_eco.odb)
 
 # hand-off views, one session for each corner
 top-handoff: $(TOP_HANDOFF)/timc.gds $(TOP_HANDOFF)/timc.v $(TOP_HANDOFF)/timc.lef \

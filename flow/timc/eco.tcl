@@ -1,11 +1,35 @@
 # ECO round on the routed top: repair on extracted parasitics, then route only what changed
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+# ECO_DB is the database that the round starts from: the routed flow's 6_final.odb for the first
+# round, and the previous round's own 6_0_eco.odb for a later one (flow/top.mk)
+read_db $::env(ECO_DB)
 read_sdc $::env(ECO_SOURCE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# The incremental global route below starts from the routing guides that the database holds, and
+# the detailed route after it routes only nets that have guides: the nets that the incremental
+# route rips up beside the edits and cannot guide lose their wires for good. A database read back
+# from DEF holds no guides (the rebind's 6_1_fill.odb and the flow's 6_final.odb made from it), and
+# a second round started from one left 287 signal nets without wires. So the round refuses a
+# source whose nets have no guides.
+set guided 0
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_nets
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+if {$guided * 2 < $signal_nets} {
+  utl::error FLW 993 "$guided of $signal_nets signal nets in $::env(ECO_DB) have routing guides: start the round from a database that the flow or an earlier round routed, not one read from DEF"
+}
+utl::info FLW 994 "$guided of $signal_nets signal nets have routing guides"
 
 # The kit's rules are nominal. The slow corner takes 12% more capacitance and the fast 12% less,
 # the spread of the kit's other rule sets, as sign-off does.
@@ -535,8 +559,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+# the round's own database, with the routing view of the lane and the routing guides, from which
+# a later round starts
+orfs_write_db [file join $::env(RESULTS_DIR) 6_0_eco.odb]
 orfs_write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
-# the layout as DEF, from which flow/timc/rebind.tcl builds the final database on the lane's own
-# abstract
+# the layout as DEF, from which flow/timc/rebind.tcl builds the final database, 6_1_fill.odb, on
+# the lane's own abstract
 write_def [file join $::env(RESULTS_DIR) 6_1_fill.def]
