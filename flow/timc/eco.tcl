@@ -93,6 +93,58 @@ proc close_diode_gaps {} {
 
 close_diode_gaps
 
+# The flow's timing repair strings rebuffer cells in series on some paths, each a buf_1 or buf_2
+# with a single load that is the next: on the latest build's routed top, chains of 51, 31, 21, 11
+# and 8, and the worst setup path of its first ECO round (-0.656 ns at the slow corner, sign-off
+# timing only) passed 20 of them in a row, 2.3 ns of its 10.6. Chains of ECO_REBUFFER_CHAIN
+# (default 4) or more rebuffer cells are taken out before the ECO's repair, which then buffers and
+# pads what the paths need; the chain's loads join the net of its driver, which is routed again.
+# They are taken out in the database, as the delay trim below does, once the incremental global
+# route runs, so that it routes the merged net: remove_buffers there stopped the router (GRT-0703,
+# the merged net's old route reaching none of its new loads), and merged before it starts, the
+# nets kept no guides and lost their wires.
+proc rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set followed [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [llength [$out getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      if {[string match rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        dict set next [$inst getName] [$load getName]
+        dict set followed [$load getName] 1
+      }
+    }
+  }
+  set chains {}
+  dict for {first -} $next {
+    if {[dict exists $followed $first]} {
+      continue
+    }
+    set chain [list $first]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
 # the state before the edits, so that only new, resized or moved cells lose their wires
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -101,6 +153,42 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+proc remove_rebuffer_chain {chain} {
+  set block [ord::get_db_block]
+  set into [[[$block findInst [lindex $chain 0]] findITerm A] getNet]
+  set out [[[$block findInst [lindex $chain end]] findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set nets {}
+  foreach name $chain {
+    set inst [$block findInst $name]
+    lappend nets [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm $loads {
+    $iterm connect $into
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  if {[$into getWire] ne "NULL"} {
+    odb::dbWire_destroy [$into getWire]
+  }
+  return $into
+}
+set chain_length [expr {[env_var_exists_and_non_empty ECO_REBUFFER_CHAIN] ? $::env(ECO_REBUFFER_CHAIN) : 4}]
+set unchained {}
+set ::unchained_nets {}
+foreach chain [rebuffer_chains $chain_length] {
+  lappend ::unchained_nets [remove_rebuffer_chain $chain]
+  lappend unchained [llength $chain]
+}
+utl::info FLW 997 "[llength $unchained] chains of $chain_length or more rebuffer cells removed ([lsort -integer -decreasing $unchained])"
 
 # The tree was balanced on placement estimates, which put 2.49 ohm/um on every clock wire. The
 # lanes' branch runs 800 to 1,350 um a net on the upper layers, where extraction finds a quarter of
@@ -468,6 +556,11 @@ foreach inst [$block getInsts] {
 }
 if {[info exists ::phy_nets]} {
   foreach net $::phy_nets {
+    dict set touched [$net getName] $net
+  }
+}
+if {[info exists ::unchained_nets]} {
+  foreach net $::unchained_nets {
     dict set touched [$net getName] $net
   }
 }
