@@ -75,3 +75,32 @@ xcheck-bad:
 	  done < $${case}expect; \
 	  echo "PASS $$name: the check fails on its edit"; \
 	done
+
+# The bench on the top's RTL and its final netlist side by side, every output compared each
+# cycle: it stands in for the sign-off rtl check, which fails on registers that synthesis merged
+# across modules (signoff/pending, timc:rtl). The netlist is the top sign-off run's.
+LOCKSTEP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+LOCKSTEP_CASES = $(sort $(dir $(wildcard tests/cases/lockstep/*/expect)))
+
+.PHONY: lockstep lockstep-bad
+
+lockstep:
+	tests/lockstep/run.sh build/lockstep/timc $(LOCKSTEP_NETLIST)
+
+# each case spoils a copy of the netlist, and the check must name the output that differs
+lockstep-bad:
+	@for case in $(LOCKSTEP_CASES); do \
+	  name=$$(basename $$case); \
+	  copy=build/lockstep/bad/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  python3 $${case}edit.py $(LOCKSTEP_NETLIST) $$copy/final.v > $$copy/edit.log 2>&1 || { echo "FAIL $$name: the edit did not run"; exit 1; }; \
+	  if tests/lockstep/run.sh $$copy/check $$copy/final.v > $$copy/check.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad copy"; exit 1; \
+	  fi; \
+	  while read -r text; do \
+	    if ! grep "^FAIL" $$copy/check.log | grep -qF "$$text"; then \
+	      echo "FAIL $$name: no failure with '$$text' in $$copy/check.log"; exit 1; \
+	    fi; \
+	  done < $${case}expect; \
+	  echo "PASS $$name: the check fails on its edit"; \
+	done

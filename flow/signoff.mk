@@ -58,6 +58,7 @@ signoff-judge:
 	$(call own_check,scan_lane,$(MAKE) --no-print-directory scan-lane SCAN_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v)
 	$(call own_check,scan_top,$(MAKE) --no-print-directory scan-top SCAN_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v SCAN_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v)
 	$(call own_check,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call own_check,lockstep,$(MAKE) --no-print-directory lockstep LOCKSTEP_NETLIST=$(TOP_SIGNOFF)/layout/final.v)
 	$(call own_check,signoff_csv,python3 tests/signoff_csv.py $(LANE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json)
 	@if [ -s $(OWN_CHECKS)/failed ]; then \
 	  echo "make signoff: $$(wc -l < $(OWN_CHECKS)/failed) failed: $$(tr '\n' ' ' < $(OWN_CHECKS)/failed)"; exit 1; \

@@ -182,6 +182,7 @@ Other targets:
 | `make scan-lane`, `make scan-top`, `make xcheck` | scan shift simulation and four-state reset check |
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
 | `make top-rc-compare` | sets the top's global route against the extraction of its detailed route: each net's wire load and load slew, and the terms of the worst setup paths (`FLOW_VARIANT` picks the run); `python3 tests/layer_cap_fit.py DEF TABLE 1.12` fits each layer's capacitance per micron to such an extraction (needs numpy) |
+| `make lockstep`, `make lockstep-bad` | the bench on the top's RTL and on the top sign-off run's final netlist side by side, every output but `scan_out` compared each cycle (tests/lockstep), in place of the sign-off rtl check on the top (signoff/pending, timc:rtl); the second shows it failing on a netlist whose shared valid flop is tied to 0 |
 | `make check-handoff` | the top's hand-off Liberty at each corner holds setup and hold arcs on `scan_en`, `test_mode` and `rst_n` (tests/check_model_arcs.py) |
 | `make check-rebind-bad` | shows that the rebuild of the top's final database on the lane's own abstract stops on a DEF that lost a net's wires |
 | `tests/algorithm/run.sh` | the long-run model cases of the adaptation (32 cases, about 35 minutes on 4 cores; `--short` for the four that CI runs), recorded in runs/algorithm-cases.rst |
@@ -206,7 +207,7 @@ build the top's tree and everything after it again.
 top on 10, `SIGNOFF_LANE_CORES` and `SIGNOFF_TOP_CORES`), then judges each level's verdict and
 runs the project's own checks on the databases the runs judged: floorplan of each level, the top's
 layout, the test and reset arcs of the top's timing models, flat timing at both corners, scan through both levels' netlists, the four-state reset
-check and runs/signoff.csv from both reports. It fails unless both levels give SIGNOFF PASS and
+check, the top's lockstep of RTL and netlist and runs/signoff.csv from both reports. It fails unless both levels give SIGNOFF PASS and
 every own check passes.
 
 Release procedure: on the release commit with a clean tree, a fresh clone with its build folder
