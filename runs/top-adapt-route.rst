@@ -658,9 +658,97 @@ finished layout onto the lane's own abstract then stopped::
 
    [ERROR FLW-0991] 287 of 62874 signal nets lost their wires in the DEF
 
-The round's own database (``base_eco2/6_1_fill.odb``) already holds those 287 signal nets of two
+The round's own database (``base_eco2/6_1_fill.odb``) already held those 287 signal nets of two
 or more pins without wires, among them ``rst_n`` and ordinary logic nets (``_004580_``,
-``_004584_``); 7 of them carry a diode. Where in the round they lost their wires has not been
-read. The first round's database has every net routed (its rebind passed), so the latest
-complete layout of the top is the first round's (``base_eco``); ``make top-eco``, and with it
-the top's views and sign-off, which read the second round, stop at this rebind.
+``_004584_``), all in the top's strip below the lanes (y < 600 um); 7 of them carry a diode.
+
+Where the second round lost them
+--------------------------------
+
+The round was run again from the same inputs with a count of signal nets without wires after
+each of its steps (a scratch copy of flow/timc/eco.tcl, stopped before writing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - nets without wires
+   * - reading the database, closing the diode gaps, starting the incremental route
+     - 0
+   * - the ECO's own wire removal (``FLW-0970``: 86 nets touched, 66 wires removed, 20 new nets)
+     - 86
+   * - ``global_route -end_incremental``
+     - 235
+   * - the first detailed route
+     - 175 (34 of them nets that the ECO itself had touched)
+   * - ``repair_antennas``
+     - 302
+
+The detailed router routes only nets with guides, and the incremental global route starts from
+the guides that the database holds. The second round read the first round's ``6_final.odb``,
+which the rebind builds from DEF (flow/timc/rebind.tcl), and DEF carries no guides: a count of
+nets with guides gave 62,627 of 62,630 in the flow's ``base/6_final.odb`` and ``5_route.odb``,
+and 0 of 62,857 in ``base_eco/6_1_fill.odb`` and ``base_eco/6_final.odb``. So every net that the
+incremental route ripped up, or that the ECO touched, had no guide to be routed along. The first
+round never met this, since it reads the flow's own database.
+
+The round's script now starts from a database that keeps them: each round writes its own
+database before the DEF (``6_0_eco.odb``, with the lane's routing view and the guides), a later
+round reads that (``ECO_DB``, flow/top.mk), and a round refuses a source whose signal nets have
+no guides (``FLW-0993``). Given the first round's DEF-read database (246cec7), the check stopped
+the round as it should::
+
+   [ERROR FLW-0993] 0 of 62854 signal nets in .../base_eco/6_final.odb have routing guides: start
+   the round from a database that the flow or an earlier round routed, not one read from DEF
+
+Rebuffer chains
+---------------
+
+Sign-off timing alone of the first round (``signoff run signoff/timc.toml -D final=base_eco
+--only slack,clocks,electrical,constrained``, before the fixes above) read setup -0.656 ns at the
+slow corner on 44 endpoints, removal met in every mode (both removal rows of signoff/pending
+were reported as failing nothing), hold +0.052 ns. Its worst path, ``u_capture.capture_active``
+to ``u_estimate.quadrature[49]``, passed 20 ``rebuffer*`` buf_1 and buf_2 cells in series,
+each with a single load, for 2.3 ns of its 10.6 ns. A walk of the routed top (``base/6_final.odb``)
+for buffers whose single load is another buffer found such chains of 51, 31, 21, 11, 8 and 4
+rebuffer cells, all left by the flow's timing repair. The ECO now takes chains of four or more
+out (``ECO_REBUFFER_CHAIN``), in the database once the incremental route runs, as its delay
+trim does: the chain's loads join the net of its driver, which is routed again. Two earlier
+forms failed and were not kept: ``remove_buffers`` while the incremental route ran stopped the
+router (``GRT-0703``), and the same removal before it started left the 6 merged nets without
+guides and without wires (the rebind's ``FLW-0991``, ``6 of 62726``).
+
+ECO rounds on the fixed script (6ea89ab)
+----------------------------------------
+
+``make top-eco`` (8 threads) on the route ``top-rebuild5-route``:
+
+- First round (``top-rebuild5-eco1b``): 62,627 of 62,627 signal nets with guides; its
+  extraction of the route read setup -0.91 ns (TNS -56.6 ns) and hold -0.01 ns; 0 of 58 diodes
+  renamed; 6 chains of 126 rebuffer cells out; the PHY's clock +0.023 ns (slow) and +0.031 ns
+  (fast) from the flops, on its branch; 6 input ports and 200 long nets buffered, 8 hold
+  buffers; the setup repair went from -1.070 ns to -0.431 ns on its estimate (TNS -14.1 ns, 34
+  endpoints left, RSZ-0062); 943 nets touched, 712 wires removed. Detailed routing 5,190 to 4
+  violations; its antenna round found 133 nets, inserted 250 diodes and took 70 out of 22 nets
+  over 8 loads; routing then 7,245 to 8 violations, and 15 nets stayed over the antenna rule.
+  The rebind passed.
+- Sign-off timing alone of that round (``--only slack``, ``-D final=base_eco``): setup
+  -0.343 ns on 47 of 11,496 endpoints (TNS -5.46 ns), hold +0.047 ns, removal met; the worst
+  path now ``u_reference.forms_reset_inverted[0]`` into
+  ``u_reference.g_lane[3].u_interpolator_i.upper_select[16]``, 25 gates of logic.
+- Second round (``top-rebuild5-eco2``): 62,726 of 62,726 nets with guides; its extraction read
+  setup -0.34 ns (TNS -5.55 ns) and hold +0.04 ns; 158 of 241 diodes renamed; no chain left; the
+  PHY's clock +0.024 / +0.031 ns, on its branch; 8 input ports and 8 long nets buffered; repair
+  to -0.089 ns on its estimate (7 endpoints left); 64 nets touched, 46 wires removed; routing
+  788 to 4 violations; antenna round 19 diodes, 6 taken out of 5 nets; routing 1,031 to 8
+  violations, the four TopMetal1 spacings to VSS of ``timc:routing``, each reported twice (three
+  on lane 0's northern edge at x = 2,446.1, 2,596.9 and 2,898.7 um, one at (1,841.6,
+  1,209.2) um); 4 nets over the antenna rule. The rebind passed (332,242 instances, 62,744
+  signal nets on the lane's own abstract).
+- Sign-off timing alone of the second round (``--only slack``): setup -0.363 ns on 27 endpoints
+  (TNS -3.33 ns) in the functional mode at the slow corner, hold +0.047 ns, every other item
+  met. The worst path, ``u_reference.g_lane[3].u_interpolator_q.upper_carry`` to
+  ``partial[0][27]``, drives nets of 0.27, 0.22 and 0.24 pF (``place32597``, ``place28062``,
+  ``place27842``) across the hub. The repair's estimate (-0.089 ns) stood 0.27 ns above
+  sign-off's worst slack; which nets make the difference has not been read.
+
