@@ -9,8 +9,8 @@ straps on the west and east edges.
 
 The design is not signed off. The routed figures below come from the layouts of the RTL before
 the revised adaptation (91d0afa), rebuilt at commit 35ecc04, except where a table names the
-revised RTL's routed top (its first ECO round, not signed off). Each figure names the run that
-made it.
+revised RTL's sign-off run of the top (``top-rebuild5-signoff``, which does not pass). Each figure
+names the run that made it.
 
 Hand-off views
 --------------
@@ -340,24 +340,24 @@ PHY's Liberty gives at the corner timed (0.9 ns slow, 0.410 ns fast).
      - ``make flat-timing`` on ``top-v8g-signoff``, which read the pin's arrival; the fast
        figure takes the fast view's insertion of 0.410 ns
 
-On the revised RTL the top has been routed and given one ECO round, but not signed off. Flat
-timing on that round's hand-off netlist and SPEF with the signed lane (run
-``top-rebuild5-flat-eco`` at f10fd69, runs/top-adapt-route.rst) reads:
+On the revised RTL, flat timing on the netlists and parasitics of the top's sign-off run
+``top-rebuild5-signoff`` (the ECO's second round) and the lane's ``lane-rebuild5-signoff`` (run
+``top-rebuild5-flat-signoff``, runs/top-adapt-route.rst) reads:
 
-.. list-table:: Clock at the pins, routed and extracted, revised RTL, first ECO round
+.. list-table:: Clock at the pins, routed and extracted, revised RTL, sign-off run
    :header-rows: 1
 
    * - figure
      - slow
      - fast
-   * - top's flops, mean arrival
-     - 3.456 ns
-     - 1.501 ns
+   * - top's flops, mean arrival and spread
+     - 3.458 ns, 0.400 ns
+     - 1.504 ns, 0.202 ns
    * - lanes' flops against the top's mean
-     - -0.111 to -0.063 ns
-     - -0.002 to +0.022 ns
+     - -0.105 to -0.061 ns
+     - 0.000 to +0.023 ns
    * - PHY ``clk`` pin plus the corner's insertion against the top's mean (estimate, PHY views)
-     - -0.023 ns (0.900 ns of insertion)
+     - -0.021 ns (0.900 ns of insertion)
      - +0.005 ns (0.410 ns)
    * - profile SRAM's clock pin against the top's mean
      - -0.784 ns

@@ -736,7 +736,7 @@ ECO rounds on the fixed script (6ea89ab)
   -0.343 ns on 47 of 11,496 endpoints (TNS -5.46 ns), hold +0.047 ns, removal met; the worst
   path now ``u_reference.forms_reset_inverted[0]`` into
   ``u_reference.g_lane[3].u_interpolator_i.upper_select[16]``, 25 gates of logic.
-- Second round (``top-rebuild5-eco2``): 62,726 of 62,726 nets with guides; its extraction read
+- Second round (``top-rebuild5-eco2b``): 62,726 of 62,726 nets with guides; its extraction read
   setup -0.34 ns (TNS -5.55 ns) and hold +0.04 ns; 158 of 241 diodes renamed; no chain left; the
   PHY's clock +0.024 / +0.031 ns, on its branch; 8 input ports and 8 long nets buffered; repair
   to -0.089 ns on its estimate (7 endpoints left); 64 nets touched, 46 wires removed; routing
