@@ -35,6 +35,13 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   utl::error FLW 991 "$unrouted of $nets signal nets lost their wires in the DEF"
 }
+# The ECO's own filler placement leaves some sites empty (on the latest build this session fills
+# them with 137 fillers after the first round and 12 after the second), among them two beside
+# each other in neighbouring rows, next to
+# buffers on nets whose diodes limit_diode_loads had taken out, where sign-off's DRC found an
+# NWell notch (NW.b) at (726.24, 207.90) um. Why the ECO's session leaves them has not been read.
+# This session reads the layout afresh, and its filler placement fills every empty site.
+filler_placement $::env(FILL_CELLS)
 set obstructions [llength [[[ord::get_db] findMaster timc_lane] getObstructions]]
 utl::info FLW 992 "[llength [$block getInsts]] instances and $nets signal nets on the lane's own abstract ($obstructions obstructions)"
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
