@@ -752,3 +752,52 @@ ECO rounds on the fixed script (6ea89ab)
   ``place27842``) across the hub. The repair's estimate (-0.089 ns) stood 0.27 ns above
   sign-off's worst slack; which nets make the difference has not been read.
 
+
+Sign-off of the second round
+----------------------------
+
+Timing models and views of the second round, ``make top-handoff TOP_CORES=2`` (one session a
+corner, ``base_eco2``), and ``make check-handoff`` on them: ``check_model_arcs: passed, 3
+models``, with setup and hold arcs on ``rst_n``, ``scan_en`` and ``test_mode`` at each corner.
+The models' clock tree paths are 2.546 to 3.450 ns (slow), 1.615 to 2.215 ns (typical) and
+1.113 to 1.535 ns (fast).
+
+``signoff run signoff/timc.toml --record -j 10`` on a clean clone of d9f0c67 beside the locked
+limits, with the build folder of the rounds above (run ``top-rebuild5-signoff``, console log
+runs/top-rebuild5-signoff.log). The views, the flat timing and lockstep checks below, a CI
+replica and, during its DRC, a second sign-off run shared the machine with it:
+
+- slack open on its pending row only: setup -0.363 ns in the functional mode at the slow corner
+  on 27 of 11,496 endpoints (TNS -3.33 ns); hold +0.047 ns; removal and recovery met in every
+  mode (the two removal rows of signoff/pending were taken out before the run, since the first
+  round's sign-off timing had shown them failing nothing).
+- routing open: the four TopMetal1 spacings to VSS; antenna open: four nets (net32682 258.6 on
+  Metal3, net33816 232.9, net34332 408.2, net38645 208.9); size open (43,909 cells).
+- rtl fails: the next states of ``u_reference.window_held[0]`` to ``[3]`` and
+  ``u_reference.older_valid`` differ, ``out_valid`` and 94 inputs of the profile SRAM (its bit
+  mask ``A_BM``) are unmatched, 981 registers unmatched and 49 undecided, and 248 registers of
+  the RTL have no partner (``out_valid``, 62 bits of ``table_mask``, 64 of
+  ``u_reference.previous_i`` and others). In the synthesized netlist ``u_output.conjugated_valid``
+  and ``u_reference.older_valid[3]`` are one flop (both take ``received_valid`` on the same clock
+  and reset), ``out_valid`` and ``older_valid[2]`` another, and ``table_mask`` keeps 2 of its 64
+  bits; the registers said to differ are those that these feed. equiv (final netlist against the
+  synthesized one) and gatesim (the bench on both netlists from random starts) pass in the same
+  run. The check's description says that merged registers are handled; that it takes the RTL
+  register left without a partner as free is inferred from the points it lists, not read in its
+  source. signoff/pending keeps the item open as a tool row, and ``make lockstep``
+  (tests/lockstep) stands in: the bench drives the RTL and the run's final netlist side by side,
+  the lanes as their RTL on both sides, and every output but ``scan_out`` is compared at each
+  falling clock edge from the first reset on. On this run's netlist its 11 runs compared 66,341
+  cycles, all equal; ``make lockstep-bad`` ties the shared valid flop's D input to 0 in a copy of
+  the netlist, and every run then fails on ``out_valid`` (runs/top-rebuild5-lockstep.log).
+- every other check that ended passes: lock, design, bench, coverage, mutants, gatesim,
+  structure, equiv, crossings, placement, macros, grid, power, ir, lvs, corners, parasitics,
+  clocks, electrical, sdc, constrained, exceptions.
+
+Flat timing on the sign-off netlists and parasitics of both levels (``make flat-timing
+TOP_SIGNOFF=... LANE_SIGNOFF=...``, run ``top-rebuild5-flat-signoff``,
+runs/top-rebuild5-flat-signoff.log): setup -0.363 ns at the slow corner (TNS -3.326 ns), the
+top's own path, and +2.235 ns at the fast one; hold +0.115 and +0.047 ns; the top's flops at
+3.458 ns (spread 0.400 ns) and 1.504 ns (0.202 ns); lanes -0.105 to -0.061 ns and 0.000 to
++0.023 ns from them; the PHY's internal clock -0.021 and +0.005 ns; the profile SRAM -0.784 and
+-0.336 ns; every loaded net annotated. The check fails on the setup miss alone.

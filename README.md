@@ -18,16 +18,17 @@ The design is **not signed off**. The RTL carries the revised adaptation, frozen
 specified bit-exactly and equal to the model on every bench run. On it the lane has been placed,
 routed and repaired in six ECO rounds and signs off (SIGNOFF PASS, last repeated figure for
 figure on a rebuilt build folder as `lane-rebuild5-signoff` at f10fd69). The top has been placed,
-given the clock tree designed from its floorplan, routed and repaired (runs/top-adapt-route.rst),
-but has not been signed off on the revised RTL. Its latest build (`top-rebuild5-*`, from
-4e45ae9 on) times the reset's release in the flow as the test modes do, and its first ECO round
-reads setup -0.66 ns at the slow corner on its own extraction, hold met, four TopMetal1 spacings
-to VSS at lane 0's edges and 15 nets over the antenna rule by the router's check. Its timing
-models hold every test and reset arc (`make check-handoff`), and flat timing on them puts the
-PHY's internal clock within 0.03 ns of the top's flops at both corners. The top synthesizes over
-its cell bar, and the adaptation's spurs do not reach the specification's floor
-(signoff/pending). The top's recorded sign-off figures are those of the RTL before the revision
-(91d0afa), at commit 35ecc04.
+given the clock tree designed from its floorplan, routed, repaired in two ECO rounds and run
+through sign-off (`top-rebuild5-signoff`, runs/top-adapt-route.rst), which it does not pass:
+setup misses by 0.363 ns at the slow corner in the functional mode on 27 endpoints, four
+TopMetal1 spacings to VSS stay at lane 0's edges and four nets over the antenna rule, and the
+sign-off rtl check fails on registers that synthesis merged across modules, where the project's
+lockstep of RTL and netlist under the bench stands in and passes (signoff/pending, timc:rtl).
+Hold, removal and every other timing item are met in every mode and at both corners. Its timing
+models hold every test and reset arc (`make check-handoff`), and flat timing on the sign-off
+run puts the lanes' flops within 0.11 ns and the PHY's internal clock within 0.03 ns of the top's
+flops at both corners. The top synthesizes over its cell bar, and the adaptation's spurs do not
+reach the specification's floor (signoff/pending).
 
 ## Targets and results
 
@@ -51,15 +52,15 @@ its cell bar, and the adaptation's spurs do not reach the specification's floor
 | top clock skew, placement estimate | 0.25 ns at the slow corner (doc/plan.rst) | 0.276 ns slow, 0.194 ns fast; lanes' clock pins with their insertion +0.031 to +0.042 ns slow, -0.047 to -0.003 ns fast from the top's flop mean; PHY with its corner's insertion -0.001 and -0.035 ns | `top-rebuild5-cts` at 4e45ae9, runs/top-adapt-route.rst; 0.207 ns slow on the placement of `top-trunkfed-cts` (7b5f205) |
 | top setup / hold after the tree | positive | setup -0.270 ns (TNS -2.4 ns, at `scan_out[4]`), hold met | `top-rebuild5-cts` at 4e45ae9 |
 | top global route | no overflow | 0 (5,676,753 um); repair on it left -0.525 ns (-0.725 ns with its margin of 0.2 ns) | `top-rebuild5-grt` at 4e45ae9 |
-| top detailed route | no violations | 8 after eight passes; 4 after the ECO's first round, all TopMetal1 spacings to VSS at lane 0's edges (1 on `top-corneradj-route`, 765629b) | `top-rebuild5-route`, `top-rebuild5-eco`, runs/top-adapt-route.rst; open |
-| top setup / hold after the ECO, own extraction | positive | setup -0.66 ns slow, hold +0.04 ns, after the first round; flat with the lanes on the round's hand-off views: setup -0.656 ns slow (TNS -6.06 ns), +2.238 ns fast, hold +0.115 and +0.052 ns; lanes' flops -0.111 to -0.063 ns slow and -0.002 to +0.022 ns fast from the top's, the PHY's internal clock -0.023 and +0.005 ns | `top-rebuild5-eco`, `top-rebuild5-flat-eco` at f10fd69; open |
-| top timing models | every mode's arcs | setup and hold on `scan_en`, `test_mode` and `rst_n` at all three corners | `make check-handoff` on the first round's views, runs/top-adapt-route.rst |
+| top detailed route | no violations | 8 after eight passes; after the ECO's two rounds 4, all TopMetal1 spacings to VSS, three on lane 0's northern edge and one at (1,841.8, 1,210.0) um | `top-rebuild5-route`, `top-rebuild5-eco2b`, sign-off routing check of `top-rebuild5-signoff`, runs/top-adapt-route.rst; open |
+| top setup / hold, sign-off | positive | setup -0.363 ns slow in the functional mode (27 endpoints, TNS -3.33 ns), met in the test modes and at the fast corner; hold +0.047 ns; removal met | `top-rebuild5-signoff` at d9f0c67, after the ECO's second round; open |
+| flat setup / hold WNS, both levels, sign-off netlists and parasitics | positive | setup -0.363 ns slow (TNS -3.326 ns), +2.235 ns fast; hold +0.115 and +0.047 ns; lanes' flops -0.105 to -0.061 ns slow and 0.000 to +0.023 ns fast from the top's, the PHY's internal clock -0.021 and +0.005 ns | `make flat-timing` on `top-rebuild5-signoff` and `lane-rebuild5-signoff`, run `top-rebuild5-flat-signoff`; open |
+| top timing models | every mode's arcs | setup and hold on `scan_en`, `test_mode` and `rst_n` at all three corners | `make check-handoff` on the views of the ECO's second round, runs/top-adapt-route.rst |
 | top sign-off, whole run | SIGNOFF PASS | killed for memory before its verdict; of the checks that ended, 19 pass, size, antenna (7 nets) and slack open (setup -0.574 ns slow on 33 endpoints; removal -0.070 to -0.074 ns on the reset synchronizer in shift and capture), routing fails on one TopMetal1 spacing; DRC, LVS and IR unfinished | `signoff run signoff/timc.toml --record -D final=base_eco` at ddf6387, run `top-trunkfed-signoff`, runs/top-adapt-route.rst; open |
 | mutants | 85% and 70% | lane 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20; survivors argued in runs/mutants.rst | `lane-adapt-signoff`; top `--only mutants` at 9a6ff7b |
 | coverage | 90% of lines and branches | lane and top pass | `lane-adapt-signoff`; top `--only coverage` at 9a6ff7b |
 
-Recorded on the RTL before the revision (91d0afa), at 35ecc04, and not yet repeated on the
-revised RTL:
+Recorded on the RTL before the revision (91d0afa), at 35ecc04:
 
 | target | measured | run |
 |---|---|---|
@@ -105,23 +106,16 @@ later change needs a reason from a report, a design review finding or a failing 
 
 Open, each listed in signoff/pending with its figure:
 
-- The top has not been signed off on the revised RTL (timc:slack, timc:antenna, timc:routing,
-  flat_timing). Its last whole sign-off run (`top-trunkfed-signoff`, killed for memory before its
-  verdict) read setup -0.574 ns and a removal miss of 0.07 ns on the reset synchronizer in shift
-  and capture. The removal miss came from a hold false path on `rst_n` in the flow constraints,
-  which kept every stage of the flow from timing the reset's release; the flow now times it, and
-  the timing models, written from constraints without exceptions, hold the test pins' setup and
-  the reset's removal arcs. The latest build (`top-rebuild5-*`) differs in placement from the
-  earlier one; its first ECO round reads setup -0.66 ns on its own extraction, on the estimates'
-  and the interpolators' paths (the worst is `u_estimate.quadrature[49]`), four TopMetal1
-  spacings to VSS at lane 0's edges and 15 nets over the antenna rule. The ECO's second round,
-  which sign-off and the views read, crashed before in `repair_antennas` on a diode name that
-  the first round's diode removal had freed (read in OpenROAD's source); the ECO now numbers the
-  diodes again without gaps as a round's database is read, and the second round passes its
-  antenna repair, but its database then holds 287 signal nets without wires, on which the
-  rebind onto the lane's abstract stops (FLW-0991). So `make top-eco`, `make top-handoff` and
-  the top's sign-off stop there, and the latest complete layout is the first round's
-  (`base_eco`; its views were written with `HANDOFF_VARIANT=base_eco`) (runs/top-adapt-route.rst).
+- The top does not pass sign-off on the revised RTL (`top-rebuild5-signoff`, runs/top-adapt-route.rst;
+  timc:slack, timc:routing, timc:antenna, timc:rtl, flat_timing, top_eco). Setup misses by
+  0.363 ns (TNS -3.33 ns) at the slow corner on the top's interpolator paths, which drive nets
+  of up to 0.27 pF; the ECO's repair on the routed database estimated -0.089 ns there. Four
+  TopMetal1 spacings to VSS stay at lane 0's edges through every routing pass, and four nets stay
+  over the antenna rule after the ECO's antenna rounds. The rtl check fails on the registers fed
+  by registers that synthesis merged across modules (`u_output.conjugated_valid` with
+  `u_reference.older_valid[3]`, and others), although its description says merged registers are
+  handled; equiv and gatesim pass in the same run, and `make lockstep`, the bench on the RTL and
+  the final netlist side by side, finds every output equal over 11 runs.
 - The revised top synthesizes to 43,914 cells against its bar of 39,000 (43,909 by the sign-off
   size check on the routed top's synthesis). The reference's forms
   cost about 4,400 cells in front of its 24 multiplies, the common gain about 2,400 and the
@@ -135,14 +129,8 @@ Open, each listed in signoff/pending with its figure:
   bit-exact model and agree with the study within 0.4 dB on 20 of 24 cases: 27 of their 32 cases
   fail, and the seven earlier cases keep their own reference, with the checks that judge patterns
   their input cannot show listed as misses (runs/algorithm-cases.rst).
-- On the recorded top of the earlier RTL, setup misses by 0.050 ns at the slow corner on one
-  endpoint, the path across the strip into the error register, and 11 nets break the antenna ratio after the ECO's
-  antenna round. The ECO's options that gave this (buffering slow drivers on failing paths,
-  keeping buf_1, buf_2 and the delay cells from its repair_design, one antenna round that takes
-  its own diodes out of nets over 8 loads) are now the flow's defaults (runs/top-route.rst).
-- Flat timing across both levels misses only that setup; hold, the lanes' clock and the PHY's
-  clock offset are met at both corners. On the latest build's first ECO round, flat timing on its
-  hand-off views misses setup by 0.656 ns at the slow corner and meets the rest.
+- Flat timing across both levels on the sign-off runs misses only the top's setup; hold, the
+  lanes' clock and the PHY's clock offset are met at both corners (`top-rebuild5-flat-signoff`).
 - Mutants that survive the bench (the discard of old-epoch updates after a switch, a lane's
   ``cor_`` data while not valid, registers without reset, the prefetch's end) are argued
   unobservable at the block's ports under the specification, without proof; the slope mixer's
