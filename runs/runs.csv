@@ -143,3 +143,7 @@ top-rebuild5-route,4e45ae9,timc,route,,,,,8,,,top-adapt-route.rst
 top-rebuild5-eco,f10fd69,timc,eco,-0.66,,0.04,,8,,,top-adapt-route.rst
 top-rebuild5-flat-eco,f10fd69,timc,flat,-0.656,-6.060,0.052,,,,,top-adapt-route.rst
 top-rebuild5-eco2,4d680ba,timc,eco,-0.459,-6.4,0.04,,14,,,top-adapt-route.rst
+top-rebuild5-eco1b,6ea89ab,timc,eco,-0.343,-5.459,0.047,,8,,,top-adapt-route.rst
+top-rebuild5-eco2b,6ea89ab,timc,eco,-0.363,-3.326,0.047,,8,,,top-adapt-route.rst
+top-rebuild5-signoff,d9f0c67,timc,signoff,-0.363,-3.326,0.047,,7,1086862,43909,top-adapt-route.rst
+top-rebuild5-flat-signoff,d9f0c67,timc,flat,-0.363,-3.326,0.047,,,,,top-adapt-route.rst

@@ -42,6 +42,23 @@ if {$unrouted > 0} {
 # NWell notch (NW.b) at (726.24, 207.90) um. Why the ECO's session leaves them has not been read.
 # This session reads the layout afresh, and its filler placement fills every empty site.
 filler_placement $::env(FILL_CELLS)
+# This session has no global connection rules, so the new fillers' supply pins are tied here.
+set fillers $::env(FILL_CELLS)
+set supply [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set tied 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fillers} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[dict exists $supply $type] && [$iterm getNet] eq "NULL"} {
+      $iterm connect [dict get $supply $type]
+      incr tied
+    }
+  }
+}
+utl::info FLW 998 "$tied supply pins of new fillers tied to VDD and VSS"
 set obstructions [llength [[[ord::get_db] findMaster timc_lane] getObstructions]]
 utl::info FLW 992 "[llength [$block getInsts]] instances and $nets signal nets on the lane's own abstract ($obstructions obstructions)"
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
