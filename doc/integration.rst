@@ -9,7 +9,7 @@ straps on the west and east edges.
 
 The design is not signed off. The routed figures below come from the layouts of the RTL before
 the revised adaptation (91d0afa), rebuilt at commit 35ecc04, except where a table names the
-revised RTL's sign-off run of the top (``top-rebuild5-signoff``, which does not pass). Each figure
+revised RTL's sign-off run of the top (``top-rebuild5-signoff2``, which does not pass). Each figure
 names the run that made it.
 
 Hand-off views
@@ -341,7 +341,7 @@ PHY's Liberty gives at the corner timed (0.9 ns slow, 0.410 ns fast).
        figure takes the fast view's insertion of 0.410 ns
 
 On the revised RTL, flat timing on the netlists and parasitics of the top's sign-off run
-``top-rebuild5-signoff`` (the ECO's second round) and the lane's ``lane-rebuild5-signoff`` (run
+``top-rebuild5-signoff2`` (the ECO's second round) and the lane's ``lane-rebuild5-signoff`` (run
 ``top-rebuild5-flat-signoff``, runs/top-adapt-route.rst) reads:
 
 .. list-table:: Clock at the pins, routed and extracted, revised RTL, sign-off run
