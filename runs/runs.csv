@@ -147,3 +147,4 @@ top-rebuild5-eco1b,6ea89ab,timc,eco,-0.343,-5.459,0.047,,8,,,top-adapt-route.rst
 top-rebuild5-eco2b,6ea89ab,timc,eco,-0.363,-3.326,0.047,,8,,,top-adapt-route.rst
 top-rebuild5-signoff,d9f0c67,timc,signoff,-0.363,-3.326,0.047,,7,1086862,43909,top-adapt-route.rst
 top-rebuild5-flat-signoff,d9f0c67,timc,flat,-0.363,-3.326,0.047,,,,,top-adapt-route.rst
+top-rebuild5-signoff2,1b17260,timc,signoff,-0.363,-3.326,0.047,,6,1086862,43909,top-adapt-route.rst

@@ -19,9 +19,9 @@ specified bit-exactly and equal to the model on every bench run. On it the lane 
 routed and repaired in six ECO rounds and signs off (SIGNOFF PASS, last repeated figure for
 figure on a rebuilt build folder as `lane-rebuild5-signoff` at f10fd69). The top has been placed,
 given the clock tree designed from its floorplan, routed, repaired in two ECO rounds and run
-through sign-off (`top-rebuild5-signoff`, runs/top-adapt-route.rst), which it does not pass:
+through sign-off (`top-rebuild5-signoff2`, runs/top-adapt-route.rst), which it does not pass:
 setup misses by 0.363 ns at the slow corner in the functional mode on 27 endpoints, four
-TopMetal1 spacings to VSS stay at lane 0's edges and four nets over the antenna rule, and the
+TopMetal1 spacings to VSS stay at the lanes' edges and four nets over the antenna rule, and the
 sign-off rtl check fails on registers that synthesis merged across modules, where the project's
 lockstep of RTL and netlist under the bench stands in and passes (signoff/pending, timc:rtl).
 Hold, removal and every other timing item are met in every mode and at both corners. Its timing
@@ -52,11 +52,13 @@ reach the specification's floor (signoff/pending).
 | top clock skew, placement estimate | 0.25 ns at the slow corner (doc/plan.rst) | 0.276 ns slow, 0.194 ns fast; lanes' clock pins with their insertion +0.031 to +0.042 ns slow, -0.047 to -0.003 ns fast from the top's flop mean; PHY with its corner's insertion -0.001 and -0.035 ns | `top-rebuild5-cts` at 4e45ae9, runs/top-adapt-route.rst; 0.207 ns slow on the placement of `top-trunkfed-cts` (7b5f205) |
 | top setup / hold after the tree | positive | setup -0.270 ns (TNS -2.4 ns, at `scan_out[4]`), hold met | `top-rebuild5-cts` at 4e45ae9 |
 | top global route | no overflow | 0 (5,676,753 um); repair on it left -0.525 ns (-0.725 ns with its margin of 0.2 ns) | `top-rebuild5-grt` at 4e45ae9 |
-| top detailed route | no violations | 8 after eight passes; after the ECO's two rounds 4, all TopMetal1 spacings to VSS, three on lane 0's northern edge and one at (1,841.8, 1,210.0) um | `top-rebuild5-route`, `top-rebuild5-eco2b`, sign-off routing check of `top-rebuild5-signoff`, runs/top-adapt-route.rst; open |
-| top setup / hold, sign-off | positive | setup -0.363 ns slow in the functional mode (27 endpoints, TNS -3.33 ns), met in the test modes and at the fast corner; hold +0.047 ns; removal met | `top-rebuild5-signoff` at d9f0c67, after the ECO's second round; open |
-| flat setup / hold WNS, both levels, sign-off netlists and parasitics | positive | setup -0.363 ns slow (TNS -3.326 ns), +2.235 ns fast; hold +0.115 and +0.047 ns; lanes' flops -0.105 to -0.061 ns slow and 0.000 to +0.023 ns fast from the top's, the PHY's internal clock -0.021 and +0.005 ns | `make flat-timing` on `top-rebuild5-signoff` and `lane-rebuild5-signoff`, run `top-rebuild5-flat-signoff`; open |
+| top detailed route | no violations | 8 after eight passes; after the ECO's two rounds 4, all TopMetal1 spacings to VSS, three on lane 0's northern edge and one at (1,841.8, 1,210.0) um | `top-rebuild5-route`, `top-rebuild5-eco2b`, sign-off routing check of `top-rebuild5-signoff2`, runs/top-adapt-route.rst; open |
+| top setup / hold, sign-off | positive | setup -0.363 ns slow in the functional mode (27 endpoints, TNS -3.33 ns), met in the test modes and at the fast corner; hold +0.047 ns; removal met | `top-rebuild5-signoff2` at 1b17260, after the ECO's second round; open |
+| flat setup / hold WNS, both levels, sign-off netlists and parasitics | positive | setup -0.363 ns slow (TNS -3.326 ns), +2.235 ns fast; hold +0.115 and +0.047 ns; lanes' flops -0.105 to -0.061 ns slow and 0.000 to +0.023 ns fast from the top's, the PHY's internal clock -0.021 and +0.005 ns | `make flat-timing` on `top-rebuild5-signoff2` and `lane-rebuild5-signoff`, run `top-rebuild5-flat-signoff`; open |
 | top timing models | every mode's arcs | setup and hold on `scan_en`, `test_mode` and `rst_n` at all three corners | `make check-handoff` on the views of the ECO's second round, runs/top-adapt-route.rst |
-| top sign-off, whole run | SIGNOFF PASS | killed for memory before its verdict; of the checks that ended, 19 pass, size, antenna (7 nets) and slack open (setup -0.574 ns slow on 33 endpoints; removal -0.070 to -0.074 ns on the reset synchronizer in shift and capture), routing fails on one TopMetal1 spacing; DRC, LVS and IR unfinished | `signoff run signoff/timc.toml --record -D final=base_eco` at ddf6387, run `top-trunkfed-signoff`, runs/top-adapt-route.rst; open |
+| top DRC, LVS, antenna | none | DRC: the six TM1.b markers of the four TopMetal1 spacings; LVS clean; 4 nets over the antenna rule | `top-rebuild5-signoff2`; open |
+| IR drop, top, static | at most 1.2% (2% shared with the lane's 0.8%, doc/plan.rst) | worst 1.10% (13.1 mV) | `top-rebuild5-signoff2` |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; size, rtl (tool row), routing, antenna, drc and slack open |  `signoff run signoff/timc.toml --record` at 1b17260, run `top-rebuild5-signoff2`, runs/top-adapt-route.rst; open |
 | mutants | 85% and 70% | lane 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20; survivors argued in runs/mutants.rst | `lane-adapt-signoff`; top `--only mutants` at 9a6ff7b |
 | coverage | 90% of lines and branches | lane and top pass | `lane-adapt-signoff`; top `--only coverage` at 9a6ff7b |
 
@@ -71,9 +73,8 @@ Recorded on the RTL before the revision (91d0afa), at 35ecc04:
 | IR drop, top, static | VDD 0.78%, VSS 0.77%, VDDPHY 0.019% | `top-v8g-signoff` |
 | top sign-off, whole run | SIGNOFF OPEN: 28 checks pass, antenna and slack open | `signoff run signoff/timc.toml --record` at 35ecc04, run `top-v8g-signoff` |
 
-runs/signoff.csv holds the lane's figures from `lane-rebuild4-signoff` at 423a9cb (equal to
-`lane-adapt-signoff` at 742590a) and the top's from `top-v8g-signoff` at 35ecc04, all clean
-commits; the top's run on the revised RTL wrote no report.
+runs/signoff.csv holds the lane's figures from `lane-rebuild5-signoff` at f10fd69 and the top's
+from `top-rebuild5-signoff2` at 1b17260, both clean commits.
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
@@ -106,11 +107,11 @@ later change needs a reason from a report, a design review finding or a failing 
 
 Open, each listed in signoff/pending with its figure:
 
-- The top does not pass sign-off on the revised RTL (`top-rebuild5-signoff`, runs/top-adapt-route.rst;
-  timc:slack, timc:routing, timc:antenna, timc:rtl, flat_timing, top_eco). Setup misses by
+- The top does not pass sign-off on the revised RTL (`top-rebuild5-signoff2`, runs/top-adapt-route.rst;
+  timc:slack, timc:routing, timc:drc, timc:antenna, timc:rtl, flat_timing, top_eco). Setup misses by
   0.363 ns (TNS -3.33 ns) at the slow corner on the top's interpolator paths, which drive nets
   of up to 0.27 pF; the ECO's repair on the routed database estimated -0.089 ns there. Four
-  TopMetal1 spacings to VSS stay at lane 0's edges through every routing pass, and four nets stay
+  TopMetal1 spacings to VSS stay at the lanes' edges through every routing pass, and four nets stay
   over the antenna rule after the ECO's antenna rounds. The rtl check fails on the registers fed
   by registers that synthesis merged across modules (`u_output.conjugated_valid` with
   `u_reference.older_valid[3]`, and others), although its description says merged registers are
