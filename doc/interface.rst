@@ -521,7 +521,9 @@ field gives, whatever the opcode, so framing never depends on the opcode.
 * Read: ``length`` words from ``address`` upward (modulo 1024) are returned on ``rbk_*``,
   every word in order, packets in the order of their headers. A read starts
   only into an empty response buffer (16 words), so its whole answer always
-  fits, and the decoder takes no further word until it has started.
+  fits, and the decoder takes no further word until it has started. Bits
+  outside a register's fields are not stored and read 0, except where a table
+  says that reads sign-extend or that other bits are stored and returned.
 * Switch: selects profile ``address[5:0]``, or stops the channel when
   ``address[9]`` is 1. The target field is ignored.
 
@@ -623,7 +625,7 @@ Top registers (target 8)
    * - 0x040 + 4z + j
      - ``ZONE``
      - read, write
-     - ``j`` = 0, 1, 2: 15:0 weight ``W_j``, 17:16 form ``F_j`` of zone ``z`` (other bits read 0); ``j`` = 3: 0 conjugate output
+     - ``j`` = 0, 1, 2: 15:0 weight ``W_j``, 17:16 form ``F_j`` of zone ``z``; ``j`` = 3: 0 conjugate output
      - 0
    * - 0x100 + 2p
      - ``PROFILE_p`` low
@@ -636,8 +638,7 @@ Top registers (target 8)
      - 3:0 zone, 12:8 step, 22:14 ``gate_open``, 31:23 ``gate_close`` (units of 16 groups); other bits stored and returned
      - not reset
 
-Every other top address is unmapped. Bits outside a register's fields are
-not stored and read 0, except in ``PROFILE_p`` high. The active profile field of ``STATUS`` reads 0 while
+Every other top address is unmapped. The active profile field of ``STATUS`` reads 0 while
 no profile is active. ``STATUS`` bits 1 and 2 and the active
 profile change when a switch applies. A write of ``CONTROL``, ``ZONE``, ``REF_GAIN`` or
 ``PHY_CONTROL`` applies from a group no more than 4 cycles after the write's
@@ -828,7 +829,8 @@ The control bus carries one request at a time. The top holds ``ctl_req`` high
 for one cycle with ``ctl_write``, ``ctl_addr`` and ``ctl_wdata``, and issues
 the next request only after ``ctl_ack`` has been high for one cycle. The lane
 raises ``ctl_ack`` 2 cycles after ``ctl_req`` for a request that it answers at
-once, 4 cycles after it for a read of the NCO table or the state SRAM, and 8
+once, 4 cycles after it for a read of the NCO table or of a state word of a
+profile other than the active one, and 8
 cycles after it for a write of ``NEXT_CONTROL`` that prefetches. For a
 read, ``ctl_rdata`` is valid in the cycle that ``ctl_ack`` is high. Besides the
 configuration addresses above, the top's switch sequence writes two lane
