@@ -78,7 +78,7 @@ xcheck-bad:
 
 # The bench on the top's RTL and its final netlist side by side, every output compared each
 # cycle: it stands in for the sign-off rtl check, which fails on registers that synthesis merged
-# across modules (signoff/pending, timc:rtl). The netlist is the top sign-off run's.
+# across modules (signoff/pending, the timc:rtl rows). The netlist is the top sign-off run's.
 LOCKSTEP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 LOCKSTEP_CASES = $(sort $(dir $(wildcard tests/cases/lockstep/*/expect)))
 

@@ -86,4 +86,4 @@ reference arithmetic):
      - 2.7 dB
 
 No narrowing that the study can afford takes the top under 39,000, so the size check stands
-open (signoff/pending, ``timc:size``).
+open (signoff/pending, ``timc:size:cells``).

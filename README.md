@@ -23,7 +23,8 @@ through sign-off (`top-rebuild5-signoff2`, runs/top-adapt-route.rst), which it d
 setup misses by 0.363 ns at the slow corner in the functional mode on 27 endpoints, four
 TopMetal1 spacings to VSS stay at the lanes' edges and four nets over the antenna rule, and the
 sign-off rtl check fails on registers that synthesis merged across modules, where the project's
-lockstep of RTL and netlist under the bench stands in and passes (signoff/pending, timc:rtl).
+lockstep of RTL and netlist under the bench stands in and passes (signoff/pending,
+timc:rtl:outputs, timc:rtl:registers and timc:rtl:macros).
 Hold, removal and every other timing item are met in every mode and at both corners. Its timing
 models hold every test and reset arc (`make check-handoff`), and flat timing on the sign-off
 run puts the lanes' flops within 0.11 ns and the PHY's internal clock within 0.03 ns of the top's
@@ -108,7 +109,9 @@ later change needs a reason from a report, a design review finding or a failing 
 Open, each listed in signoff/pending with its figure:
 
 - The top does not pass sign-off on the revised RTL (`top-rebuild5-signoff2`, runs/top-adapt-route.rst;
-  timc:slack, timc:routing, timc:drc, timc:antenna, timc:rtl, flat_timing, top_eco). Setup misses by
+  timc:slack:setup/func/slow_1p08V_125C, timc:routing:rules/Metal_Spacing/TopMetal1,
+  timc:drc:rule/TM1.b, timc:antenna:nets, timc:rtl:outputs, timc:rtl:registers, timc:rtl:macros,
+  flat_timing, top_eco). Setup misses by
   0.363 ns (TNS -3.33 ns) at the slow corner on the top's interpolator paths, which drive nets
   of up to 0.27 pF; the ECO's repair on the routed database estimated -0.089 ns there. Four
   TopMetal1 spacings to VSS stay at the lanes' edges through every routing pass, and four nets stay
@@ -116,7 +119,9 @@ Open, each listed in signoff/pending with its figure:
   by registers that synthesis merged across modules (`u_output.conjugated_valid` with
   `u_reference.older_valid[3]`, and others), although its description says merged registers are
   handled; equiv and gatesim pass in the same run, and `make lockstep`, the bench on the RTL and
-  the final netlist side by side, finds every output equal over 11 runs.
+  the final netlist side by side, finds every output equal over 11 runs. The check gave the same
+  result again at signoff 1.6d, also with the 248 registers that it leaves without a partner
+  listed as moved (runs top-rebuild5-rtl-retry and top-rebuild5-rtl-retimed).
 - The revised top synthesizes to 43,914 cells against its bar of 39,000 (43,909 by the sign-off
   size check on the routed top's synthesis). The reference's forms
   cost about 4,400 cells in front of its 24 multiplies, the common gain about 2,400 and the
@@ -171,7 +176,7 @@ Other targets:
 | `make scan-lane`, `make scan-top`, `make xcheck` | scan shift simulation and four-state reset check |
 | `make check-floorplan`, `make check-layout`, `make flat-timing` | the project's own floorplan, layout and flat timing checks |
 | `make top-rc-compare` | sets the top's global route against the extraction of its detailed route: each net's wire load and load slew, and the terms of the worst setup paths (`FLOW_VARIANT` picks the run); `python3 tests/layer_cap_fit.py DEF TABLE 1.12` fits each layer's capacitance per micron to such an extraction (needs numpy) |
-| `make lockstep`, `make lockstep-bad` | the bench on the top's RTL and on the top sign-off run's final netlist side by side, every output but `scan_out` compared each cycle (tests/lockstep), in place of the sign-off rtl check on the top (signoff/pending, timc:rtl); the second shows it failing on a netlist whose shared valid flop is tied to 0 |
+| `make lockstep`, `make lockstep-bad` | the bench on the top's RTL and on the top sign-off run's final netlist side by side, every output but `scan_out` compared each cycle (tests/lockstep), in place of the sign-off rtl check on the top (signoff/pending, the timc:rtl rows); the second shows it failing on a netlist whose shared valid flop is tied to 0 |
 | `make check-handoff` | the top's hand-off Liberty at each corner holds setup and hold arcs on `scan_en`, `test_mode` and `rst_n` (tests/check_model_arcs.py) |
 | `make check-rebind-bad` | shows that the rebuild of the top's final database on the lane's own abstract stops on a DEF that lost a net's wires |
 | `tests/algorithm/run.sh` | the long-run model cases of the adaptation (32 cases, about 35 minutes on 4 cores; `--short` for the four that CI runs), recorded in runs/algorithm-cases.rst |
