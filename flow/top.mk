@@ -3,12 +3,20 @@
 
 TOP_VARIANT = $(if $(FLOW_VARIANT),$(FLOW_VARIANT),base)
 TOP_RUN = $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(TOP_VARIANT)
-# Two ECO rounds, each on the routed result of the one before with its own extraction. On the
+# Four ECO rounds, each on the routed result of the one before with its own extraction. On the
 # trunk-fed tree one round left setup at -0.328 ns on its own parasitics, from -0.89 ns before it
-# (runs/top-adapt-route.rst). ECO_VARIANT is the last round's, from which the views come.
+# (runs/top-adapt-route.rst). The third gives the flops of the paths below 0.05 ns useful skew,
+# obstructs the second round's routing markers and splits the nets over the antenna rule that
+# have no room for a diode, in two antenna rounds; it repairs no setup, since the second round's
+# repair read -0.089 ns on its estimate and sign-off -0.363 ns. The fourth routes again a net that
+# the third left open. ECO_VARIANT is the last round's, from which the views come.
 ECO1_VARIANT = $(TOP_VARIANT)_eco
 ECO1_RUN = $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(ECO1_VARIANT)
-ECO_VARIANT = $(TOP_VARIANT)_eco2
+ECO2_VARIANT = $(TOP_VARIANT)_eco2
+ECO2_RUN = $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(ECO2_VARIANT)
+ECO3_VARIANT = $(TOP_VARIANT)_eco3
+ECO3_RUN = $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(ECO3_VARIANT)
+ECO_VARIANT = $(TOP_VARIANT)_eco4
 ECO_RUN = $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(ECO_VARIANT)
 # the hand-off views come from the ECO's result unless another variant is named
 HANDOFF_VARIANT = $(ECO_VARIANT)
@@ -58,10 +66,10 @@ $(LANE_GDS):
 # A round starts from a routed database with routing guides (flow/timc/eco.tcl): the first from
 # the flow's 6_final.odb, a later one from the previous round's 6_0_eco.odb, since the final
 # database of a round is read back from DEF and holds none.
-# $(call TOP_ECO_ROUND,variant,source run,source database)
+# $(call TOP_ECO_ROUND,variant,source run,source database[,settings of the repair session])
 TOP_ECO_ROUND = mkdir -p $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1) && \
   $(TOP) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) ECO_DB=$(2)/$(3) ECO_STEP=extract RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run && \
-  $(TOP) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) ECO_DB=$(2)/$(3) ECO_STEP=repair RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+  $(TOP) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) ECO_DB=$(2)/$(3) ECO_STEP=repair $(4) RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
   $(TOP) FLOW_VARIANT=$(1) LANE_ABSTRACT=$(TIMC_ROOT)/$(LANE_HANDOFF)/timc_lane.lef RUN_SCRIPT=$(TIMC_ROOT)/flow/timc/rebind.tcl RUN_LOG_NAME_STEM=6_0_eco_rebind run && \
   cp $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1)/6_1_fill.sdc $(TIMC_ROOT)/build/timc/results/ihp-sg13g2/timc/$(1)/6_final.sdc && \
   $(TOP) FLOW_VARIANT=$(1) do-6_report do-gds
@@ -71,8 +79,18 @@ ECO_STAMPS = $(call stamp,flow/timc/eco.tcl flow/timc/clock_arrival.tcl flow/lib
 $(ECO1_RUN)/6_final.gds: $(TOP_RUN)/6_final.gds $(ECO_STAMPS)
 	$(call TOP_ECO_ROUND,$(ECO1_VARIANT),$(TOP_RUN),6_final.odb)
 
-$(ECO_RUN)/6_final.gds: $(ECO1_RUN)/6_final.gds $(ECO_STAMPS)
-	$(call TOP_ECO_ROUND,$(ECO_VARIANT),$(ECO1_RUN),6_0_eco.odb)
+$(ECO2_RUN)/6_final.gds: $(ECO1_RUN)/6_final.gds $(ECO_STAMPS)
+	$(call TOP_ECO_ROUND,$(ECO2_VARIANT),$(ECO1_RUN),6_0_eco.odb)
+
+$(ECO3_RUN)/6_final.gds: $(ECO2_RUN)/6_final.gds $(ECO_STAMPS) $(call stamp,flow/timc/useful_skew.tcl)
+	$(call TOP_ECO_ROUND,$(ECO3_VARIANT),$(ECO2_RUN),6_0_eco.odb,ECO_USEFUL_SKEW=1 ECO_SKEW_TARGET=0.05 ECO_SETUP_REACH=0 \
+	  ECO_KEEPOUT_DRC=$(TIMC_ROOT)/build/timc/reports/ihp-sg13g2/timc/$(ECO2_VARIANT)/6_eco_drc.rpt ECO_ANTENNA_SPLIT=1 \
+	  ECO_ANTENNA_ROUNDS=2)
+
+# the fourth routes again the net that the third left open, and changes nothing else on purpose
+$(ECO_RUN)/6_final.gds: $(ECO3_RUN)/6_final.gds $(ECO_STAMPS)
+	$(call TOP_ECO_ROUND,$(ECO_VARIANT),$(ECO3_RUN),6_0_eco.odb,ECO_REROUTE_NETS=net32682 ECO_SETUP_REACH=0 \
+	  ECO_ANTENNA_ROUNDS=0)
 
 # hand-off views, one session for each corner
 top-handoff: $(TOP_HANDOFF)/timc.gds $(TOP_HANDOFF)/timc.v $(TOP_HANDOFF)/timc.lef \

@@ -151,6 +151,58 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Spacings that the earlier round's detailed routing could not mend (ECO_KEEPOUT_DRC, its
+# report): on the second round of the latest build, four TopMetal1 wires at the corners of VSS
+# stripes on the lanes' edges, which eight passes and each round's further passes left as they
+# were (runs/top-adapt-route.rst). Each marker on a layer of ECO_KEEPOUT_LAYERS becomes an
+# obstruction on that layer, ECO_KEEPOUT_HALO (um) larger on each side, and the marker's signal
+# nets lose their wires and are routed again round it; a net is reconnected at one pin once the
+# incremental global route runs, so that it guides the net anew. The obstructions go again before
+# the database is written.
+set ::keepouts {}
+set ::keepout_nets [dict create]
+if {[env_var_exists_and_non_empty ECO_KEEPOUT_DRC]} {
+  set layers [expr {[env_var_exists_and_non_empty ECO_KEEPOUT_LAYERS] ? $::env(ECO_KEEPOUT_LAYERS) : "TopMetal1"}]
+  set halo [expr {[env_var_exists_and_non_empty ECO_KEEPOUT_HALO] ? $::env(ECO_KEEPOUT_HALO) : 2.0}]
+  set micron [$block getDbUnitsPerMicron]
+  set report [open $::env(ECO_KEEPOUT_DRC)]
+  set sources {}
+  set markers 0
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> list]} {
+      # split, not list parsing, keeps the report's escapes: the database names a bus bit's net
+      # as the report prints it (ctl_rdata\[54\])
+      set sources [split [string trim $list]]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer_name]} {
+      if {[lsearch -exact $layers $layer_name] < 0} {
+        continue
+      }
+      incr markers
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      lappend ::keepouts [odb::dbObstruction_create $block $layer \
+        [expr {round(($x0 - $halo) * $micron)}] [expr {round(($y0 - $halo) * $micron)}] \
+        [expr {round(($x1 + $halo) * $micron)}] [expr {round(($y1 + $halo) * $micron)}]]
+      foreach source $sources {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 959 "keep-out: no net $name of the marker at ($x0, $y0)"
+        }
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set ::keepout_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $report
+  utl::info FLW 958 "keep-out: $markers markers on $layers, [llength $::keepouts] obstructions, [dict size $::keepout_nets] nets routed again ([dict keys $::keepout_nets])"
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -444,6 +496,12 @@ if {[info exists kept]} {
 }
 utl::info FLW 980 "$port_buffers input ports buffered"
 
+# Useful skew, on the round's extracted parasitics before anything else changes a data path
+# (flow/timc/useful_skew.tcl).
+if {[env_var_exists_and_non_empty ECO_USEFUL_SKEW] && $::env(ECO_USEFUL_SKEW)} {
+  source $::env(TIMC_ROOT)/flow/timc/useful_skew.tcl
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 # Cells kept from the ECO's repair_design (ECO_REPAIR_DONT_USE): its buffers are placed and routed
 # after it has judged them on estimated wires. On v7 the buf_1 gates that it put into nets over
@@ -541,6 +599,30 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# ECO_REROUTE_NETS: nets that an earlier round left open lose their wires and are routed again:
+# on the third round of the latest build, the sign-off routing check found net32682, one of the
+# nets that its antenna split had changed, not reaching one of its loads.
+if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 951 "reroute: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::keepout_nets [$net getName] $net
+  }
+  utl::info FLW 950 "reroute: [llength $::env(ECO_REROUTE_NETS)] nets routed again ($::env(ECO_REROUTE_NETS))"
+}
+
+# the keep-out's nets are guided anew by the incremental global route
+dict for {name net} $::keepout_nets {
+  set pin [lindex [$net getITerms] 0]
+  $pin disconnect
+  $pin connect $net
+}
+
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -566,6 +648,9 @@ if {[info exists ::unchained_nets]} {
 }
 if {[info exists ::trimmed_net]} {
   dict set touched [$::trimmed_net getName] $::trimmed_net
+}
+dict for {name net} $::keepout_nets {
+  dict set touched $name $net
 }
 set rewired 0
 dict for {name net} $touched {
@@ -623,6 +708,89 @@ proc limit_diode_loads {max_loads earlier} {
   utl::info FLW 964 "$removed diodes taken out of $nets nets over $max_loads loads"
 }
 
+# ECO_ANTENNA_SPLIT: a net over the antenna rule that already has the fanout limit of loads can
+# take no diode (limit_diode_loads below takes it out again). Such a net hands its violating pin and
+# the load nearest it to a buffer of their own beside them, which leaves room for a diode and puts
+# the violating gate on a short net; only where both loads keep ECO_ANTENNA_SPLIT_SLACK (ns) of
+# setup slack, since the buffer lies in their paths. The change is placed and globally routed here,
+# before the antenna round routes it.
+proc split_antenna_nets {max_loads} {
+  set block [ord::get_db_block]
+  set report [file join $::env(REPORTS_DIR) eco_antennas_split.log]
+  check_antennas -report_file $report
+  set file [open $report]
+  set violations [dict create]
+  set net ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Net:\s*(\S+)} $line -> net]} {
+      continue
+    }
+    if {$net ne "" && ![dict exists $violations $net] && [regexp {^\s*Pin:\s*(\S+)/(\S+)} $line -> inst_name pin_name]} {
+      dict set violations $net [list $inst_name $pin_name]
+    }
+  }
+  close $file
+  set min_slack [expr {[env_var_exists_and_non_empty ECO_ANTENNA_SPLIT_SLACK] ? $::env(ECO_ANTENNA_SPLIT_SLACK) : 0.3}]
+  set splits {}
+  dict for {name pin} $violations {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 955 "antenna split: no net $name of the antenna report"
+    }
+    lassign $pin inst_name pin_name
+    set loads {}
+    set victim ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {[[$iterm getInst] getName] eq $inst_name && [[$iterm getMTerm] getName] eq $pin_name} {
+        set victim $iterm
+      }
+    }
+    if {[llength $loads] < $max_loads || $victim eq ""} {
+      continue
+    }
+    lassign [[$victim getInst] getLocation] vx vy
+    set partner ""
+    set best ""
+    foreach iterm $loads {
+      if {$iterm eq $victim || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $vx) + abs($y - $vy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set partner $iterm
+      }
+    }
+    if {$partner eq ""} {
+      continue
+    }
+    set pins [lmap iterm [list $victim $partner] {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set slack [expr {min([get_property [lindex $pins 0] slack_max], [get_property [lindex $pins 1] slack_max])}]
+    if {$slack < $min_slack} {
+      utl::info FLW 954 [format "antenna split: %s left, %.3f ns of setup slack at its loads" $name $slack]
+      continue
+    }
+    lassign [[$partner getInst] getLocation] px py
+    set micron [$block getDbUnitsPerMicron]
+    set index [llength $splits]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins $pins \
+      -location [list [expr {($vx + $px) / 2.0 / $micron}] [expr {($vy + $py) / 2.0 / $micron}]] \
+      -buffer_name antenna_split_$index -net_name antenna_split_net_$index
+    lappend splits $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 953 [format "antenna split: %s hands %s and %s to a buffer (%.3f ns of setup slack)" $name \
+      [[$victim getInst] getName] [[$partner getInst] getName] $slack]
+  }
+  return $splits
+}
+
 # rerouted long nets can break the antenna rule again
 set rounds [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 # passes of detailed routing after a round of diodes, which disturbs more wires than the ECO
@@ -640,6 +808,27 @@ for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
   # its guides congested where the route had overflow; detailed routing then refuses them
   # (DRT-0352, on the trunk-fed top after 134 nets had taken diodes), so overflow is allowed here
   # as in the ECO's own global route, and detailed routing reports what it cannot mend.
+  if {[env_var_exists_and_non_empty ECO_ANTENNA_SPLIT] && $::env(ECO_ANTENNA_SPLIT)} {
+    global_route -start_incremental
+    set splits [split_antenna_nets 8]
+    if {[llength $splits] > 0} {
+      global_connect
+      set held {}
+      foreach inst [$block getInsts] {
+        if {![string match antenna_split_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+        }
+      }
+      detailed_placement
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file [file join $::env(REPORTS_DIR) congestion_antenna_split.rpt]
+    utl::info FLW 952 "antenna split: [llength $splits] nets split ($splits)"
+  }
   repair_antennas -allow_congestion
   limit_diode_loads 8 $earlier
   detailed_route {*}$antenna_route_args
@@ -648,6 +837,9 @@ if {$rounds > 0} {
   utl::info FLW 963 "[check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]] nets over the antenna rule after the ECO"
 }
 
+foreach obstruction $::keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
