@@ -148,3 +148,8 @@ top-rebuild5-eco2b,6ea89ab,timc,eco,-0.363,-3.326,0.047,,8,,,top-adapt-route.rst
 top-rebuild5-signoff,d9f0c67,timc,signoff,-0.363,-3.326,0.047,,7,1086862,43909,top-adapt-route.rst
 top-rebuild5-flat-signoff,d9f0c67,timc,flat,-0.363,-3.326,0.047,,,,,top-adapt-route.rst
 top-rebuild5-signoff2,1b17260,timc,signoff,-0.363,-3.326,0.047,,6,1086862,43909,top-adapt-route.rst
+top-rebuild5-eco3a,uncommitted,timc,eco,-0.019,-0.019,0.047,,2,,,top-adapt-route.rst
+top-rebuild5-eco4a,uncommitted,timc,eco,,,,,15,,,top-adapt-route.rst
+top-rebuild5-eco3b,uncommitted,timc,eco,,,,,15,,,top-adapt-route.rst
+top-rebuild5-eco3c,uncommitted,timc,eco,0.046,0,0.039,,3,,,top-adapt-route.rst
+top-rebuild5-eco4,e7323cf,timc,eco,0.048,0,0.039,,1,,,top-adapt-route.rst
