@@ -32,7 +32,7 @@ stages before it. Both start from the databases that sign-off judges:
      - ``LANE_SIGNED`` in flow/lane.mk
      - ``build/timc_lane/handoff``
    * - top
-     - ``build/timc/results/ihp-sg13g2/timc/base_eco2/6_final.odb``, after the ECO's second round
+     - ``build/timc/results/ihp-sg13g2/timc/base_eco4/6_final.odb``, after the ECO's fourth round
      - ``HANDOFF_VARIANT`` in flow/top.mk (``FLOW_VARIANT`` picks another run)
      - ``build/timc/handoff``
 
@@ -306,7 +306,11 @@ The top's tree balances the lanes' and the PHY's clock pins with the insertion t
 Liberty states (``max_clock_tree_path``), clocks the profile SRAM 0.6 ns ahead of the flops
 (``SRAM_CLOCK_ADVANCE``) and builds buffers at most 200 um apart, 100 um in the lane. The ECO
 trims the lanes' delay buffers and moves the PHY's clock pin on its branch on the extracted
-figures. The flat check (``make flat-timing``, tests/flat_timing.tcl) holds each lane's flops
+figures. The ECO's third and fourth rounds give the flops of the paths that were below 0.05 ns
+of setup slack a delay cell on their clock pin (useful skew, flow/timc/useful_skew.tcl): 46 of the
+top's flops take their clock about 0.2 to 0.6 ns after the others at the slow corner, which widens the
+spread of the top's flops and the model's ``max_clock_tree_path`` (runs/top-adapt-route.rst,
+Useful skew). The flat check (``make flat-timing``, tests/flat_timing.tcl) holds each lane's flops
 within 0.30 ns and the PHY's internal clock within 0.50 ns of the mean of the top's flops; the
 ECO and the check take the PHY's internal clock as its ``clk`` pin plus the insertion that the
 PHY's Liberty gives at the corner timed (0.9 ns slow, 0.410 ns fast).
@@ -341,8 +345,9 @@ PHY's Liberty gives at the corner timed (0.9 ns slow, 0.410 ns fast).
        figure takes the fast view's insertion of 0.410 ns
 
 On the revised RTL, flat timing on the netlists and parasitics of the top's sign-off run
-``top-rebuild5-signoff2`` (the ECO's second round) and the lane's ``lane-rebuild5-signoff`` (run
-``top-rebuild5-flat-signoff``, runs/top-adapt-route.rst) reads:
+``top-rebuild5-signoff3`` (the ECO's fourth round) and the lane's ``lane-rebuild5-signoff`` (run
+``top-rebuild5-flat-signoff3``, runs/top-rebuild5-flat-signoff3.log) reads setup +0.048 ns
+(slow) and +2.234 ns (fast), hold +0.114 and +0.039 ns, and:
 
 .. list-table:: Clock at the pins, routed and extracted, revised RTL, sign-off run
    :header-rows: 1
@@ -350,18 +355,18 @@ On the revised RTL, flat timing on the netlists and parasitics of the top's sign
    * - figure
      - slow
      - fast
-   * - top's flops, mean arrival and spread
-     - 3.458 ns, 0.400 ns
-     - 1.504 ns, 0.202 ns
+   * - top's flops, mean arrival and spread (the spread with the delay cells of the useful skew)
+     - 3.461 ns, 0.921 ns
+     - 1.505 ns, 0.379 ns
    * - lanes' flops against the top's mean
-     - -0.105 to -0.061 ns
-     - 0.000 to +0.023 ns
+     - -0.107 to -0.064 ns
+     - -0.001 to +0.022 ns
    * - PHY ``clk`` pin plus the corner's insertion against the top's mean (estimate, PHY views)
-     - -0.021 ns (0.900 ns of insertion)
-     - +0.005 ns (0.410 ns)
+     - -0.023 ns (0.900 ns of insertion)
+     - +0.004 ns (0.410 ns)
    * - profile SRAM's clock pin against the top's mean
-     - -0.784 ns
-     - -0.336 ns
+     - -0.787 ns
+     - -0.337 ns
 
 Supplies
 --------
