@@ -153,3 +153,4 @@ top-rebuild5-eco4a,uncommitted,timc,eco,,,,,15,,,top-adapt-route.rst
 top-rebuild5-eco3b,uncommitted,timc,eco,,,,,15,,,top-adapt-route.rst
 top-rebuild5-eco3c,uncommitted,timc,eco,0.046,0,0.039,,3,,,top-adapt-route.rst
 top-rebuild5-eco4,e7323cf,timc,eco,0.048,0,0.039,,1,,,top-adapt-route.rst
+top-rebuild5-eco5a,uncommitted,timc,eco,,,,,3,,,top-adapt-route.rst
