@@ -9,7 +9,7 @@ straps on the west and east edges.
 
 The design is not signed off. The routed figures below come from the layouts of the RTL before
 the revised adaptation (91d0afa), rebuilt at commit 35ecc04, except where a table names the
-revised RTL's sign-off run of the top (``top-rebuild5-signoff2``, which does not pass). Each figure
+revised RTL's sign-off run of the top (``top-rebuild5-signoff3``, which does not pass). Each figure
 names the run that made it.
 
 Hand-off views
@@ -306,8 +306,8 @@ The top's tree balances the lanes' and the PHY's clock pins with the insertion t
 Liberty states (``max_clock_tree_path``), clocks the profile SRAM 0.6 ns ahead of the flops
 (``SRAM_CLOCK_ADVANCE``) and builds buffers at most 200 um apart, 100 um in the lane. The ECO
 trims the lanes' delay buffers and moves the PHY's clock pin on its branch on the extracted
-figures. The ECO's third and fourth rounds give the flops of the paths that were below 0.05 ns
-of setup slack a delay cell on their clock pin (useful skew, flow/timc/useful_skew.tcl): 46 of the
+figures. The ECO's third round gives the flops of the paths that were below 0.05 ns
+of setup slack a delay cell on their clock pin (useful skew, flow/timc/useful_skew.tcl): 45 of the
 top's flops take their clock about 0.2 to 0.6 ns after the others at the slow corner, which widens the
 spread of the top's flops and the model's ``max_clock_tree_path`` (runs/top-adapt-route.rst,
 Useful skew). The flat check (``make flat-timing``, tests/flat_timing.tcl) holds each lane's flops

@@ -18,17 +18,17 @@ The design is **not signed off**. The RTL carries the revised adaptation, frozen
 specified bit-exactly and equal to the model on every bench run. On it the lane has been placed,
 routed and repaired in six ECO rounds and signs off (SIGNOFF PASS, last repeated figure for
 figure on a rebuilt build folder as `lane-rebuild5-signoff` at f10fd69). The top has been placed,
-given the clock tree designed from its floorplan, routed, repaired in two ECO rounds and run
-through sign-off (`top-rebuild5-signoff2`, runs/top-adapt-route.rst), which it does not pass:
-setup misses by 0.363 ns at the slow corner in the functional mode on 27 endpoints, four
-TopMetal1 spacings to VSS stay at the lanes' edges and four nets over the antenna rule, and the
-sign-off rtl check fails on registers that synthesis merged across modules, where the project's
-lockstep of RTL and netlist under the bench stands in and passes (signoff/pending,
-timc:rtl:outputs, timc:rtl:registers and timc:rtl:macros).
-Hold, removal and every other timing item are met in every mode and at both corners. Its timing
-models hold every test and reset arc (`make check-handoff`), and flat timing on the sign-off
-run puts the lanes' flops within 0.11 ns and the PHY's internal clock within 0.03 ns of the top's
-flops at both corners. The top synthesizes over its cell bar, and the adaptation's spurs do not
+given the clock tree designed from its floorplan, routed, repaired in four ECO rounds, the third
+with useful skew on the flops of its slowest paths, and run through sign-off
+(`top-rebuild5-signoff3`, runs/top-adapt-route.rst), which it does not pass: setup, hold,
+recovery and removal are met in every mode and at every corner (setup +0.048 ns at the slow
+corner), but one TopMetal1 spacing to VSS stays beside lane 3's edge and one net over the antenna
+rule, and the sign-off rtl check fails on registers that synthesis merged across modules, where
+the project's lockstep of RTL and netlist under the bench stands in and passes (signoff/pending,
+timc:rtl:outputs, timc:rtl:registers and timc:rtl:macros). Its timing models hold every test
+and reset arc (`make check-handoff`), and flat timing on the sign-off runs of both levels passes
+at both corners, with the lanes' flops within 0.11 ns and the PHY's internal clock within 0.03 ns
+of the top's flops. The top synthesizes over its cell bar, and the adaptation's spurs do not
 reach the specification's floor (signoff/pending).
 
 ## Targets and results
@@ -53,13 +53,13 @@ reach the specification's floor (signoff/pending).
 | top clock skew, placement estimate | 0.25 ns at the slow corner (doc/plan.rst) | 0.276 ns slow, 0.194 ns fast; lanes' clock pins with their insertion +0.031 to +0.042 ns slow, -0.047 to -0.003 ns fast from the top's flop mean; PHY with its corner's insertion -0.001 and -0.035 ns | `top-rebuild5-cts` at 4e45ae9, runs/top-adapt-route.rst; 0.207 ns slow on the placement of `top-trunkfed-cts` (7b5f205) |
 | top setup / hold after the tree | positive | setup -0.270 ns (TNS -2.4 ns, at `scan_out[4]`), hold met | `top-rebuild5-cts` at 4e45ae9 |
 | top global route | no overflow | 0 (5,676,753 um); repair on it left -0.525 ns (-0.725 ns with its margin of 0.2 ns) | `top-rebuild5-grt` at 4e45ae9 |
-| top detailed route | no violations | 8 after eight passes; after the ECO's two rounds 4, all TopMetal1 spacings to VSS, three on lane 0's northern edge and one at (1,841.8, 1,210.0) um | `top-rebuild5-route`, `top-rebuild5-eco2b`, sign-off routing check of `top-rebuild5-signoff2`, runs/top-adapt-route.rst; open |
-| top setup / hold, sign-off | positive | setup -0.363 ns slow in the functional mode (27 endpoints, TNS -3.33 ns), met in the test modes and at the fast corner; hold +0.047 ns; removal met | `top-rebuild5-signoff2` at 1b17260, after the ECO's second round; open |
-| flat setup / hold WNS, both levels, sign-off netlists and parasitics | positive | setup -0.363 ns slow (TNS -3.326 ns), +2.235 ns fast; hold +0.115 and +0.047 ns; lanes' flops -0.105 to -0.061 ns slow and 0.000 to +0.023 ns fast from the top's, the PHY's internal clock -0.021 and +0.005 ns | `make flat-timing` on `top-rebuild5-signoff2` and `lane-rebuild5-signoff`, run `top-rebuild5-flat-signoff`; open |
-| top timing models | every mode's arcs | setup and hold on `scan_en`, `test_mode` and `rst_n` at all three corners | `make check-handoff` on the views of the ECO's second round, runs/top-adapt-route.rst |
-| top DRC, LVS, antenna | none | DRC: the six TM1.b markers of the four TopMetal1 spacings; LVS clean; 4 nets over the antenna rule | `top-rebuild5-signoff2`; open |
-| IR drop, top, static | at most 1.2% (2% shared with the lane's 0.8%, doc/plan.rst) | worst 1.10% (13.1 mV) | `top-rebuild5-signoff2` |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; size, rtl (tool row), routing, antenna, drc and slack open |  `signoff run signoff/timc.toml --record` at 1b17260, run `top-rebuild5-signoff2`, runs/top-adapt-route.rst; open |
+| top detailed route | no violations | 8 after eight passes; after the ECO's four rounds 1, the TopMetal1 spacing to VSS of `net39176` at (1,841.75, 1,218.00) um beside lane 3's eastern edge | `top-rebuild5-route`, `top-rebuild5-eco4`, sign-off routing check of `top-rebuild5-signoff3`, runs/top-adapt-route.rst; open |
+| top setup / hold, sign-off | positive | setup +0.048 ns (slow, functional mode), hold +0.039 ns (fast); recovery, removal, pulse width and every mode and corner met | `top-rebuild5-signoff3` at e7323cf, after the ECO's fourth round (useful skew on 45 flops in the third) |
+| flat setup / hold WNS, both levels, sign-off netlists and parasitics | positive | setup +0.048 ns slow, +2.234 ns fast; hold +0.114 and +0.039 ns; lanes' flops -0.107 to -0.064 ns slow and -0.001 to +0.022 ns fast from the top's, the PHY's internal clock -0.023 and +0.004 ns | `make flat-timing` on `top-rebuild5-signoff3` and `lane-rebuild5-signoff`, run `top-rebuild5-flat-signoff3` |
+| top timing models | every mode's arcs | setup and hold on `scan_en`, `test_mode` and `rst_n` at all three corners | `make check-handoff` on the views of the ECO's fourth round, runs/top-adapt-route.rst |
+| top DRC, LVS, antenna | none | DRC: one TM1.b marker, the TopMetal1 spacing of `net39176`; LVS clean; 1 net over the antenna rule (`net33816`, 222.8 on Metal3) | `top-rebuild5-signoff3`; open |
+| IR drop, top, static | at most 1.2% (2% shared with the lane's 0.8%, doc/plan.rst) | worst 1.10% (13.2 mV) | `top-rebuild5-signoff3` |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack among them; size, rtl (tool rows), routing, antenna and drc open | `signoff run signoff/timc.toml --record` at e7323cf, run `top-rebuild5-signoff3`, runs/top-adapt-route.rst; open |
 | mutants | 85% and 70% | lane 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20; survivors argued in runs/mutants.rst | `lane-adapt-signoff`; top `--only mutants` at 9a6ff7b |
 | coverage | 90% of lines and branches | lane and top pass | `lane-adapt-signoff`; top `--only coverage` at 9a6ff7b |
 
@@ -75,7 +75,7 @@ Recorded on the RTL before the revision (91d0afa), at 35ecc04:
 | top sign-off, whole run | SIGNOFF OPEN: 28 checks pass, antenna and slack open | `signoff run signoff/timc.toml --record` at 35ecc04, run `top-v8g-signoff` |
 
 runs/signoff.csv holds the lane's figures from `lane-rebuild5-signoff` at f10fd69 and the top's
-from `top-rebuild5-signoff2` at 1b17260, both clean commits.
+from `top-rebuild5-signoff3` at e7323cf, both clean commits.
 
 runs/runs.csv lists every run, and runs/signoff.csv holds the figures of the last whole sign-off
 run of each level (tests/signoff_csv.py writes it from their reports).
@@ -108,14 +108,15 @@ later change needs a reason from a report, a design review finding or a failing 
 
 Open, each listed in signoff/pending with its figure:
 
-- The top does not pass sign-off on the revised RTL (`top-rebuild5-signoff2`, runs/top-adapt-route.rst;
-  timc:slack:setup/func/slow_1p08V_125C, timc:routing:rules/Metal_Spacing/TopMetal1,
-  timc:drc:rule/TM1.b, timc:antenna:nets, timc:rtl:outputs, timc:rtl:registers, timc:rtl:macros,
-  flat_timing, top_eco). Setup misses by
-  0.363 ns (TNS -3.33 ns) at the slow corner on the top's interpolator paths, which drive nets
-  of up to 0.27 pF; the ECO's repair on the routed database estimated -0.089 ns there. Four
-  TopMetal1 spacings to VSS stay at the lanes' edges through every routing pass, and four nets stay
-  over the antenna rule after the ECO's antenna rounds. The rtl check fails on the registers fed
+- The top does not pass sign-off on the revised RTL (`top-rebuild5-signoff3`, runs/top-adapt-route.rst;
+  timc:routing:rules/Metal_Spacing/TopMetal1, timc:drc:rule/TM1.b, timc:antenna:nets,
+  timc:rtl:outputs, timc:rtl:registers, timc:rtl:macros, top_eco). One TopMetal1 spacing to VSS
+  stays: the global route of `net39176` runs on TopMetal1 in the 2.04 um between lane 3's eastern
+  edge and a VSS stripe, and neither obstructions at its markers or in the gap nor a column without
+  global routing capacity moved it there. One net, `net33816`, stays over the antenna rule; a
+  second split cleared it in the ECO's own check in a round that was not kept. The third and fourth
+  ECO rounds take their markers and nets from earlier rounds' reports and from a sign-off check by
+  name, so a rebuild that routes differently needs them read again. The rtl check fails on the registers fed
   by registers that synthesis merged across modules (`u_output.conjugated_valid` with
   `u_reference.older_valid[3]`, and others), although its description says merged registers are
   handled; equiv and gatesim pass in the same run, and `make lockstep`, the bench on the RTL and
@@ -187,7 +188,7 @@ clone of commit 35ecc04 with `make lane-views` and `make top-eco ECO_LONG_NET_SL
 ECO_LONG_NET_SLACK=0.05 ECO_REPAIR_DONT_USE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*"
 ECO_ANTENNA_ROUNDS=1`, the ECO options that flow/timc/config.mk now gives by default; the same
 targets at the present commit build the revised RTL. The top's sign-off run judges the database
-of its ECO's second round, `base` and `base_eco2` by default (`make top-eco` runs both rounds, `base_eco` then `base_eco2`).
+of its ECO's fourth round, `base` and `base_eco4` by default (`make top-eco` runs the four rounds, `base_eco` to `base_eco4`).
 
 Every result is built from committed files: an empty build folder is built from synthesis on by
 the targets above. A stage depends on content stamps of the committed files that it reads
